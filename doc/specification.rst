@@ -1,0 +1,268 @@
+Specification of mayenne-crf
+============================
+
+mayenne-crf is a pixel-cluster shape rescue filter for IHP SG13G2. It takes
+the zero-suppressed hits of one sensor module, labels the 8-connected
+clusters of each event in raster order, keeps a 128-bit record of each
+cluster, and forwards every cluster that touches a region of interest (ROI).
+A cluster outside every ROI is scored by a small fixed-point network and
+forwarded only when the score calls it low-momentum. The data-reduction chip
+carries four copies, one per sensor module. The block is hardened flat as one
+level, ``mayenne_crf``, with 12 SRAM macros and about 32,000 standard cells.
+
+Everything that can be seen at the ports and registers, with the word
+formats, the cluster rules, the features, the network and the reset
+behaviour, is given in the interface description (Interface of mayenne-crf).
+This page describes how the block works inside, and derives its main sizes
+and margins.
+
+Clocks, resets and modes
+------------------------
+
+========== ============ ========================================================
+Clock      Period       Notes
+========== ============ ========================================================
+``clk``    8.51 ns      core, 117.5 MHz; slow corner 1.08 V, 125 C, 5% OCV;
+                        hold also at the fast corner
+``hclk``   16.0 ns      fabric, 62.5 MHz, asynchronous to ``clk``
+========== ============ ========================================================
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in every mode.
+
+============ ============================ =============================================
+Mode         Clocks                       Held by case analysis
+============ ============================ =============================================
+``func``     ``clk`` 8.51, ``hclk`` 16.0  ``test_mode`` 0, ``scan_en`` 0, BIST enable 0
+``shift``    both 50.0 ns (20 MHz)        ``test_mode`` 1, ``scan_en`` 1
+``mbist``    ``clk`` 8.51, ``hclk`` 16.0  ``test_mode`` 0, ``scan_en`` 0, BIST enable 1
+============ ============================ =============================================
+
+``rst_n`` and ``hresetn`` assert asynchronously and release through a reset
+synchronizer of their own clock. In test mode each asynchronous reset comes
+straight from its port, so the synchronizers are bypassed while shifting.
+The flops that drive the weight macros have no asynchronous reset. Their
+enables are cleared by a copy of ``rst_n`` that is synchronized to ``clk``, so
+that a reset arriving at any time deselects the weight macros on a clock edge
+and never changes their inputs inside the hold window. The minimum reset
+lengths in the interface description include these two cycles.
+
+Every register is a scan flop. Eight chains are stitched by location after the
+first global placement. Chain 7 holds the ``hclk`` flops and chains 0 to 6 the
+``clk`` flops, so no chain crosses a clock domain and no lockup latch is
+needed. No chain ends on the first stage of a synchronizer.
+
+Each unit below the top level has its own clock gate (``crf_clock_gate``,
+an ``sg13g2_slgcp_1`` opened by ``scan_en`` while shifting). The gate's enable
+comes straight from a flop beside the gate, clocked from the ungated trunk,
+because the gate's clock pin is early and an enable from deeper logic would
+have too little time. The enable flop takes the unit's ``busy`` output or an
+offered input, so a unit wakes one cycle after work arrives. A unit's input
+ready is masked with its enable, so no word is taken while its clock is
+stopped, and ``busy`` covers every pending output, so no output is taken while
+its clock is stopped either. The labeler and the accumulator work in lockstep
+and share one gate.
+
+======================= ============================== ===================
+Gate                    Units                          Macros
+======================= ============================== ===================
+``u_front_gate``        ``crf_labeler``, ``crf_accum`` RB0, RB1, PT0, PT1,
+                                                       AC0 to AC3
+``u_queue_gate``        ``crf_queue``                  CQ0, CQ1
+``u_roi_gate``          ``crf_roi`` (store and test)
+``u_feature_gate``      ``crf_feature``
+``u_classifier_gate``   ``crf_classifier``             WT0, WT1
+``u_out_gate``          ``crf_out``
+``u_mbist_gate``        ``crf_mbist`` and its collars  BIST clock of all 12
+======================= ============================== ===================
+
+The hit link's skid buffer, the ROI link's port registers, the register block
+and the reset synchronizers run on the ungated clocks.
+
+Units and pipeline
+------------------
+
+============== ===================================================== ==================
+Unit           Job                                                   Memories
+============== ===================================================== ==================
+crf_hit_in     hit link skid buffer, raster-order check, resync       
+crf_labeler    raster labeling, union-find, label pool, closing      RB0, RB1, PT0, PT1
+crf_accum      per-label record, read-merge-write, read-out          AC0 to AC3
+crf_queue      closed-cluster FIFO                                   CQ0, CQ1
+crf_roi        ROI link, 16-entry ROI store, overlap test
+crf_feature    eight INT8 shape features
+crf_classifier LANES MAC lanes, 8-16-1 network, weight sets          WT0, WT1
+crf_out        output beats, trailers, AXI4-Stream register slice
+crf_regs       AHB-Lite slave, registers, crossing to the core
+crf_mbist      March C- controller and a collar for each macro
+============== ===================================================== ==================
+
+Every SRAM, clock gate and synchronizer is instantiated through a wrapper
+(``crf_sram_2p``, ``crf_sram_1p``, ``crf_clock_gate``, ``crf_sync``,
+``crf_reset_sync``). The SRAM wrappers register the read data in a flop with
+no logic in front of it, so read data is available two edges after the
+request. Each macro's ``A_DLY`` and ``B_DLY`` pins are tied to 1.
+
+Labeler
+~~~~~~~
+
+Hits arrive in raster order. The row buffers RB0 and RB1 alternate by row.
+One holds the previous row's labels and the other receives the current row.
+Entry ``x`` of the previous-row buffer holds the label of pixel ``x`` or, if
+that pixel is empty, the label of pixel ``x-1``. A pixel at column ``c``
+writes its label to entries ``c`` and ``c+1`` of the current-row buffer, one
+on each port, so the next row needs only two reads, entries ``c`` and ``c+1``,
+to see all three upper neighbours. At column 511 there is no entry ``c+1``,
+and that neighbour is empty. A valid bit for each entry, in flops, is cleared
+at each row change, so entries written before the previous row are never read
+as neighbours.
+
+The pipeline has seven stages: hit register, row-buffer read, row-buffer data,
+parent read, parent data, compare-and-select, write-back. From parent read to
+write-back is at most four cycles. A pixel's row-buffer read cannot see the
+previous-row pixels of the five cycles before it, because their write-back has
+not landed yet. Compare-and-select therefore also compares the pixel's
+position with the results of the last five pixels, and takes the left
+neighbour from the previous pixel's result in the same cycle. That left
+neighbour loop is the single-cycle loop of the labeler.
+
+The last pixels of a row would write the row buffer while the first pixels of
+the next row read it on both ports. Those pixels write a tail buffer in flops
+instead, two tails alternate by row, and every row-buffer read also searches
+the previous row's tail.
+
+The parent table is held in PT0 and PT1 with identical contents. Port A of
+each copy serves one find, so both upper labels are found at once. Port B of
+both copies writes each link, root to root, and writes ``parent[x] = x`` when
+label ``x`` is allocated. A find result can be a label that lost a union
+after the parent entry was written. A link table in flops holds, for every
+link made in the current and the previous row, the losing label and its
+present root, and is kept flat on each new link. Compare-and-select replaces a
+find result by its present root from that table, and by the links of the last
+cycles that are still in flight, so every find ends after one read.
+
+The link table is direct-mapped by label: 512 entries. A label can lose a
+union only while it is a root, and it stays out of the pool until its link
+has aged out, so there can never be more live links than labels. The table
+can therefore never fill, and there is no stall for it. A smaller table
+indexed by arrival would need a bound on the links of two adjacent rows. A row
+of pixels at the even columns followed by a row at the odd columns already
+makes 255 links in one row, and a table smaller than the true bound would
+hang the hit link, because only a later row change can empty it.
+
+Labels (9 bits, 512) come from a free pool, a bitmap in flops with a short
+prefetch so that one label can be allotted in every cycle. A cluster closes
+when a row passes without touching it, and every open cluster closes at the
+end of its event. A root returns to the pool once its record has been read
+out. A label that lost a union returns when its link ages out of the link
+table, two row changes after the union, or at the end of the event.
+
+Accumulator
+~~~~~~~~~~~
+
+Each record (count 13 bits, charge 21, bounding box 36, row and column
+moments 29 each) is 128 bits, one 32-bit slice in each of AC0 to AC3 at the
+same address. A pixel's update is a read-merge-write of its root's record:
+read on port A, register the data, add and compare, write on port B. Every
+sum saturates, and a saturated record is marked by a count of 8191.
+
+Every read, including a union's loser read and a closed-record read-out, is
+compared with every update still in flight up to its port-B write, and takes
+the newest match, because the macros do not resolve a read and a write to one
+address on the same edge. A new label's first pixel writes its record without
+a read. The port-A cycle that this saves reads out one closed record, so
+reads equal pixels plus merges. A union merges the losing record into the
+winner, which takes one more read. This extra read is the one stall that a
+label merge may cost. It is absorbed by the accumulator's input FIFO when
+there is room, and otherwise shows as one cycle with ``hit_ready`` low.
+
+Queue, ROI store and features
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A closed cluster is written to the queue as two 64-bit words (CQ0 holds the
+low half of each word and CQ1 the high half), so the queue holds 128 clusters.
+Every event, an empty one too, puts an end-of-event marker into the queue. A
+marker is a queue entry whose count field is zero. It carries the event
+number, the pixels and clusters of the event, and the raster-order flag.
+
+The ROI store holds one event's rectangles at a time, in flops. The event's
+marker releases it, which also lets the ROI link load the next event. Clusters
+inside an ROI, saturated clusters and markers pass the feature unit and the
+classifier unchanged, in order. Clusters outside every ROI get their eight
+features, which need three divisions with a quotient of at most seven bits.
+
+Classifier
+~~~~~~~~~~
+
+The network has eight inputs, 16 hidden ReLU units and one output, that is
+144 multiply-accumulates. LANES lanes take a cluster every 144/LANES cycles:
+9 cycles with 16 lanes, 18 with 8. Only 8 and 16 divide the 16-byte weight
+row, so LANES is one of these two. WT0 and WT1 hold 16 weight sets of 256
+bytes, one 64-bit word from each macro per cycle, that is one row of 16
+weights. Rows 0 to 7 hold the first layer with one input per row, and row 8
+holds the second layer. The selected set's biases and shifts (rows 9 to 11)
+are copied into flops whenever the module position or one of those rows
+changes, so a classification reads only its nine rows.
+
+Registers and crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite slave lives in the fabric domain. Configuration writes, weight
+accesses, counter reads and the BIST start cross to the core through one
+request and acknowledge handshake with held data. The held data has no reset,
+so a fabric reset during a write cannot hand the core a value that was never
+written. The core ignores a request until it has seen it low. A flag in the
+fabric domain, set asynchronously by ``rst_n``, ends an access that waits on
+the core with ERROR and drops its request. After each reset of either domain
+the fabric replays its configuration to the core before ``hit_ready`` rises.
+The STATUS bits cross as levels through synchronizers.
+
+Memory BIST
+~~~~~~~~~~~
+
+``crf_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1
+w0; up r0) through the BIST ports of all 12 macros, both ports of each
+two-port macro. Each macro has a collar of its own, placed next to it, that
+holds the registers driving its BIST pins, the flop that captures its read
+data and the compare. The controller reaches the collars through a register
+stage, so no BIST path crosses the die in one cycle. Every ``*_MEN`` is low
+for one cycle around each change of ``*_BIST_EN``.
+
+Sizes and margins
+-----------------
+
+=========================== ================================================
+Item                        Derivation
+=========================== ================================================
+Macro area                  4 x 402.61 x 219.77 (512x16) + 4 x 685.49 x
+                            219.77 (512x32) + 2 x 702.83 x 136.97 (256x32) +
+                            2 x 784.48 x 118.78 (256x64) = 1.335 mm2
+Cell area, first estimate   0.8 mm2 after the clock tree and repair
+Core area                   (1.335 + 0.8) / 0.53 = 4.03 mm2 over the L
+Bounding box                4.03 / 0.75 = 5.37 mm2, about 2.32 mm square,
+                            with the north-east quarter taken by the chip's
+                            link serializer
+SRAM read path              6.56 ns clock to output at the slow corner against
+                            8.51 - 0.25 ns; the macro clock is taken 0.3 to
+                            0.6 ns early from the tree to give the read
+                            path back part of the hold margin
+Labeler loop                left neighbour to compare-and-select in one cycle
+Classifier interval         144 / 16 = 9 cycles
+Queue                       2 x 256 words of 64 bits / 2 words = 128 clusters
+IR drop                     2% at 1.25 times full-load power is 1.6% at the
+                            full-load workload's own power
+=========================== ================================================
+
+The outline is fixed at RTL freeze from the cell area after repair and 53%
+utilization. The floorplan description (Floorplan of mayenne-crf) gives the
+placement of the macros, pins and power taps.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, with each SRAM's VDDARRAY on VDD.
+Routing uses Metal1 to TopMetal1. TopMetal2 belongs to the chip grid, which
+feeds each rail through five taps, three along the south edge and two along
+the north edge of the north-west quarter. Idle cell power must be at most 15%
+of full load with every SRAM deselected, and power at 25% hit occupancy at
+most 40% of full load. Idle power rests on the unit clock gates and on every
+``*_MEN`` being low while a unit has no work.
