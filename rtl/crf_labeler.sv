@@ -1,0 +1,840 @@
+// Raster cluster labeler
+
+module crf_labeler
+  import crf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic bist_clk,
+
+  input  logic in_valid,
+  output logic in_ready,
+  input  hit_t in_hit,
+
+  output logic update_valid,
+  output update_t update,
+  input  logic accum_room,
+
+  output logic closed_valid,
+  input  logic closed_ready,
+  output closed_t closed,
+
+  input  logic free_valid,
+  input  logic [LABEL_W-1:0] free_label,
+
+  input  bist_req_t bist_rb0,
+  input  bist_req_t bist_rb1,
+  input  bist_req_t bist_pt0,
+  input  bist_req_t bist_pt1,
+  output bist_rsp_t bist_rsp_rb0,
+  output bist_rsp_t bist_rsp_rb1,
+  output bist_rsp_t bist_rsp_pt0,
+  output bist_rsp_t bist_rsp_pt1,
+
+  output logic busy
+);
+
+  localparam int STAGES = 7;
+  localparam int HIT = 0;
+  localparam int RB_READ = 1;
+  localparam int RB_DATA = 2;
+  localparam int PT_READ = 3;
+  localparam int PT_DATA = 4;
+  localparam int SELECT = 5;
+  localparam int WRITE = 6;
+  localparam int HISTORY = 5;
+  localparam int TAIL = 5;
+  localparam int EPOCH_W = 3;
+  localparam logic [COORD_W-1:0] LAST_COLUMN = '1;
+
+  typedef struct packed {
+    logic pixel;
+    logic last;
+    logic event_first;
+    logic new_row;
+    logic prev_valid;
+    logic slot;
+    logic order_error;
+    logic [EVENT_W-1:0] event_number;
+    logic [EPOCH_W-1:0] epoch;
+    logic [COORD_W-1:0] row;
+    logic [COORD_W-1:0] column;
+    logic [TOT_W-1:0] tot;
+  } word_t;
+
+  logic [STAGES-1:0] stage_valid;
+  word_t stage_word [STAGES];
+  word_t in_word;
+  logic accept;
+
+  // event and row bookkeeping at the input
+  logic at_event_start;
+  logic since_event;
+  logic [COORD_W-1:0] last_row;
+  logic [EPOCH_W-1:0] epoch;
+  logic epoch_prev_valid;
+  logic slot;
+  logic [1:0] events_open;
+  logic load_marker;
+
+  assign accept = in_valid && in_ready;
+
+  always_comb begin
+    in_word.pixel = !in_hit.empty;
+    in_word.last = in_hit.last;
+    in_word.event_first = at_event_start;
+    in_word.new_row = !in_hit.empty && (since_event || in_hit.row != last_row);
+    in_word.prev_valid = epoch_prev_valid;
+    if (in_word.new_row) begin
+      in_word.prev_valid = !since_event && {1'b0, in_hit.row} == {1'b0, last_row} + 1'b1;
+    end
+    in_word.slot = slot ^ at_event_start;
+    in_word.order_error = in_hit.empty && in_hit.tot[0];
+    in_word.event_number = in_hit.event_number;
+    in_word.epoch = epoch + EPOCH_W'(in_word.new_row);
+    in_word.row = in_hit.row;
+    in_word.column = in_hit.column;
+    in_word.tot = in_hit.tot;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      at_event_start <= 1'b1;
+      since_event <= 1'b1;
+      epoch <= '0;
+      epoch_prev_valid <= 1'b0;
+      slot <= 1'b1;
+    end else if (accept) begin
+      at_event_start <= in_hit.last;
+      slot <= in_word.slot;
+      if (in_word.pixel) begin
+        since_event <= 1'b0;
+        epoch <= in_word.epoch;
+        epoch_prev_valid <= in_word.prev_valid;
+      end
+      if (in_hit.last) begin
+        since_event <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && in_word.pixel) begin
+      last_row <= in_hit.row;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      events_open <= '0;
+    end else begin
+      events_open <= events_open + 2'(accept && at_event_start) - 2'(load_marker);
+    end
+  end
+
+  // pipeline registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], accept};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      stage_word[HIT] <= in_word;
+    end
+    for (int stage = 1; stage < STAGES; stage++) begin
+      if (stage_valid[stage-1]) begin
+        stage_word[stage] <= stage_word[stage-1];
+      end
+    end
+  end
+
+  // row-buffer read, entries c and c+1 of the previous row
+  word_t read_word;
+  logic read_enable;
+  logic read_buffer;
+  logic read_right;
+  logic [1:0][511:0] entry_valid;
+  logic [EPOCH_W-1:0] read_epoch;
+  logic [EPOCH_W-1:0] read_epoch_now;
+  logic [1:0] data_entry_valid;
+
+  assign read_word = stage_word[RB_READ];
+  assign read_enable = stage_valid[RB_READ] && read_word.pixel && read_word.prev_valid;
+  assign read_buffer = !read_word.epoch[0];
+  assign read_right = read_word.column != LAST_COLUMN;
+  assign read_epoch_now = (stage_valid[RB_READ] && read_word.pixel) ? read_word.epoch : read_epoch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_epoch <= '0;
+    end else begin
+      read_epoch <= read_epoch_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[RB_READ]) begin
+      data_entry_valid[0] <= read_enable && entry_valid[read_buffer][read_word.column];
+      data_entry_valid[1] <= read_enable && read_right && entry_valid[read_buffer][read_word.column + 1'b1];
+    end
+  end
+
+  // tail buffers of the rows that end while the next row reads
+  logic [1:0][2:0] tail_count;
+  logic [1:0][TAIL-1:0][COORD_W-1:0] tail_column;
+  logic [1:0][TAIL-1:0][LABEL_W-1:0] tail_label;
+  word_t data_word;
+  logic [1:0] tail_hit;
+  logic [1:0][LABEL_W-1:0] tail_hit_label;
+  logic [1:0] pread_entry_valid;
+  logic [1:0] pread_tail_hit;
+  logic [1:0][LABEL_W-1:0] pread_tail_label;
+
+  assign data_word = stage_word[RB_DATA];
+
+  // search the previous row's tail, the newest entry wins
+  always_comb begin
+    logic [COORD_W:0] column;
+    logic [COORD_W:0] entry_column;
+    logic tail_index;
+
+    column = {1'b0, data_word.column};
+    tail_index = !data_word.epoch[0];
+    tail_hit = '0;
+    tail_hit_label = '0;
+    for (int entry = 0; entry < TAIL; entry++) begin
+      entry_column = {1'b0, tail_column[tail_index][entry]};
+      if (3'(entry) < tail_count[tail_index] && data_word.prev_valid && data_word.pixel) begin
+        if (entry_column == column || entry_column + 1'b1 == column) begin
+          tail_hit[0] = 1'b1;
+          tail_hit_label[0] = tail_label[tail_index][entry];
+        end
+        if (data_word.column != LAST_COLUMN && (entry_column == column + 1'b1 || entry_column == column)) begin
+          tail_hit[1] = 1'b1;
+          tail_hit_label[1] = tail_label[tail_index][entry];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[RB_DATA]) begin
+      pread_entry_valid <= data_entry_valid;
+      pread_tail_hit <= tail_hit;
+      pread_tail_label <= tail_hit_label;
+    end
+  end
+
+  // parent read of both upper neighbours
+  logic [15:0] rb_a_rdata [2];
+  logic [15:0] rb_b_rdata [2];
+  logic [15:0] pt_a_rdata [2];
+  logic [15:0] pt_b_rdata [2];
+  word_t pread_word;
+  logic [1:0][LABEL_W-1:0] neighbour_label;
+  logic [1:0] neighbour;
+  logic [1:0] parent_forward;
+  logic [1:0] parent_read;
+  logic pt_write;
+  logic [LABEL_W-1:0] pt_write_address;
+  logic [LABEL_W-1:0] pt_write_data;
+
+  assign pread_word = stage_word[PT_READ];
+
+  always_comb begin
+    logic buffer;
+
+    buffer = !pread_word.epoch[0];
+    neighbour_label[0] = pread_tail_hit[0] ? pread_tail_label[0] : rb_a_rdata[buffer][LABEL_W-1:0];
+    neighbour_label[1] = pread_tail_hit[1] ? pread_tail_label[1] : rb_b_rdata[buffer][LABEL_W-1:0];
+    for (int side = 0; side < 2; side++) begin
+      neighbour[side] = stage_valid[PT_READ] && (pread_tail_hit[side] || pread_entry_valid[side]);
+      // The macro can't read an address that port B writes on the same edge,
+      // so take the written value instead.
+      parent_forward[side] = neighbour[side] && pt_write && pt_write_address == neighbour_label[side];
+      parent_read[side] = neighbour[side] && !parent_forward[side];
+    end
+  end
+
+  // parent data
+  logic [1:0] pdata_neighbour;
+  logic [1:0] pdata_forward;
+  logic [LABEL_W-1:0] pdata_forward_label;
+  logic [1:0] select_neighbour;
+  logic [1:0] select_forward;
+  logic [LABEL_W-1:0] select_forward_label;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[PT_READ]) begin
+      pdata_neighbour <= neighbour;
+      pdata_forward <= parent_forward;
+      pdata_forward_label <= pt_write_data;
+    end
+    if (stage_valid[PT_DATA]) begin
+      select_neighbour <= pdata_neighbour;
+      select_forward <= pdata_forward;
+      select_forward_label <= pdata_forward_label;
+    end
+  end
+
+  // compare and select
+  word_t select_word;
+  word_t write_word;
+  logic write_first;
+  logic write_merge;
+  logic [LABEL_W-1:0] write_label;
+  logic [LABEL_W-1:0] write_loser;
+  logic last_merge;
+  logic [511:0] link_valid;
+  logic [511:0][LABEL_W-1:0] link_root;
+  logic [511:0] link_age;
+  logic [HISTORY-1:0] history_valid;
+  logic [HISTORY-1:0][EPOCH_W-1:0] history_epoch;
+  logic [HISTORY-1:0][COORD_W-1:0] history_column;
+  logic [HISTORY-1:0][LABEL_W-1:0] history_label;
+  logic [HISTORY-1:0][LABEL_W-1:0] history_root;
+  logic [1:0][LABEL_W-1:0] found_root;
+  logic [1:0][LABEL_W-1:0] prefetch_label;
+  logic select_pixel;
+  logic left_hit;
+  logic [1:0] upper_hit;
+  logic [1:0][LABEL_W-1:0] upper_root;
+  logic [1:0] side_hit;
+  logic [1:0][LABEL_W-1:0] side_root;
+  logic select_merge;
+  logic select_first;
+  logic [LABEL_W-1:0] select_label;
+
+  assign select_word = stage_word[SELECT];
+  assign select_pixel = stage_valid[SELECT] && select_word.pixel;
+  assign last_merge = stage_valid[WRITE] && write_merge;
+
+  // resolve each find through the link table and the link of the last cycle
+  always_comb begin
+    logic [LABEL_W-1:0] parent;
+
+    for (int side = 0; side < 2; side++) begin
+      parent = select_forward[side] ? select_forward_label : pt_a_rdata[side][LABEL_W-1:0];
+      found_root[side] = link_valid[parent] ? link_root[parent] : parent;
+      if (last_merge && found_root[side] == write_loser) begin
+        found_root[side] = write_label;
+      end
+    end
+  end
+
+  // bring the labels of the last pixels up to date
+  always_comb begin
+    for (int entry = 0; entry < HISTORY; entry++) begin
+      history_root[entry] = history_label[entry];
+      if (last_merge && history_label[entry] == write_loser) begin
+        history_root[entry] = write_label;
+      end
+    end
+  end
+
+  // match pixels whose labels are still on their way to the row buffer
+  always_comb begin
+    logic [COORD_W:0] column;
+    logic [COORD_W:0] entry_column;
+    logic above;
+
+    column = {1'b0, select_word.column};
+    left_hit = history_valid[0] && history_epoch[0] == select_word.epoch
+               && {1'b0, history_column[0]} + 1'b1 == column;
+    upper_hit = '0;
+    upper_root = '0;
+    for (int entry = HISTORY - 1; entry >= 0; entry--) begin
+      entry_column = {1'b0, history_column[entry]};
+      above = history_valid[entry] && select_word.prev_valid
+              && history_epoch[entry] == select_word.epoch - 1'b1;
+      if (above && (entry_column + 1'b1 == column || entry_column == column)) begin
+        upper_hit[0] = 1'b1;
+        upper_root[0] = history_root[entry];
+      end
+      if (above && entry_column == column + 1'b1) begin
+        upper_hit[1] = 1'b1;
+        upper_root[1] = history_root[entry];
+      end
+    end
+  end
+
+  // The upper-right root wins a union. The left, upper-left and upper
+  // neighbours always share one root, so a pixel makes at most one link.
+  always_comb begin
+    side_hit[0] = left_hit || upper_hit[0] || select_neighbour[0];
+    side_hit[1] = upper_hit[1] || select_neighbour[1];
+    side_root[0] = found_root[0];
+    if (upper_hit[0]) begin
+      side_root[0] = upper_root[0];
+    end
+    if (left_hit) begin
+      side_root[0] = history_root[0];
+    end
+    side_root[1] = upper_hit[1] ? upper_root[1] : found_root[1];
+    select_merge = select_pixel && side_hit[0] && side_hit[1] && side_root[0] != side_root[1];
+    select_first = select_pixel && !side_hit[0] && !side_hit[1];
+    if (side_hit[1]) begin
+      select_label = side_root[1];
+    end else if (side_hit[0]) begin
+      select_label = side_root[0];
+    end else begin
+      select_label = prefetch_label[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[SELECT]) begin
+      write_first <= select_first;
+      write_merge <= select_merge;
+      write_label <= select_label;
+      write_loser <= side_root[0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_valid <= '0;
+    end else if (select_pixel) begin
+      history_valid <= {history_valid[HISTORY-2:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_pixel) begin
+      history_epoch <= {history_epoch[HISTORY-2:0], select_word.epoch};
+      history_column <= {history_column[HISTORY-2:0], select_word.column};
+      history_label <= {history_root[HISTORY-2:0], select_label};
+    end else begin
+      history_label <= history_root;
+    end
+  end
+
+  // write-back
+  logic write_pixel;
+  logic row_change;
+  logic row_gap;
+  logic event_end;
+  logic release_all;
+  logic rb_write;
+  logic tail_write;
+  logic write_right;
+  logic write_age;
+
+  assign write_word = stage_word[WRITE];
+  assign write_pixel = stage_valid[WRITE] && write_word.pixel;
+  assign row_change = write_pixel && write_word.new_row;
+  assign event_end = stage_valid[WRITE] && write_word.last;
+
+  // a row that does not follow the last one ends every cluster and link
+  assign row_gap = row_change && !write_word.prev_valid;
+  assign release_all = event_end || row_gap;
+  assign write_age = write_word.epoch[0];
+  assign write_right = write_word.column != LAST_COLUMN;
+
+  // Once the next row has issued its first read, the macro ports are taken by
+  // reads, so late pixels go to the tail and older rows are not written.
+  assign rb_write = write_pixel && write_word.epoch == read_epoch_now;
+  assign tail_write = write_pixel && write_word.epoch == read_epoch_now - 1'b1;
+
+  assign pt_write = write_pixel && (write_first || write_merge);
+  assign pt_write_address = write_merge ? write_loser : write_label;
+  assign pt_write_data = write_label;
+
+  assign update_valid = write_pixel;
+  assign update.label = write_label;
+  assign update.first = write_first;
+  assign update.merge = write_merge;
+  assign update.loser = write_loser;
+  assign update.row = write_word.row;
+  assign update.column = write_word.column;
+  assign update.tot = write_word.tot;
+
+  // entry valid bits, cleared when a buffer becomes the current row
+  logic read_row_start;
+
+  assign read_row_start = stage_valid[RB_READ] && read_word.new_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (read_row_start && read_word.epoch[0] == buffer[0]) begin
+          entry_valid[buffer] <= '0;
+        end else if (rb_write && write_age == buffer[0]) begin
+          entry_valid[buffer] <= entry_valid[buffer] | (512'(3) << write_word.column);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_count <= '0;
+    end else begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (read_row_start && read_word.epoch[0] == buffer[0]) begin
+          tail_count[buffer] <= '0;
+        end else if (tail_write && write_age == buffer[0]) begin
+          tail_count[buffer] <= tail_count[buffer] + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tail_write) begin
+      tail_column[write_age][tail_count[write_age]] <= write_word.column;
+      tail_label[write_age][tail_count[write_age]] <= write_label;
+    end
+  end
+
+  // link table, loser to present root, kept flat
+  logic [511:0] loser_mask;
+  logic [511:0] aged_mask;
+  logic [511:0] released_mask;
+  logic [1:0][9:0] link_count;
+  logic [9:0] released_count;
+
+  assign loser_mask = last_merge ? 512'(1) << write_loser : '0;
+
+  always_comb begin
+    for (int entry = 0; entry < 512; entry++) begin
+      aged_mask[entry] = row_change && link_valid[entry] && link_age[entry] == write_age;
+    end
+    released_mask = release_all ? (link_valid | loser_mask) : aged_mask;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_valid <= '0;
+    end else if (release_all) begin
+      link_valid <= '0;
+    end else begin
+      link_valid <= (link_valid & ~aged_mask) | loser_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_merge) begin
+      for (int entry = 0; entry < 512; entry++) begin
+        if (link_root[entry] == write_loser) begin
+          link_root[entry] <= write_label;
+        end
+      end
+      link_root[write_loser] <= write_label;
+      link_age[write_loser] <= write_age;
+    end
+  end
+
+  // count losers by the row parity of their union, to return them in bulk
+  always_comb begin
+    released_count = '0;
+    if (release_all) begin
+      released_count = link_count[0] + link_count[1] + 10'(last_merge);
+    end else if (row_change) begin
+      released_count = link_count[write_age];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_count <= '0;
+    end else if (release_all) begin
+      link_count <= '0;
+    end else begin
+      if (row_change) begin
+        link_count[write_age] <= 10'(last_merge);
+      end else if (last_merge) begin
+        link_count[write_age] <= link_count[write_age] + 1'b1;
+      end
+    end
+  end
+
+  // label pool with a two-entry prefetch
+  logic [511:0] free_map;
+  logic [9:0] free_count;
+  logic [1:0] prefetch_count;
+  logic free_found;
+  logic [LABEL_W-1:0] free_index;
+  logic refill;
+  logic [511:0] returned_mask;
+  logic [511:0] taken_mask;
+
+  crf_labeler_first #(.WIDTH(512)) u_free_first (
+    .bits(free_map),
+    .found(free_found),
+    .index(free_index)
+  );
+
+  assign refill = prefetch_count != 2'd2 && free_found;
+  assign returned_mask = free_valid ? 512'(1) << free_label : '0;
+  assign taken_mask = refill ? 512'(1) << free_index : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_map <= '1;
+      free_count <= 10'd512;
+      prefetch_count <= '0;
+    end else begin
+      free_map <= (free_map | released_mask | returned_mask) & ~taken_mask;
+      free_count <= free_count + released_count + 10'(free_valid) - 10'(write_pixel && write_first);
+      prefetch_count <= prefetch_count + 2'(refill) - 2'(select_first);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select_first) begin
+      prefetch_label[0] <= (prefetch_count == 2'd2) ? prefetch_label[1] : free_index;
+    end else if (prefetch_count == 2'd0) begin
+      prefetch_label[0] <= free_index;
+    end
+    if (!select_first && prefetch_count == 2'd1) begin
+      prefetch_label[1] <= free_index;
+    end
+  end
+
+  // open roots and the rows that touched them
+  logic [511:0] open_map;
+  logic [511:0] touched_map;
+  logic [511:0] label_mask;
+  logic [511:0] first_mask;
+  logic [511:0] open_after;
+  logic [511:0] close_mask;
+
+  always_comb begin
+    label_mask = write_pixel ? 512'(1) << write_label : '0;
+    first_mask = (write_pixel && write_first) ? 512'(1) << write_label : '0;
+    open_after = open_map;
+    close_mask = '0;
+    if (row_gap) begin
+      open_after = '0;
+      close_mask = open_map;
+    end else if (row_change) begin
+      open_after = open_map & touched_map;
+      close_mask = open_map & ~touched_map;
+    end
+    open_after = (open_after | first_mask) & ~loser_mask;
+    if (event_end) begin
+      close_mask = close_mask | open_after;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_map <= '0;
+      touched_map <= '0;
+    end else if (event_end) begin
+      open_map <= '0;
+      touched_map <= '0;
+    end else begin
+      open_map <= open_after;
+      touched_map <= (row_change ? '0 : touched_map) | label_mask;
+    end
+  end
+
+  // closed roots wait per event, two events at a time
+  logic [1:0][511:0] pending;
+  logic offer_slot;
+  logic [1:0] slot_ended;
+  logic [1:0][EVENT_W-1:0] slot_event;
+  logic [1:0][15:0] slot_hits;
+  logic [1:0][15:0] slot_clusters;
+  logic [1:0] slot_order_error;
+  logic pending_found;
+  logic [LABEL_W-1:0] pending_index;
+  logic offer_free;
+  logic load_token;
+  logic [511:0] offered_mask;
+
+  crf_labeler_first #(.WIDTH(512)) u_pending_first (
+    .bits(pending[offer_slot]),
+    .found(pending_found),
+    .index(pending_index)
+  );
+
+  assign offer_free = !closed_valid || closed_ready;
+  assign load_token = offer_free && pending_found;
+  assign load_marker = offer_free && !pending_found && slot_ended[offer_slot];
+  assign offered_mask = load_token ? 512'(1) << pending_index : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      for (int event_slot = 0; event_slot < 2; event_slot++) begin
+        pending[event_slot] <= (pending[event_slot]
+                                | (write_word.slot == event_slot[0] ? close_mask : '0))
+                               & ~(offer_slot == event_slot[0] ? offered_mask : '0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_slot <= 1'b0;
+      slot_ended <= '0;
+      slot_clusters <= '0;
+      closed_valid <= 1'b0;
+    end else begin
+      if (load_marker) begin
+        offer_slot <= !offer_slot;
+        slot_ended[offer_slot] <= 1'b0;
+        slot_clusters[offer_slot] <= '0;
+      end else if (load_token && slot_clusters[offer_slot] != '1) begin
+        slot_clusters[offer_slot] <= slot_clusters[offer_slot] + 1'b1;
+      end
+      if (event_end) begin
+        slot_ended[write_word.slot] <= 1'b1;
+      end
+      if (offer_free) begin
+        closed_valid <= load_token || load_marker;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_token || load_marker) begin
+      closed.marker <= load_marker;
+      closed.label <= load_token ? pending_index : '0;
+      closed.event_number <= slot_event[offer_slot];
+      closed.hits <= load_marker ? slot_hits[offer_slot] : '0;
+      closed.clusters <= load_marker ? slot_clusters[offer_slot] : '0;
+      closed.order_error <= load_marker && slot_order_error[offer_slot];
+    end
+  end
+
+  // event figures for the marker
+  always_ff @(posedge clk) begin
+    if (stage_valid[WRITE]) begin
+      if (write_word.event_first) begin
+        slot_event[write_word.slot] <= write_word.event_number;
+        slot_hits[write_word.slot] <= 16'(write_word.pixel);
+        slot_order_error[write_word.slot] <= write_word.order_error;
+      end else begin
+        if (write_word.pixel && slot_hits[write_word.slot] != '1) begin
+          slot_hits[write_word.slot] <= slot_hits[write_word.slot] + 1'b1;
+        end
+        if (write_word.order_error) begin
+          slot_order_error[write_word.slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // memories
+  logic [1:0] rb_read;
+  logic [1:0] rb_write_here;
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_rb
+    assign rb_read[buffer] = read_enable && read_buffer == buffer[0];
+    assign rb_write_here[buffer] = rb_write && write_age == buffer[0];
+  end
+
+  crf_sram_2p #(.DEPTH(512), .WIDTH(16)) u_rb0 (
+    .clk(clk),
+    .bist_clk(bist_clk),
+    .a_men(rb_read[0] || rb_write_here[0]),
+    .a_wen(rb_write_here[0]),
+    .a_ren(rb_read[0]),
+    .a_addr(rb_write_here[0] ? write_word.column : read_word.column),
+    .a_din(16'(write_label)),
+    .a_rdata(rb_a_rdata[0]),
+    .b_men((rb_read[0] && read_right) || (rb_write_here[0] && write_right)),
+    .b_wen(rb_write_here[0]),
+    .b_ren(rb_read[0]),
+    .b_addr(rb_write_here[0] ? write_word.column + 1'b1 : read_word.column + 1'b1),
+    .b_din(16'(write_label)),
+    .b_rdata(rb_b_rdata[0]),
+    .bist(bist_rb0),
+    .bist_rsp(bist_rsp_rb0)
+  );
+
+  crf_sram_2p #(.DEPTH(512), .WIDTH(16)) u_rb1 (
+    .clk(clk),
+    .bist_clk(bist_clk),
+    .a_men(rb_read[1] || rb_write_here[1]),
+    .a_wen(rb_write_here[1]),
+    .a_ren(rb_read[1]),
+    .a_addr(rb_write_here[1] ? write_word.column : read_word.column),
+    .a_din(16'(write_label)),
+    .a_rdata(rb_a_rdata[1]),
+    .b_men((rb_read[1] && read_right) || (rb_write_here[1] && write_right)),
+    .b_wen(rb_write_here[1]),
+    .b_ren(rb_read[1]),
+    .b_addr(rb_write_here[1] ? write_word.column + 1'b1 : read_word.column + 1'b1),
+    .b_din(16'(write_label)),
+    .b_rdata(rb_b_rdata[1]),
+    .bist(bist_rb1),
+    .bist_rsp(bist_rsp_rb1)
+  );
+
+  crf_sram_2p #(.DEPTH(512), .WIDTH(16)) u_pt0 (
+    .clk(clk),
+    .bist_clk(bist_clk),
+    .a_men(parent_read[0]),
+    .a_wen(1'b0),
+    .a_ren(parent_read[0]),
+    .a_addr(neighbour_label[0]),
+    .a_din('0),
+    .a_rdata(pt_a_rdata[0]),
+    .b_men(pt_write),
+    .b_wen(pt_write),
+    .b_ren(1'b0),
+    .b_addr(pt_write_address),
+    .b_din(16'(pt_write_data)),
+    .b_rdata(pt_b_rdata[0]),
+    .bist(bist_pt0),
+    .bist_rsp(bist_rsp_pt0)
+  );
+
+  crf_sram_2p #(.DEPTH(512), .WIDTH(16)) u_pt1 (
+    .clk(clk),
+    .bist_clk(bist_clk),
+    .a_men(parent_read[1]),
+    .a_wen(1'b0),
+    .a_ren(parent_read[1]),
+    .a_addr(neighbour_label[1]),
+    .a_din('0),
+    .a_rdata(pt_a_rdata[1]),
+    .b_men(pt_write),
+    .b_wen(pt_write),
+    .b_ren(1'b0),
+    .b_addr(pt_write_address),
+    .b_din(16'(pt_write_data)),
+    .b_rdata(pt_b_rdata[1]),
+    .bist(bist_pt1),
+    .bist_rsp(bist_rsp_pt1)
+  );
+
+  // hit link stalls
+  logic [2:0] in_flight;
+
+  always_comb begin
+    in_flight = '0;
+    for (int stage = 0; stage < STAGES; stage++) begin
+      in_flight = in_flight + 3'(stage_valid[stage]);
+    end
+  end
+
+  assign in_ready = accum_room
+                    && free_count > 10'(in_flight)
+                    && !(at_event_start && events_open == 2'd2);
+
+  assign busy = (|stage_valid) || closed_valid || (|pending[0]) || (|pending[1]) || (|slot_ended);
+
+  // checks
+  always_ff @(posedge clk) begin
+    assert (!select_first || prefetch_count != 2'd0)
+      else $error("crf_labeler: no free label prefetched for a new cluster");
+    assert (!tail_write || tail_count[write_age] < 3'(TAIL))
+      else $error("crf_labeler: tail buffer overflow");
+    assert (!(rb_read[0] && rb_write_here[0]) && !(rb_read[1] && rb_write_here[1]))
+      else $error("crf_labeler: row buffer read and written in one cycle");
+  end
+
+endmodule
