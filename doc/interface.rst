@@ -204,7 +204,7 @@ Header beat:
 ======= =============== =====================================================
 Bits    Field           Meaning
 ======= =============== =====================================================
-3:0     event           event number of the hit link
+3:0     event           event sequence number (see below)
 7:4     kind            1
 8       in_roi          inside an ROI, or its event overflowed the ROI store
 9       scored          the network scored it
@@ -215,6 +215,11 @@ Bits    Field           Meaning
 ======= =============== =====================================================
 
 The second beat carries record bits 63:0 and the third record bits 127:64.
+A cluster's record carries no event number. Its header holds the hit link's
+event number of the first event after the links were last aligned, plus the
+number of trailers sent since, modulo 16. That equals the hit link's event
+number while the sender increases it by one per event. The trailer always
+carries the number that the hit link gave.
 
 Trailer beat:
 

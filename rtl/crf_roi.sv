@@ -1,0 +1,258 @@
+// ROI store and overlap test
+
+module crf_roi
+  import crf_pkg::*;
+(
+  input  logic clk,
+  input  logic gated_clk,
+  input  logic rst_n,
+  input  logic gated_on,
+  input  logic core_ready,
+
+  input  logic roi_valid,
+  output logic roi_ready,
+  input  logic [47:0] roi_data,
+  output logic link_pending,
+
+  output logic sync_valid,
+  output logic [EVENT_W-1:0] sync_event,
+  input  logic sync_skip,
+  input  logic hits_aligned,
+
+  input  logic in_valid,
+  output logic in_ready,
+  input  logic [127:0] in_entry,
+
+  output logic out_valid,
+  input  logic out_ready,
+  output item_t out_item,
+
+  output logic count_roi_overflow,
+  output logic count_event_mismatch,
+  output logic busy
+);
+
+  typedef enum logic [2:0] {
+    DISCARD,
+    ALIGN,
+    SKIP,
+    LOAD,
+    HOLD
+  } link_state_t;
+
+  // link words, registered at the pins and buffered on the ungated clock
+  logic pin_valid;
+  roi_t pin_word;
+  logic [1:0] held;
+  roi_t head;
+  roi_t tail;
+  logic push;
+  logic pop;
+  logic [1:0] held_next;
+  logic head_valid;
+  logic take;
+
+  link_state_t state;
+  logic wants_word;
+
+  assign head_valid = held != 2'd0;
+  assign wants_word = state == DISCARD || state == SKIP || state == LOAD;
+  assign take = head_valid && wants_word;
+  assign push = pin_valid;
+  assign pop = take && gated_on;
+  assign held_next = held + 2'(push) - 2'(pop);
+  assign link_pending = take;
+
+  always_ff @(posedge clk) begin
+    pin_word <= roi_t'(roi_data);
+  end
+
+  // keep room for the word at the pins and one more, because roi_ready is a register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+      roi_ready <= 1'b0;
+      held <= 2'd0;
+    end else begin
+      pin_valid <= roi_valid && roi_ready;
+      roi_ready <= core_ready && (3'(held_next) + 3'(roi_ready) < 3'd2);
+      held <= held_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      if (held == 2'd2) begin
+        head <= tail;
+      end else begin
+        head <= pin_word;
+      end
+      if (held == 2'd2 && push) begin
+        tail <= pin_word;
+      end
+    end else if (push) begin
+      if (held == 2'd0) begin
+        head <= pin_word;
+      end else begin
+        tail <= pin_word;
+      end
+    end
+  end
+
+  // ROI store
+  logic [ROIS-1:0] live;
+  logic [4:0] stored;
+  logic overflow;
+  logic [EVENT_W-1:0] store_event;
+  logic [COORD_W-1:0] column_min [ROIS];
+  logic [COORD_W-1:0] column_max [ROIS];
+  logic [COORD_W-1:0] row_min [ROIS];
+  logic [COORD_W-1:0] row_max [ROIS];
+  logic [EVENT_W-1:0] hit_event;
+  logic release_store;
+
+  // entry pipeline
+  logic entry_valid;
+  logic [127:0] entry;
+  record_t record;
+  marker_t marker;
+  logic is_marker;
+  logic advance;
+  logic [ROIS-1:0] overlap;
+
+  assign record = record_t'(entry);
+  assign marker = marker_t'(entry);
+  assign is_marker = record.count == '0;
+  assign advance = entry_valid && state == HOLD && (!out_valid || out_ready);
+  assign release_store = advance && is_marker;
+  assign in_ready = !entry_valid || advance;
+
+  // follow the link through resynchronisation and loading
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= DISCARD;
+      sync_valid <= 1'b0;
+      hit_event <= '0;
+    end else begin
+      sync_valid <= 1'b0;
+      case (state)
+        DISCARD: begin
+          if (take && head.last) begin
+            state <= ALIGN;
+          end
+        end
+        ALIGN: begin
+          if (sync_valid && sync_skip) begin
+            state <= SKIP;
+          end else if (sync_valid && hits_aligned) begin
+            state <= LOAD;
+            hit_event <= head.event_number;
+          end else begin
+            sync_valid <= head_valid;
+          end
+        end
+        SKIP: begin
+          if (take && head.last) begin
+            state <= ALIGN;
+          end
+        end
+        LOAD: begin
+          if (take && head.last) begin
+            state <= HOLD;
+          end
+        end
+        default: begin
+          if (release_store) begin
+            state <= LOAD;
+          end
+        end
+      endcase
+      if (release_store) begin
+        hit_event <= marker.event_number + 1'b1;
+      end
+    end
+  end
+
+  assign sync_event = head.event_number;
+
+  // load rectangles, and count those past the store as overflow
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= '0;
+      stored <= '0;
+      overflow <= 1'b0;
+    end else if (release_store) begin
+      live <= '0;
+      stored <= '0;
+      overflow <= 1'b0;
+    end else if (state == LOAD && take && !head.empty) begin
+      if (stored == 5'(ROIS)) begin
+        overflow <= 1'b1;
+      end else begin
+        live[stored[3:0]] <= head.column_min <= head.column_max && head.row_min <= head.row_max;
+        stored <= stored + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (state == LOAD && take && head.last) begin
+      store_event <= head.event_number;
+    end
+    if (state == LOAD && take && !head.empty && !stored[4]) begin
+      column_min[stored[3:0]] <= head.column_min;
+      column_max[stored[3:0]] <= head.column_max;
+      row_min[stored[3:0]] <= head.row_min;
+      row_max[stored[3:0]] <= head.row_max;
+    end
+  end
+
+  // compare the bounding box with every stored rectangle
+  always_comb begin
+    for (int i = 0; i < ROIS; i++) begin
+      overlap[i] = live[i]
+                   && record.column_min <= column_max[i]
+                   && record.column_max >= column_min[i]
+                   && record.row_min <= row_max[i]
+                   && record.row_max >= row_min[i];
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      if (in_valid && in_ready) begin
+        entry_valid <= 1'b1;
+      end else if (advance) begin
+        entry_valid <= 1'b0;
+      end
+      if (advance) begin
+        out_valid <= 1'b1;
+      end else if (out_ready) begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (in_valid && in_ready) begin
+      entry <= in_entry;
+    end
+    if (advance) begin
+      out_item.entry <= entry;
+      out_item.in_roi <= !is_marker && (overflow || |overlap);
+      out_item.roi_overflow <= is_marker && overflow;
+      out_item.event_mismatch <= is_marker && marker.event_number != store_event;
+      out_item.event_number <= is_marker ? marker.event_number : hit_event;
+    end
+  end
+
+  assign count_roi_overflow = out_valid && out_ready && out_item.roi_overflow;
+  assign count_event_mismatch = out_valid && out_ready && out_item.event_mismatch;
+
+  assign busy = entry_valid || out_valid || state == HOLD || sync_valid || (state == ALIGN && head_valid)
+                || pin_valid || head_valid;
+
+endmodule
