@@ -1,0 +1,227 @@
+Floorplan of mayenne-crf
+========================
+
+The block is an L. The chip's link serializer takes the north-east quarter
+of the bounding box, so the block holds nothing there. The die and the core
+are real rectilinear shapes: the DEF outline has six vertices, and the
+placement rows exist only inside the L. No blockage stands in for the notch.
+
+The data flows west to east. Hits enter on the west edge of the north-west
+quarter, where the labeler sits between its row buffers and parent tables.
+The accumulators and the queue fill the south-west, and the classifier lanes
+and the output stage fill the south-east, below the notch. AHB-Lite, test,
+clock and reset pins enter at the centre of the south edge.
+
+Outline
+-------
+
+Every figure of the outline is set once, in ``flow/config.mk``
+(``BLOCK_WIDTH``, ``BLOCK_HEIGHT``, ``NOTCH_WIDTH``, ``NOTCH_HEIGHT`` and
+``BLOCK_MARGIN``). The die and core polygons are derived from them, so you
+change the outline there and nowhere else.
+
+The width is set by the south edge, which must carry AC0, AC1 and WT1 side
+by side with the pin gap between them:
+
+=========================================== ============
+Item on the south edge                      Width (um)
+=========================================== ============
+Core margin, west                           10
+AC0 and AC1 with a 40 um gap                1411.0
+Pin gap (112 pins at 1.92 um, plus halos)   264
+WT1                                         784.5
+Output column against the east edge         80
+Core margin, east                           10
+Total, rounded                              2560
+=========================================== ============
+
+The height then follows from the utilization target. The 12 SRAMs take
+1.335 mm2 and the cells are planned at 0.80 mm2 after the clock tree and
+repair, so 53% needs a core of 2.135 / 0.53 = 4.03 mm2. The core of the L
+is the core rectangle less the notch:
+
+  A = (W - 2m)(H - 2m) - (W/2)(H/2)
+
+With W = 2560 um and m = 10 um this gives H = 2147 um. The height is
+rounded to 2144 um so that the notch is exactly 1280 x 1072 um.
+
+=========================== =============
+Quantity                    Value
+=========================== =============
+Bounding box                2560 x 2144 um
+Notch (north-east quarter)  1280 x 1072 um
+Core margin                 10 um
+L-shaped core area          4.023 mm2
+SRAM area                   1.335 mm2
+Planned cell area           0.80 mm2
+Planned utilization         53.1%
+=========================== =============
+
+The outline is an estimate until RTL freeze, when it is fixed from the
+synthesized cell area.
+
+SRAM placement
+--------------
+
+``flow/macros.tcl`` finds each SRAM by its unit path and master, places it
+in R0 or MX on the site and row grid, and fails if a macro leaves the core
+or overlaps another. Every SRAM has its pins on one long edge, so R0 turns
+the pins south and MX turns them north.
+
+====== ================= ============ ====================================
+Macro  Region            Orientation  Pins face
+====== ================= ============ ====================================
+RB0-1  north edge, NW    R0           south, into the labeler channel
+PT0-1  below RB, NW      MX           north, into the labeler channel
+AC0-1  south edge, SW    MX           north, into the merge channel
+AC2-3  above AC0-1       R0           south, into the merge channel
+CQ0-1  above AC2-3       MX           north, toward closing and features
+WT0    under the notch   R0           south, into the lanes
+WT1    south edge, SE    MX           north, into the lanes
+====== ================= ============ ====================================
+
+No cell is placed within 40 um of a macro (``MACRO_PLACE_HALO``). IHP SRAMs
+stacked with 40 um channels have failed global routing, while a 40 um halo
+on each side has passed, so the channels that carry logic are wider:
+
+================= ========== ==========================================
+Channel           Width (um) Holds
+================= ========== ==========================================
+Labeler           200        labeler logic between RB and PT
+Merge             180        accumulator merge slices between AC rows
+Side by side      40         routing only
+East column       80         routing and the output stage edge
+================= ========== ==========================================
+
+Pins
+----
+
+``flow/pins.tcl`` spreads each group around a centre that it derives from
+the SRAM sizes and the channels above. West and east pins are on Metal3 at
+1.68 um (four tracks), south pins on Metal2 at 1.92 um. A port that no group
+claims stops the flow.
+
+=============== ======== ======= ===========================================
+Ports           Edge     Count   Window
+=============== ======== ======= ===========================================
+``hit_*``       west     34      centred on the labeler channel (y 1814)
+``roi_*``       west     50      above the queue macros (y 889)
+``m_axis_*``    east     67      between WT1 and WT0 (y 536)
+``ahb_*``,      south    112     between AC1 and WT1 (x 1553)
+test, clocks,
+resets
+=============== ======== ======= ===========================================
+
+Power
+-----
+
+The block has one supply. VDD also feeds each SRAM's ``VDDARRAY!`` pins.
+Metal1 rails follow the rows and reach a TopMetal1 mesh (3 um stripes, VDD
+and VSS 15 um apart, 30 um pitch) through via stacks. Over each SRAM a
+Metal5 grid (1.6 um stripes at 20 um) crosses the macro's Metal4 supply pins
+and joins the mesh. Metal5 is kept out of the cell grid, because the grid
+generator cannot join the rails to Metal5 stripes that run parallel to them.
+TopMetal2 is left to the chip grid.
+
+The chip grid feeds each rail through five TopMetal1 taps, three on the
+south edge and two on the north edge of the north-west quarter. They are the
+block's only supply pins, and the flow writes them to
+``supply_taps.toml`` in the results folder, in the form that sign-off takes
+as power sources:
+
+====== ===================================================================
+Rail   Tap centres (x, y in um)
+====== ===================================================================
+VDD    (421.08, 0.82) (1291.08, 0.82) (2131.08, 0.82) (331.08, 2143.18)
+       (961.08, 2143.18)
+VSS    (436.08, 0.82) (1276.08, 0.82) (2146.08, 0.82) (316.08, 2143.18)
+       (946.08, 2143.18)
+====== ===================================================================
+
+Scan
+----
+
+After the floorplan and before the power grid, ``flow/scan_swap.tcl``
+replaces every flop with its scan twin (``sg13g2_dfrbpq_1`` by
+``sg13g2_sdfrbpq_1``) and ties each scan enable to ``scan_en``. The swap
+must come before the grid, because later swaps fail on this kit.
+
+After the first global placement, ``flow/scan_stitch.tcl`` sorts the flops
+by clock domain from the timing graph and orders them along 40 um bands in
+alternating directions. The core domain is cut into chains 0 to 6 of equal
+length and the ``hclk`` domain makes chain 7, so no chain crosses a domain
+and no lockup latch is needed. A synchronizer's first stage is always
+followed by its own second stage, so no chain ends on it. The chains run
+from ``scan_in[i]`` to ``scan_out[i]`` and replace the constant that the RTL
+drives onto ``scan_out``. The order is written to ``scan_chains.rpt``.
+
+Checks
+------
+
+The flow stops on a constraint that matches nothing (floorplan), an
+unconstrained endpoint (after stitching), an illegal macro (macro
+placement), an unconnected supply pin or grid (power grid and detailed
+placement) and a placement violation.
+
+``scripts/check_floorplan.py`` reads the placed DEF and ``flow/config.mk``
+and fails unless every target below holds:
+
+* Utilization (cells and SRAMs over the L-shaped core) lies between 40% and
+  60% until RTL freeze, and within 1% of 53% with ``--freeze``.
+* No instance lies in the notch, and every instance is placed.
+* Every SRAM is in R0 or MX, on the manufacturing grid, with its pins facing
+  the side given above.
+* Every port is on its edge, in its window and on its layer.
+* ``MAX_ROUTING_LAYER`` is TopMetal1.
+* Each rail has its five TopMetal1 taps, three south and two north-west.
+* Every register is a scan flop in one of eight chains, chain 7 clocked by
+  ``hclk`` and the rest by ``clk``, with every synchronizer first stage
+  followed by its second stage.
+
+The check was seen to fail on a copy of the placed DEF with AC0 turned from
+MX to R0 and ``hit_valid`` moved to y = 500 um (``AC0 ... faces its pins
+south, planned north`` and ``port hit_valid ... is off its west edge
+window``).
+
+Running
+-------
+
+You run the flow through detailed placement, the check and the picture
+with::
+
+  make -f flow/flow.mk place
+  make -f flow/flow.mk check-floorplan
+  make -f flow/flow.mk layout-picture
+
+The tools and their versions are listed in ``tools/README.rst``. The flow
+works in ``build/flow``, and ``place`` ends by writing ``3_place.def`` for
+``signoff run signoff/mayenne_crf.toml --early`` and for the picture.
+
+First placement
+---------------
+
+The first full netlist is 2.7 times the planned cell area, so the outline
+does not hold it yet. The floorplan steps took 7 s and placement 39 s of
+tool time on 8 threads, and the whole run from the netlist to the placed
+DEF under two minutes.
+
+=================================== =============== ==================
+Figure                              Plan            First placement
+=================================== =============== ==================
+Standard cells                      32,000          113,349 (synthesis)
+Registers                           \-              18,165
+Cell area after repair              0.80 mm2        2.127 mm2
+Utilization over the L              53%             86.1%
+Global placement overflow           \-              0.10
+Worst setup slack, ``clk`` (slow)   \-              -5.11 ns
+Total negative slack (slow)         \-              -3,486 ns
+Worst hold slack (slow)             \-              -0.50 ns
+=================================== =============== ==================
+
+The slack figures hold ``scan_en`` and ``test_mode`` at 0, with wires
+estimated from the placement. The worst paths run from the parent table
+read data through compare-and-select to the labeler's write-back registers
+(``write_loser``, ``write_merge``, ``write_label``). With the test controls
+free, as the flow times them, ``scan_en`` still drives all 18,165 scan
+enables unbuffered (-682 ns), because repair found no room for its buffer
+tree at this utilization. The check script fails on the utilization alone.

@@ -1,0 +1,84 @@
+# mayenne_crf flow settings
+
+ifndef PROJECT_DIR
+PROJECT_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
+export PROJECT_DIR
+export FLOW_DIR = $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = mayenne_crf
+export DESIGN_NICKNAME = mayenne_crf
+export PLATFORM = ihp-sg13g2
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/mayenne_crf.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+
+# Leave scan_en and test_mode free, so that shift paths get hold repair
+export TEST_CONTROLS_FREE = 1
+
+# SRAM views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS = RM_IHPSG13_2P_512x16_c2_bm_bist \
+               RM_IHPSG13_2P_512x32_c2_bm_bist \
+               RM_IHPSG13_2P_256x32_c2_bm_bist \
+               RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# Outline
+# The north-east quarter of the bounding box belongs to the link
+# serializer, so the block is an L. Every figure below is in microns.
+export BLOCK_WIDTH = 2560
+export BLOCK_HEIGHT = 2144
+export NOTCH_WIDTH = 1280
+export NOTCH_HEIGHT = 1072
+export BLOCK_MARGIN = 10
+export TARGET_UTILIZATION = 53
+
+outline = $(shell awk -v w=$(BLOCK_WIDTH) -v h=$(BLOCK_HEIGHT) -v nw=$(NOTCH_WIDTH) \
+  -v nh=$(NOTCH_HEIGHT) -v m=$(1) 'BEGIN { \
+  printf "%g %g %g %g %g %g %g %g %g %g %g %g", \
+  m, m, w-m, m, w-m, h-nh-m, w-nw-m, h-nh-m, w-nw-m, h-m, m, h-m }')
+export DIE_AREA = $(call outline,0)
+export CORE_AREA = $(call outline,$(BLOCK_MARGIN))
+
+# Floorplan
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 40 40
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+export SUPPLY_TAPS_FILE = $(RESULTS_DIR)/supply_taps.toml
+
+# Macro channels
+# The halo is kept free of cells on every side of each SRAM. The channels
+# between facing pin edges also hold the logic that those pins serve.
+export MACRO_GAP = 40
+export LABELER_CHANNEL = 200
+export MERGE_CHANNEL = 180
+export EAST_COLUMN = 80
+
+# Routing layers
+# TopMetal2 belongs to the chip grid.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# Placement
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placement_check.tcl
+export SCAN_CHAINS = 8
+export SCAN_FABRIC_CHAIN = 7
+export SCAN_FABRIC_CLOCK = hclk

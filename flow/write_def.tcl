@@ -1,0 +1,5 @@
+# Layout export
+
+read_db $::env(DESIGN_ODB)
+write_def $::env(DESIGN_DEF)
+write_verilog $::env(DESIGN_NETLIST)
