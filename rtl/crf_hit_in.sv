@@ -25,7 +25,7 @@ module crf_hit_in
   output logic busy
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 6;
 
   typedef enum logic [1:0] {
     DISCARD,

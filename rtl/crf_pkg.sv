@@ -55,7 +55,7 @@ package crf_pkg;
 
   // end-of-event marker, carried in a queue entry whose count field is zero
   typedef struct packed {
-    logic [67:0] reserved;
+    logic [76:0] reserved;
     logic roi_overflow;
     logic order_error;
     logic [15:0] hits;

@@ -174,7 +174,7 @@ module mayenne_crf
 
   // labeler and accumulator work in lockstep and share one gate
   crf_unit_gate u_front_gate (
-    .clk(clk), .rst_n(core_rst_n), .wake(labeler_busy || accum_busy || hit_word_valid), .scan_en(scan_en),
+    .clk(clk), .rst_n(core_rst_n), .wake(labeler_busy || accum_busy || hit_in_busy), .scan_en(scan_en),
     .enabled(labeler_on), .gated_clk(labeler_clk)
   );
 

@@ -1,0 +1,434 @@
+// Cluster record accumulator
+
+module crf_accum
+  import crf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic bist_clk,
+
+  input  logic update_valid,
+  input  update_t update,
+  output logic room,
+
+  input  logic closed_valid,
+  output logic closed_ready,
+  input  closed_t closed,
+
+  output logic free_valid,
+  output logic [LABEL_W-1:0] free_label,
+
+  output logic out_valid,
+  input  logic out_ready,
+  output logic [127:0] out_entry,
+
+  input  bist_req_t bist_ac0,
+  input  bist_req_t bist_ac1,
+  input  bist_req_t bist_ac2,
+  input  bist_req_t bist_ac3,
+  output bist_rsp_t bist_rsp_ac0,
+  output bist_rsp_t bist_rsp_ac1,
+  output bist_rsp_t bist_rsp_ac2,
+  output bist_rsp_t bist_rsp_ac3,
+
+  output logic busy
+);
+
+  // the labeler may still send 8 updates after room falls
+  localparam int DEPTH = 16;
+  localparam int IN_FLIGHT = 8;
+  localparam int OUT_DEPTH = 2;
+  localparam int PRODUCT_W = TOT_W + COORD_W;
+
+  // start a new label from the neutral record of the merge
+  localparam record_t EMPTY = '{
+    column_moment: '0,
+    row_moment: '0,
+    column_max: '0,
+    column_min: '1,
+    row_max: '0,
+    row_min: '1,
+    charge: '0,
+    count: '0
+  };
+
+  // buffer the updates
+  update_t pending [DEPTH];
+  logic [3:0] write_pointer;
+  logic [3:0] read_pointer;
+  logic [4:0] pending_count;
+  logic [4:0] pending_next;
+  logic bypass;
+  logic push;
+  update_t head;
+  logic head_valid;
+
+  // plan port A
+  logic loser_read_done;
+  logic loser_phase;
+  logic pop;
+  logic head_reads;
+  logic [LABEL_W-1:0] read_address;
+  logic read_enable;
+
+  // order the closed tokens
+  logic token_waiting;
+  logic [4:0] token_ahead;
+  logic [4:0] ahead;
+  logic ordered;
+  logic [2:0] outstanding;
+  logic take;
+
+  // read the record
+  logic fetch_write;
+  logic fetch_token;
+  logic fetch_first;
+  logic fetch_carry;
+  logic [LABEL_W-1:0] fetch_read_address;
+  logic [LABEL_W-1:0] fetch_label;
+  logic [COORD_W-1:0] fetch_row;
+  logic [COORD_W-1:0] fetch_column;
+  logic [TOT_W-1:0] fetch_tot;
+  closed_t fetch_closed;
+
+  // merge
+  logic merge_write;
+  logic merge_token;
+  logic merge_first;
+  logic merge_carry;
+  logic merge_from_write;
+  logic [1:0] merge_from_recent;
+  logic [LABEL_W-1:0] merge_label;
+  logic [COORD_W-1:0] merge_row;
+  logic [COORD_W-1:0] merge_column;
+  logic [TOT_W-1:0] merge_tot;
+  logic [PRODUCT_W-1:0] merge_row_moment;
+  logic [PRODUCT_W-1:0] merge_column_moment;
+  closed_t merge_closed;
+  logic [127:0] stored;
+  record_t newest;
+  record_t pixel;
+  record_t old;
+  record_t addend;
+  record_t result;
+  marker_t marker;
+
+  // keep the last three writes for forwarding
+  logic write_valid;
+  logic [LABEL_W-1:0] write_address;
+  record_t write_record;
+  logic recent_valid;
+  logic [LABEL_W-1:0] recent_address;
+  record_t recent_record [2];
+
+  // buffer the read-outs
+  logic [127:0] out_buffer [OUT_DEPTH];
+  logic out_write_pointer;
+  logic out_read_pointer;
+  logic [1:0] out_count;
+  logic out_take;
+
+  // take the update straight from the port when the FIFO is empty
+  assign bypass = pending_count == '0;
+  assign head = bypass ? update : pending[read_pointer];
+  assign head_valid = !bypass || update_valid;
+
+  // read the loser of a merge first, then the winner
+  assign loser_phase = head_valid && head.merge && !loser_read_done;
+  assign pop = head_valid && !loser_phase;
+  assign head_reads = loser_phase || (pop && !head.first);
+  assign push = update_valid && !(bypass && pop);
+  assign pending_next = pending_count + 5'(push) - 5'(pop && !bypass);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      pending[write_pointer] <= update;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      pending_count <= '0;
+      loser_read_done <= 1'b0;
+      room <= 1'b1;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (pop && !bypass) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      pending_count <= pending_next;
+      loser_read_done <= loser_phase;
+      room <= 5'(DEPTH) - pending_next >= 5'(IN_FLIGHT);
+    end
+  end
+
+  // count the updates that arrived before the waiting token, its own cycle included
+  assign ahead = token_waiting ? token_ahead : pending_count + 5'(update_valid);
+  assign ordered = ahead == '0;
+
+  // take a root in a free port-A slot, a marker whenever the output has room
+  assign outstanding = 3'(out_count) + 3'(fetch_token) + 3'(merge_token);
+  assign closed_ready = outstanding < 3'(OUT_DEPTH) && (closed.marker || (!head_reads && ordered));
+  assign take = closed_valid && closed_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_waiting <= 1'b0;
+      token_ahead <= '0;
+    end else begin
+      token_waiting <= closed_valid && !closed_ready;
+      token_ahead <= ahead - 5'(pop && ahead != '0);
+    end
+  end
+
+  // skip a read that meets the write of the same label, forwarding serves it
+  assign read_address = head_reads ? (loser_phase ? head.loser : head.label) : closed.label;
+  assign read_enable = (head_reads || (take && !closed.marker))
+                       && !(write_valid && write_address == read_address);
+
+  // start the read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_write <= 1'b0;
+      fetch_token <= 1'b0;
+    end else begin
+      fetch_write <= pop;
+      fetch_token <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_first <= head.first && !loser_phase;
+    fetch_carry <= head.merge && !loser_phase;
+    fetch_read_address <= read_address;
+    fetch_label <= head.label;
+    fetch_row <= head.row;
+    fetch_column <= head.column;
+    fetch_tot <= head.tot;
+    fetch_closed <= closed;
+  end
+
+  // multiply the pixel moments and choose the forwarding source
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_write <= 1'b0;
+      merge_token <= 1'b0;
+      merge_from_write <= 1'b0;
+      merge_from_recent <= '0;
+    end else begin
+      merge_write <= fetch_write;
+      merge_token <= fetch_token;
+      merge_from_write <= merge_write && merge_label == fetch_read_address;
+      merge_from_recent[0] <= write_valid && write_address == fetch_read_address;
+      merge_from_recent[1] <= recent_valid && recent_address == fetch_read_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merge_first <= fetch_first;
+    merge_carry <= fetch_carry;
+    merge_label <= fetch_label;
+    merge_row <= fetch_row;
+    merge_column <= fetch_column;
+    merge_tot <= fetch_tot;
+    merge_row_moment <= PRODUCT_W'(fetch_tot) * PRODUCT_W'(fetch_row);
+    merge_column_moment <= PRODUCT_W'(fetch_tot) * PRODUCT_W'(fetch_column);
+    merge_closed <= fetch_closed;
+  end
+
+  // pick the newest copy of the label that was read, the three latest writes first
+  always_comb begin
+    if (merge_from_write) begin
+      newest = write_record;
+    end else if (merge_from_recent[0]) begin
+      newest = recent_record[0];
+    end else if (merge_from_recent[1]) begin
+      newest = recent_record[1];
+    end else begin
+      newest = stored;
+    end
+  end
+
+  // turn the pixel into a record
+  assign pixel.count = COUNT_W'(1);
+  assign pixel.charge = CHARGE_W'(merge_tot);
+  assign pixel.row_min = merge_row;
+  assign pixel.row_max = merge_row;
+  assign pixel.column_min = merge_column;
+  assign pixel.column_max = merge_column;
+  assign pixel.row_moment = MOMENT_W'(merge_row_moment);
+  assign pixel.column_moment = MOMENT_W'(merge_column_moment);
+
+  // add the loser and pixel, held in the write register, to the winner
+  assign old = merge_first ? EMPTY : newest;
+  assign addend = merge_carry ? write_record : pixel;
+
+  crf_accum_merge u_merge (
+    .a(old),
+    .b(addend),
+    .sum(result)
+  );
+
+  // write back
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      recent_valid <= 1'b0;
+    end else begin
+      write_valid <= merge_write;
+      recent_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_address <= merge_label;
+    write_record <= result;
+    recent_address <= write_address;
+    recent_record[0] <= write_record;
+    recent_record[1] <= recent_record[0];
+  end
+
+  // build the end-of-event marker
+  assign marker.reserved = '0;
+  assign marker.roi_overflow = 1'b0;
+  assign marker.order_error = merge_closed.order_error;
+  assign marker.hits = merge_closed.hits;
+  assign marker.clusters = merge_closed.clusters;
+  assign marker.event_number = merge_closed.event_number;
+  assign marker.zero = '0;
+
+  // send the read-outs to the queue
+  assign out_valid = out_count != '0;
+  assign out_entry = out_buffer[out_read_pointer];
+  assign out_take = out_valid && out_ready;
+
+  always_ff @(posedge clk) begin
+    if (merge_token) begin
+      out_buffer[out_write_pointer] <= merge_closed.marker ? 128'(marker) : newest;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_write_pointer <= 1'b0;
+      out_read_pointer <= 1'b0;
+      out_count <= '0;
+      free_valid <= 1'b0;
+      free_label <= '0;
+    end else begin
+      if (merge_token) begin
+        out_write_pointer <= !out_write_pointer;
+      end
+      if (out_take) begin
+        out_read_pointer <= !out_read_pointer;
+      end
+      out_count <= out_count + 2'(merge_token) - 2'(out_take);
+      free_valid <= merge_token && !merge_closed.marker;
+      free_label <= merge_closed.label;
+    end
+  end
+
+  // report pending work to the clock gate
+  assign busy = pending_count != '0
+                || loser_read_done
+                || token_waiting
+                || fetch_write
+                || fetch_token
+                || merge_write
+                || merge_token
+                || write_valid
+                || out_valid
+                || free_valid;
+
+  // store one 32-bit slice of the record per macro
+  crf_sram_2p #(.DEPTH(LABELS), .WIDTH(32)) u_ac0 (
+    .clk(clk),
+    .bist_clk(bist_clk),
+    .a_men(read_enable),
+    .a_wen(1'b0),
+    .a_ren(1'b1),
+    .a_addr(read_address),
+    .a_din('0),
+    .a_rdata(stored[31:0]),
+    .b_men(write_valid),
+    .b_wen(1'b1),
+    .b_ren(1'b0),
+    .b_addr(write_address),
+    .b_din(write_record[31:0]),
+    .b_rdata(),
+    .bist(bist_ac0),
+    .bist_rsp(bist_rsp_ac0)
+  );
+
+  crf_sram_2p #(.DEPTH(LABELS), .WIDTH(32)) u_ac1 (
+    .clk(clk),
+    .bist_clk(bist_clk),
+    .a_men(read_enable),
+    .a_wen(1'b0),
+    .a_ren(1'b1),
+    .a_addr(read_address),
+    .a_din('0),
+    .a_rdata(stored[63:32]),
+    .b_men(write_valid),
+    .b_wen(1'b1),
+    .b_ren(1'b0),
+    .b_addr(write_address),
+    .b_din(write_record[63:32]),
+    .b_rdata(),
+    .bist(bist_ac1),
+    .bist_rsp(bist_rsp_ac1)
+  );
+
+  crf_sram_2p #(.DEPTH(LABELS), .WIDTH(32)) u_ac2 (
+    .clk(clk),
+    .bist_clk(bist_clk),
+    .a_men(read_enable),
+    .a_wen(1'b0),
+    .a_ren(1'b1),
+    .a_addr(read_address),
+    .a_din('0),
+    .a_rdata(stored[95:64]),
+    .b_men(write_valid),
+    .b_wen(1'b1),
+    .b_ren(1'b0),
+    .b_addr(write_address),
+    .b_din(write_record[95:64]),
+    .b_rdata(),
+    .bist(bist_ac2),
+    .bist_rsp(bist_rsp_ac2)
+  );
+
+  crf_sram_2p #(.DEPTH(LABELS), .WIDTH(32)) u_ac3 (
+    .clk(clk),
+    .bist_clk(bist_clk),
+    .a_men(read_enable),
+    .a_wen(1'b0),
+    .a_ren(1'b1),
+    .a_addr(read_address),
+    .a_din('0),
+    .a_rdata(stored[127:96]),
+    .b_men(write_valid),
+    .b_wen(1'b1),
+    .b_ren(1'b0),
+    .b_addr(write_address),
+    .b_din(write_record[127:96]),
+    .b_rdata(),
+    .bist(bist_ac3),
+    .bist_rsp(bist_rsp_ac3)
+  );
+
+  // check the labeler's side of the interface
+  always_ff @(posedge clk) begin
+    if (update_valid) begin
+      assert (!update.merge || update.loser != update.label)
+        else $error("crf_accum: label %0d merged into itself", update.label);
+      assert (!push || pending_count != 5'(DEPTH) || (pop && !bypass))
+        else $error("crf_accum: update FIFO overflow");
+    end
+  end
+
+endmodule
