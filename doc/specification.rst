@@ -120,10 +120,11 @@ The pipeline has seven stages: hit register, row-buffer read, row-buffer data,
 parent read, parent data, compare-and-select, write-back. From parent read to
 write-back is at most four cycles. A pixel's row-buffer read cannot see the
 previous-row pixels of the five cycles before it, because their write-back has
-not landed yet. Compare-and-select therefore also compares the pixel's
-position with the results of the last five pixels, and takes the left
-neighbour from the previous pixel's result in the same cycle. That left
-neighbour loop is the single-cycle loop of the labeler.
+not landed yet. At the parent-data stage the pixel's position is therefore
+also compared with the results of the last five pixels, as they will stand
+one cycle later. Compare-and-select then only chooses among the candidates,
+and takes the left neighbour from the previous pixel's result in the same
+cycle. That left-neighbour loop is the single-cycle loop of the labeler.
 
 The last pixels of a row would write the row buffer while the first pixels of
 the next row read it on both ports. Those pixels write a tail buffer in flops
@@ -136,25 +137,34 @@ both copies writes each link, root to root, and writes ``parent[x] = x`` when
 label ``x`` is allocated. A find result can be a label that lost a union
 after the parent entry was written. A link table in flops holds, for every
 link made in the current and the previous row, the losing label and its
-present root, and is kept flat on each new link. Compare-and-select replaces a
-find result by its present root from that table, and by the links of the last
-cycles that are still in flight, so every find ends after one read.
+present root, and is kept flat on each new link. Every label in a row buffer
+was a root when it was written, so the table is looked up by that label at the
+parent-data stage, corrected by the link of the same cycle, and registered.
+On a miss the parent read gives the root. Compare-and-select corrects the
+candidates by the link of the last cycle only, so every find ends after one
+read.
 
 The link table is direct-mapped by label: 512 entries. A label can lose a
 union only while it is a root, and it stays out of the pool until its link
 has aged out, so there can never be more live links than labels. The table
-can therefore never fill, and there is no stall for it. A smaller table
-indexed by arrival would need a bound on the links of two adjacent rows. A row
-of pixels at the even columns followed by a row at the odd columns already
-makes 255 links in one row, and a table smaller than the true bound would
-hang the hit link, because only a later row change can empty it.
+can therefore never fill, and there is no stall for it. A table indexed by
+arrival would need a bound on the links of two adjacent rows. An exhaustive
+search over every three-row pattern of widths 4 to 10, with the top row's runs
+taken as distinct clusters, gives at most half the width, reached by a row at
+the even columns followed by a row at the odd columns. At 512 columns that
+bound is 256 links, and a table below it would hang the hit link, because
+only a later row change can empty it. A 256-entry table keyed by label costs
+about as many cells as the direct-mapped one, which needs no key compare.
 
 Labels (9 bits, 512) come from a free pool, a bitmap in flops with a short
 prefetch so that one label can be allotted in every cycle. A cluster closes
 when a row passes without touching it, and every open cluster closes at the
 end of its event. A root returns to the pool once its record has been read
 out. A label that lost a union returns when its link ages out of the link
-table, two row changes after the union, or at the end of the event.
+table, two row changes after the union, or at the end of the event. When
+every label is taken and the pipeline is empty, the row change of the waiting
+pixel is sent ahead on its own, so that closing and aging run and free
+labels.
 
 Accumulator
 ~~~~~~~~~~~

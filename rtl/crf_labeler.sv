@@ -66,6 +66,8 @@ module crf_labeler
   word_t stage_word [STAGES];
   word_t in_word;
   logic accept;
+  logic row_step;
+  logic step;
 
   // event and row bookkeeping at the input
   logic at_event_start;
@@ -76,22 +78,25 @@ module crf_labeler
   logic slot;
   logic [1:0] events_open;
   logic load_marker;
+  logic hit_new_row;
 
   assign accept = in_valid && in_ready;
+  assign step = accept || row_step;
+  assign hit_new_row = !in_hit.empty && (since_event || in_hit.row != last_row);
 
   always_comb begin
-    in_word.pixel = !in_hit.empty;
-    in_word.last = in_hit.last;
+    in_word.pixel = !in_hit.empty && !row_step;
+    in_word.last = in_hit.last && !row_step;
     in_word.event_first = at_event_start;
-    in_word.new_row = !in_hit.empty && (since_event || in_hit.row != last_row);
+    in_word.new_row = hit_new_row;
     in_word.prev_valid = epoch_prev_valid;
-    if (in_word.new_row) begin
+    if (hit_new_row) begin
       in_word.prev_valid = !since_event && {1'b0, in_hit.row} == {1'b0, last_row} + 1'b1;
     end
     in_word.slot = slot ^ at_event_start;
     in_word.order_error = in_hit.empty && in_hit.tot[0];
     in_word.event_number = in_hit.event_number;
-    in_word.epoch = epoch + EPOCH_W'(in_word.new_row);
+    in_word.epoch = epoch + EPOCH_W'(hit_new_row);
     in_word.row = in_hit.row;
     in_word.column = in_hit.column;
     in_word.tot = in_hit.tot;
@@ -104,22 +109,24 @@ module crf_labeler
       epoch <= '0;
       epoch_prev_valid <= 1'b0;
       slot <= 1'b1;
-    end else if (accept) begin
-      at_event_start <= in_hit.last;
-      slot <= in_word.slot;
-      if (in_word.pixel) begin
+    end else if (step) begin
+      if (accept) begin
+        at_event_start <= in_hit.last;
+        slot <= in_word.slot;
+      end
+      if (!in_hit.empty) begin
         since_event <= 1'b0;
         epoch <= in_word.epoch;
         epoch_prev_valid <= in_word.prev_valid;
       end
-      if (in_hit.last) begin
+      if (accept && in_hit.last) begin
         since_event <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept && in_word.pixel) begin
+    if (step && !in_hit.empty) begin
       last_row <= in_hit.row;
     end
   end
@@ -137,12 +144,12 @@ module crf_labeler
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[STAGES-2:0], accept};
+      stage_valid <= {stage_valid[STAGES-2:0], step};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (step) begin
       stage_word[HIT] <= in_word;
     end
     for (int stage = 1; stage < STAGES; stage++) begin
@@ -166,7 +173,7 @@ module crf_labeler
   assign read_enable = stage_valid[RB_READ] && read_word.pixel && read_word.prev_valid;
   assign read_buffer = !read_word.epoch[0];
   assign read_right = read_word.column != LAST_COLUMN;
-  assign read_epoch_now = (stage_valid[RB_READ] && read_word.pixel) ? read_word.epoch : read_epoch;
+  assign read_epoch_now = (stage_valid[RB_READ] && read_word.new_row) ? read_word.epoch : read_epoch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,103 +268,184 @@ module crf_labeler
   end
 
   // parent data
+  word_t pdata_word;
   logic [1:0] pdata_neighbour;
   logic [1:0] pdata_forward;
   logic [LABEL_W-1:0] pdata_forward_label;
-  logic [1:0] select_neighbour;
-  logic [1:0] select_forward;
-  logic [LABEL_W-1:0] select_forward_label;
+  logic [1:0][LABEL_W-1:0] pdata_label;
+  logic pdata_has_left;
+  logic pdata_has_right;
+  logic [COORD_W-1:0] pdata_left_column;
+  logic [COORD_W-1:0] pdata_right_column;
+
+  assign pdata_word = stage_word[PT_DATA];
 
   always_ff @(posedge clk) begin
     if (stage_valid[PT_READ]) begin
       pdata_neighbour <= neighbour;
       pdata_forward <= parent_forward;
       pdata_forward_label <= pt_write_data;
-    end
-    if (stage_valid[PT_DATA]) begin
-      select_neighbour <= pdata_neighbour;
-      select_forward <= pdata_forward;
-      select_forward_label <= pdata_forward_label;
+      pdata_label <= neighbour_label;
     end
   end
 
-  // compare and select
+  // take the neighbour columns a stage early to keep the adders off the match
+  always_ff @(posedge clk) begin
+    if (stage_valid[PT_READ]) begin
+      pdata_has_left <= pread_word.column != '0;
+      pdata_has_right <= pread_word.column != LAST_COLUMN;
+      pdata_left_column <= pread_word.column - 1'b1;
+      pdata_right_column <= pread_word.column + 1'b1;
+    end
+  end
+
+  // Look up both upper labels in the link table while the parent read is
+  // under way. A row-buffer label was a root when it was written, so its own
+  // link gives its present root, and the parent only confirms a label that
+  // has none.
   word_t select_word;
   word_t write_word;
   logic write_first;
   logic write_merge;
   logic [LABEL_W-1:0] write_label;
   logic [LABEL_W-1:0] write_loser;
+  logic [LABEL_W-1:0] table_label;
+  logic [LABEL_W-1:0] table_loser;
   logic last_merge;
   logic [511:0] link_valid;
-  logic [511:0][LABEL_W-1:0] link_root;
   logic [511:0] link_age;
+  logic [511:0][LABEL_W-1:0] link_root;
+  logic [1:0] lookup_linked;
+  logic [1:0][LABEL_W-1:0] lookup_root;
+
+  assign select_word = stage_word[SELECT];
+  assign last_merge = stage_valid[WRITE] && write_merge;
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      lookup_linked[side] = link_valid[pdata_label[side]];
+      lookup_root[side] = lookup_linked[side] ? link_root[pdata_label[side]] : pdata_label[side];
+      if (last_merge && lookup_root[side] == write_loser) begin
+        lookup_linked[side] = 1'b1;
+        lookup_root[side] = write_label;
+      end
+    end
+  end
+
+  // match the pixel against the last five results as they will stand when
+  // it reaches compare-and-select
   logic [HISTORY-1:0] history_valid;
   logic [HISTORY-1:0][EPOCH_W-1:0] history_epoch;
   logic [HISTORY-1:0][COORD_W-1:0] history_column;
   logic [HISTORY-1:0][LABEL_W-1:0] history_label;
   logic [HISTORY-1:0][LABEL_W-1:0] history_root;
-  logic [1:0][LABEL_W-1:0] found_root;
-  logic [1:0][LABEL_W-1:0] prefetch_label;
   logic select_pixel;
-  logic left_hit;
-  logic [1:0] upper_hit;
-  logic [1:0][LABEL_W-1:0] upper_root;
+  logic [HISTORY-1:0] next_valid;
+  logic [HISTORY-1:0][EPOCH_W-1:0] next_epoch;
+  logic [HISTORY-1:0][COORD_W-1:0] next_column;
+  logic [HISTORY-1:0][LABEL_W-1:0] next_label;
+  logic match_left;
+  logic [1:0] match_upper;
+  logic [1:0] match_newest;
+  logic [1:0][LABEL_W-1:0] match_label;
+
+  assign select_pixel = stage_valid[SELECT] && select_word.pixel;
+
+  always_comb begin
+    if (select_pixel) begin
+      next_valid = {history_valid[HISTORY-2:0], 1'b1};
+      next_epoch = {history_epoch[HISTORY-2:0], select_word.epoch};
+      next_column = {history_column[HISTORY-2:0], select_word.column};
+      next_label = {history_root[HISTORY-2:0], LABEL_W'(0)};
+    end else begin
+      next_valid = history_valid;
+      next_epoch = history_epoch;
+      next_column = history_column;
+      next_label = history_root;
+    end
+  end
+
+  always_comb begin
+    logic left;
+    logic above;
+
+    match_left = next_valid[0] && next_epoch[0] == pdata_word.epoch
+                 && pdata_has_left && next_column[0] == pdata_left_column;
+    match_upper = '0;
+    match_newest = '0;
+    match_label = '0;
+    for (int entry = HISTORY - 1; entry >= 0; entry--) begin
+      left = pdata_has_left && next_column[entry] == pdata_left_column;
+      above = next_valid[entry] && pdata_word.prev_valid
+              && next_epoch[entry] == pdata_word.epoch - 1'b1;
+      if (above && (left || next_column[entry] == pdata_word.column)) begin
+        match_upper[0] = 1'b1;
+        match_newest[0] = entry == 0;
+        match_label[0] = next_label[entry];
+      end
+      if (above && pdata_has_right && next_column[entry] == pdata_right_column) begin
+        match_upper[1] = 1'b1;
+        match_newest[1] = entry == 0;
+        match_label[1] = next_label[entry];
+      end
+    end
+  end
+
+  // register the candidates and the choice among them
+  logic [1:0] select_linked;
+  logic [1:0][LABEL_W-1:0] select_link_root;
+  logic [1:0] select_forward;
+  logic [LABEL_W-1:0] select_forward_label;
   logic [1:0] side_hit;
+  logic [1:0] use_newest;
+  logic [1:0] use_history;
+  logic [1:0][LABEL_W-1:0] select_history_label;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[PT_DATA]) begin
+      select_linked <= lookup_linked;
+      select_link_root <= lookup_root;
+      select_forward <= pdata_forward;
+      select_forward_label <= pdata_forward_label;
+      side_hit[0] <= match_left || match_upper[0] || pdata_neighbour[0];
+      side_hit[1] <= match_upper[1] || pdata_neighbour[1];
+      use_newest[0] <= match_left || match_newest[0];
+      use_newest[1] <= match_newest[1];
+      use_history <= match_upper & ~match_newest;
+      select_history_label <= match_label;
+    end
+  end
+
+  // compare and select: bring each candidate up to date with the link of the
+  // last cycle, then merge with the left neighbour
+  logic [1:0][LABEL_W-1:0] found_root;
+  logic [1:0][LABEL_W-1:0] history_match_root;
   logic [1:0][LABEL_W-1:0] side_root;
+  logic [1:0][LABEL_W-1:0] prefetch_label;
   logic select_merge;
   logic select_first;
   logic [LABEL_W-1:0] select_label;
 
-  assign select_word = stage_word[SELECT];
-  assign select_pixel = stage_valid[SELECT] && select_word.pixel;
-  assign last_merge = stage_valid[WRITE] && write_merge;
+  function automatic logic [LABEL_W-1:0] present(logic [LABEL_W-1:0] label);
+    return (last_merge && label == write_loser) ? write_label : label;
+  endfunction
 
-  // resolve each find through the link table and the link of the last cycle
   always_comb begin
     logic [LABEL_W-1:0] parent;
 
+    for (int entry = 0; entry < HISTORY; entry++) begin
+      history_root[entry] = present(history_label[entry]);
+    end
     for (int side = 0; side < 2; side++) begin
       parent = select_forward[side] ? select_forward_label : pt_a_rdata[side][LABEL_W-1:0];
-      found_root[side] = link_valid[parent] ? link_root[parent] : parent;
-      if (last_merge && found_root[side] == write_loser) begin
-        found_root[side] = write_label;
-      end
-    end
-  end
-
-  // bring the labels of the last pixels up to date
-  always_comb begin
-    for (int entry = 0; entry < HISTORY; entry++) begin
-      history_root[entry] = history_label[entry];
-      if (last_merge && history_label[entry] == write_loser) begin
-        history_root[entry] = write_label;
-      end
-    end
-  end
-
-  // match pixels whose labels are still on their way to the row buffer
-  always_comb begin
-    logic [COORD_W:0] column;
-    logic [COORD_W:0] entry_column;
-    logic above;
-
-    column = {1'b0, select_word.column};
-    left_hit = history_valid[0] && history_epoch[0] == select_word.epoch
-               && {1'b0, history_column[0]} + 1'b1 == column;
-    upper_hit = '0;
-    upper_root = '0;
-    for (int entry = HISTORY - 1; entry >= 0; entry--) begin
-      entry_column = {1'b0, history_column[entry]};
-      above = history_valid[entry] && select_word.prev_valid
-              && history_epoch[entry] == select_word.epoch - 1'b1;
-      if (above && (entry_column + 1'b1 == column || entry_column == column)) begin
-        upper_hit[0] = 1'b1;
-        upper_root[0] = history_root[entry];
-      end
-      if (above && entry_column == column + 1'b1) begin
-        upper_hit[1] = 1'b1;
-        upper_root[1] = history_root[entry];
+      found_root[side] = present(select_linked[side] ? select_link_root[side] : parent);
+      history_match_root[side] = present(select_history_label[side]);
+      if (use_newest[side]) begin
+        side_root[side] = history_root[0];
+      end else if (use_history[side]) begin
+        side_root[side] = history_match_root[side];
+      end else begin
+        side_root[side] = found_root[side];
       end
     end
   end
@@ -365,16 +453,6 @@ module crf_labeler
   // The upper-right root wins a union. The left, upper-left and upper
   // neighbours always share one root, so a pixel makes at most one link.
   always_comb begin
-    side_hit[0] = left_hit || upper_hit[0] || select_neighbour[0];
-    side_hit[1] = upper_hit[1] || select_neighbour[1];
-    side_root[0] = found_root[0];
-    if (upper_hit[0]) begin
-      side_root[0] = upper_root[0];
-    end
-    if (left_hit) begin
-      side_root[0] = history_root[0];
-    end
-    side_root[1] = upper_hit[1] ? upper_root[1] : found_root[1];
     select_merge = select_pixel && side_hit[0] && side_hit[1] && side_root[0] != side_root[1];
     select_first = select_pixel && !side_hit[0] && !side_hit[1];
     if (side_hit[1]) begin
@@ -395,21 +473,30 @@ module crf_labeler
     end
   end
 
+  // Copies of the result feed the link table and the label maps, so that
+  // their fan-out of more than a thousand loads stays off the left-neighbour
+  // loop.
+  always_ff @(posedge clk) begin
+    if (stage_valid[SELECT]) begin
+      table_label <= select_label;
+      table_loser <= side_root[0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history_valid <= '0;
-    end else if (select_pixel) begin
-      history_valid <= {history_valid[HISTORY-2:0], 1'b1};
+    end else begin
+      history_valid <= next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
+    history_epoch <= next_epoch;
+    history_column <= next_column;
+    history_label <= next_label;
     if (select_pixel) begin
-      history_epoch <= {history_epoch[HISTORY-2:0], select_word.epoch};
-      history_column <= {history_column[HISTORY-2:0], select_word.column};
-      history_label <= {history_root[HISTORY-2:0], select_label};
-    end else begin
-      history_label <= history_root;
+      history_label[0] <= select_label;
     end
   end
 
@@ -426,7 +513,7 @@ module crf_labeler
 
   assign write_word = stage_word[WRITE];
   assign write_pixel = stage_valid[WRITE] && write_word.pixel;
-  assign row_change = write_pixel && write_word.new_row;
+  assign row_change = stage_valid[WRITE] && write_word.new_row;
   assign event_end = stage_valid[WRITE] && write_word.last;
 
   // a row that does not follow the last one ends every cluster and link
@@ -500,7 +587,7 @@ module crf_labeler
   logic [1:0][9:0] link_count;
   logic [9:0] released_count;
 
-  assign loser_mask = last_merge ? 512'(1) << write_loser : '0;
+  assign loser_mask = last_merge ? 512'(1) << table_loser : '0;
 
   always_comb begin
     for (int entry = 0; entry < 512; entry++) begin
@@ -522,12 +609,12 @@ module crf_labeler
   always_ff @(posedge clk) begin
     if (last_merge) begin
       for (int entry = 0; entry < 512; entry++) begin
-        if (link_root[entry] == write_loser) begin
-          link_root[entry] <= write_label;
+        if (link_root[entry] == table_loser) begin
+          link_root[entry] <= table_label;
         end
       end
-      link_root[write_loser] <= write_label;
-      link_age[write_loser] <= write_age;
+      link_root[table_loser] <= table_label;
+      link_age[table_loser] <= write_age;
     end
   end
 
@@ -607,8 +694,8 @@ module crf_labeler
   logic [511:0] close_mask;
 
   always_comb begin
-    label_mask = write_pixel ? 512'(1) << write_label : '0;
-    first_mask = (write_pixel && write_first) ? 512'(1) << write_label : '0;
+    label_mask = write_pixel ? 512'(1) << table_label : '0;
+    first_mask = (write_pixel && write_first) ? 512'(1) << table_label : '0;
     open_after = open_map;
     close_mask = '0;
     if (row_gap) begin
@@ -813,6 +900,7 @@ module crf_labeler
 
   // hit link stalls
   logic [2:0] in_flight;
+  logic label_room;
 
   always_comb begin
     in_flight = '0;
@@ -821,9 +909,15 @@ module crf_labeler
     end
   end
 
+  assign label_room = free_count > 10'(in_flight);
   assign in_ready = accum_room
-                    && free_count > 10'(in_flight)
+                    && label_room
                     && !(at_event_start && events_open == 2'd2);
+
+  // Labels come back only at a row change or an event end. When every label
+  // is taken and the pipeline is empty, send the row change of the waiting
+  // pixel ahead on its own so that closing and aging can run.
+  assign row_step = in_valid && hit_new_row && !label_room && !(|stage_valid) && !at_event_start;
 
   assign busy = (|stage_valid) || closed_valid || (|pending[0]) || (|pending[1]) || (|slot_ended);
 
