@@ -25,7 +25,9 @@ module crf_hit_in
   output logic busy
 );
 
-  localparam int DEPTH = 6;
+  localparam int DEPTH = 8;
+  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int COUNT_W = POINTER_W + 2;
 
   typedef enum logic [1:0] {
     DISCARD,
@@ -54,15 +56,15 @@ module crf_hit_in
 
   // skid buffer
   logic [31:0] fifo [DEPTH];
-  logic [1:0] write_pointer;
-  logic [1:0] read_pointer;
-  logic [2:0] fifo_count;
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer;
+  logic [COUNT_W-1:0] fifo_count;
   logic pop;
   hit_t head;
   logic head_valid;
 
   assign head = hit_t'(fifo[read_pointer]);
-  assign head_valid = fifo_count != 3'd0;
+  assign head_valid = fifo_count != '0;
 
   always_ff @(posedge clk) begin
     if (link_valid) begin
@@ -77,12 +79,12 @@ module crf_hit_in
       fifo_count <= '0;
     end else begin
       if (link_valid) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer + 1'b1;
       end
-      fifo_count <= fifo_count + 3'(link_valid) - 3'(pop);
+      fifo_count <= fifo_count + COUNT_W'(link_valid) - COUNT_W'(pop);
     end
   end
 
@@ -93,7 +95,7 @@ module crf_hit_in
       hit_ready <= 1'b0;
     end else begin
       hit_ready <= core_ready
-                   && (fifo_count + 3'(link_valid) + 3'(hit_valid && hit_ready)) <= 3'(DEPTH - 1);
+                   && (fifo_count + COUNT_W'(link_valid) + COUNT_W'(hit_valid && hit_ready)) <= COUNT_W'(DEPTH - 1);
     end
   end
 
