@@ -1,0 +1,79 @@
+# Synthesis and equivalence rules
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+BUILD ?= build
+TOP := mayenne_crf
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl)
+
+LIB_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB := $(LIB_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAMS := RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+         RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(LIB_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+# LANES empty keeps the RTL default; a trial value builds beside it
+LANES ?=
+SYNTH_DIR := $(BUILD)/synth$(if $(LANES),/lanes$(LANES))
+
+.PHONY: synth eqcheck eqcheck-layout
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json
+	@echo "synth: $(TOP) into $(SYNTH_DIR)"
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	{ $(GATESYN) tools/synth.tcl $@ $(SYNTH_DIR)/stages constraints/func.sdc "$(LANES)" $(RTL_FILES) 2>&1; \
+	  echo $$? > $(SYNTH_DIR)/synth.rc; } | tee $(SYNTH_DIR)/synth.log
+	@test "$$(cat $(SYNTH_DIR)/synth.rc)" = 0 || { rm -f $@; echo "synth: failed, see $(SYNTH_DIR)/synth.log"; exit 1; }
+
+# eqcheck refuses inputs behind a link or in its working folder, so each
+# job runs in the real folder with its inputs copied one level below it
+EQCHECK_DIR := $(BUILD)/eqcheck
+REF_ARGS := --top $(TOP) --lib $(CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib))
+comma := ,
+space := $(subst x, ,x)
+LIBERTY_LIST := $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIB) $(SRAM_LIBS),'$(lib)'))
+
+eqcheck: $(BUILD)/synth/$(TOP).v
+	@echo "eqcheck: RTL against $<"
+	rm -rf $(EQCHECK_DIR)/synth
+	mkdir -p $(EQCHECK_DIR)/synth
+	$(GATESYN) ref $(REF_ARGS) -o $(EQCHECK_DIR)/synth/ref.v --findings $(EQCHECK_DIR)/synth/ref.findings $(RTL_FILES)
+	cp $< $(EQCHECK_DIR)/synth/$(TOP).v
+	cp -r $(BUILD)/synth/stages $(EQCHECK_DIR)/synth/stages
+	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" tools/eqcheck/synth.yaml > $(EQCHECK_DIR)/synth.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config synth.yaml
+
+# The placed netlist after scan stitching, written from the placed
+# database. The stages of synthesis still guide the search.
+EQCHECK_NETLIST ?=
+
+eqcheck-layout: $(BUILD)/synth/$(TOP).v
+	@test -n "$(EQCHECK_NETLIST)" || { echo "eqcheck-layout: give EQCHECK_NETLIST, the placed netlist"; exit 1; }
+	@test -f "$(EQCHECK_NETLIST)" || { echo "eqcheck-layout: $(EQCHECK_NETLIST) is missing"; exit 1; }
+	@echo "eqcheck: RTL against $(EQCHECK_NETLIST), scan_en held at 0"
+	rm -rf $(EQCHECK_DIR)/layout
+	mkdir -p $(EQCHECK_DIR)/layout
+	$(GATESYN) ref $(REF_ARGS) --remove-port scan_out -o $(EQCHECK_DIR)/layout/ref.v \
+	  --findings $(EQCHECK_DIR)/layout/ref.findings $(RTL_FILES)
+	python3 tools/eqcheck/remove_port.py scan_out $(EQCHECK_NETLIST) $(EQCHECK_DIR)/layout/$(TOP).v
+	cp -r $(BUILD)/synth/stages $(EQCHECK_DIR)/layout/stages
+	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" tools/eqcheck/layout.yaml > $(EQCHECK_DIR)/layout.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config layout.yaml
+
+# Place-and-route binary for the flow rules
+PNR_EXE ?= $(shell command -v $(LAYPNR))
+
+# Fail at once when a tool of the flow is missing
+.PHONY: tools-check
+tools-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) signoff verilator openroad; do \
+	  command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: all found"
