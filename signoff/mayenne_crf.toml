@@ -47,5 +47,53 @@ output_ns = [0.0, 3.4]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# longest bound on a crossing or a reset wire
 [timing]
 max_delay_ns = 8.51
+
+# The weight-memory reset samples rst_n on a core clock edge.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_weight_reset.meta"]
+modes = ["func", "mbist"]
+reason = "rst_n is sampled through the two-flop synchronizer u_weight_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func", "mbist"]
+reason = "each reset asserts at once and is released through the synchronizer of its own clock, u_core_reset or u_fabric_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "in test mode every register takes its reset straight from the port, which the tester holds still while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ahb.req"]
+reason = "register request from the fabric, held until the core acknowledges it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ahb.req_*"]
+reason = "request fields, held from before the request rises until it falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core.ack", "u_core_reset.synced", "u_regs.u_core.cfg_valid", "u_regs.u_core.drained_q", "u_regs.u_core.fail_any", "u_mbist.busy", "u_mbist.done"]
+reason = "acknowledge, core reset state and status levels, each through a two-flop synchronizer in the fabric"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.rsp_data", "u_regs.u_core.rsp_error"]
+reason = "response held from before the acknowledge rises until the fabric drops its request"
+
+# Reserved bits of the ROI word, and the low bit of HTRANS, which tells
+# SEQ from NONSEQ and BUSY from IDLE and so changes nothing here.
+[[allow]]
+what = "unread_input"
+names = ["roi_data[42]", "roi_data[43]", "roi_data[44]", "roi_data[45]", "roi_data[46]", "roi_data[47]", "ahb_htrans[0]"]
+reason = "reserved ROI bits and the low HTRANS bit are not used"
