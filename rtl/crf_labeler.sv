@@ -321,10 +321,50 @@ module crf_labeler
   assign select_word = stage_word[SELECT];
   assign last_merge = stage_valid[WRITE] && write_merge;
 
+  // The 512-way read takes two stages. The parent-read stage picks the
+  // group of 16 entries that holds each label, and the parent-data stage
+  // picks the entry and applies the link written on the edge between them.
+  localparam int GROUP = 16;
+  localparam int GROUP_W = $clog2(GROUP);
+
+  logic [1:0][GROUP-1:0] group_valid;
+  logic [1:0][GROUP-1:0][LABEL_W-1:0] group_root;
+  logic group_merge;
+  logic [LABEL_W-1:0] group_loser;
+  logic [LABEL_W-1:0] group_winner;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[PT_READ]) begin
+      for (int side = 0; side < 2; side++) begin
+        for (int entry = 0; entry < GROUP; entry++) begin
+          group_valid[side][entry] <= link_valid[{neighbour_label[side][LABEL_W-1:GROUP_W], GROUP_W'(entry)}];
+          group_root[side][entry] <= link_root[{neighbour_label[side][LABEL_W-1:GROUP_W], GROUP_W'(entry)}];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_merge <= 1'b0;
+    end else begin
+      group_merge <= last_merge;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_loser <= table_loser;
+    group_winner <= table_label;
+  end
+
   always_comb begin
     for (int side = 0; side < 2; side++) begin
-      lookup_linked[side] = link_valid[pdata_label[side]];
-      lookup_root[side] = lookup_linked[side] ? link_root[pdata_label[side]] : pdata_label[side];
+      lookup_linked[side] = group_valid[side][pdata_label[side][GROUP_W-1:0]];
+      lookup_root[side] = lookup_linked[side] ? group_root[side][pdata_label[side][GROUP_W-1:0]] : pdata_label[side];
+      if (group_merge && lookup_root[side] == group_loser) begin
+        lookup_linked[side] = 1'b1;
+        lookup_root[side] = group_winner;
+      end
       if (last_merge && lookup_root[side] == write_loser) begin
         lookup_linked[side] = 1'b1;
         lookup_root[side] = write_label;
