@@ -57,13 +57,26 @@
   "bench": {
     "top": "tb_mayenne_crf",
     "files": [
+      "model/crf_model_pkg.sv",
+      "tb/crf_stimulus_pkg.sv",
       "tb/tb_mayenne_crf.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=partial",
+      "+test=idle",
+      "+test=random",
+      "+test=directed",
+      "+test=merges",
+      "+test=small",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=both_resets",
+      "+test=regs",
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",

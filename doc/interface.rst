@@ -100,11 +100,12 @@ either axis is stored but matches no cluster. When an event brings more than
 word, every cluster of that event is forwarded as if inside an ROI, and the
 trailer shows ``roi_overflow``.
 
-The block holds the rectangles of one event at a time. It pairs the n-th event
-of the hit link with the n-th event of the ROI link, so the ROI link can run
-ahead of the hit link by one event at most. The event numbers are compared
-when an event ends, and a difference shows as ``event_mismatch`` in the
-trailer.
+The block holds the rectangles of one event at a time, and its link buffer
+takes up to two more ROI words. It pairs the n-th event of the hit link with
+the n-th event of the ROI link, so the ROI link can complete up to three
+events ahead of the hit link, when those events are one word each. The event
+numbers are compared when an event ends, and a difference shows as
+``event_mismatch`` in the trailer.
 
 Clusters
 --------
@@ -234,7 +235,8 @@ Bits    Field           Meaning
 15:11   reserved        0
 31:16   clusters        clusters found in the event, limited to 65535
 47:32   forwarded       clusters forwarded, limited to 65535
-63:48   hits            pixels taken in the event, limited to 65535
+63:48   hits            pixels taken in the event, limited to 65535, not
+                        counting pixels discarded as out of order
 ======= =============== =====================================================
 
 Events leave in the order in which they arrived. Within an event, clusters
@@ -334,7 +336,7 @@ Offset  Name              Type  Reset  Core Fields
 0x014   BIST_CONTROL      WO           yes  [0] write 1 to start, reads 0
 0x018   BIST_RESULT       RO    0      yes  [11:0] fail flag of each macro,
                                             [16] DONE, [17] BUSY
-0x020   HIT_COUNT         RO    0      yes  pixels taken
+0x020   HIT_COUNT         RO    0      yes  pixels taken, out-of-order pixels not counted
 0x024   EVENT_COUNT       RO    0      yes  trailers sent
 0x028   CLUSTER_COUNT     RO    0      yes  clusters that reached the output stage
 0x02C   FORWARD_COUNT     RO    0      yes  clusters forwarded
