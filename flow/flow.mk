@@ -60,3 +60,20 @@ check-floorplan: $(PLACED_DEF)
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# Timing of each mode on the placed design, slow corner, estimated wires
+MODES := func shift mbist
+SLOW_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+
+.PHONY: mode-timing
+mode-timing: $(PLACED_DEF)
+	$(FLOW_TOOL_CHECK)
+	mkdir -p $(FLOW_WORK)/timing
+	for mode in $(MODES); do \
+	  DESIGN_ODB=$(FLOW_RESULTS)/3_place.odb SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  MODE=$$mode MODE_SDC=$(FLOW_PROJECT)/constraints/$$mode.sdc REPORT_DIR=$(FLOW_WORK)/timing \
+	  $(PNR_EXE) -no_init -exit $(FLOW_PROJECT)/scripts/mode_timing.tcl 2>&1 | tee $(FLOW_WORK)/timing/$$mode.log | grep -A1 "mode_timing:" \
+	  || exit 1; \
+	done
