@@ -172,7 +172,9 @@ Accumulator
 Each record (count 13 bits, charge 21, bounding box 36, row and column
 moments 29 each) is 128 bits, one 32-bit slice in each of AC0 to AC3 at the
 same address. A pixel's update is a read-merge-write of its root's record:
-read on port A, register the data, add and compare, write on port B. Every
+read on port A, register the data, pick the newest copy of the record among
+the read data and the updates in flight and register it, add and compare,
+write on port B. Every
 sum saturates, and a saturated record is marked by a count of 8191.
 
 Every read, including a union's loser read and a closed-record read-out, is

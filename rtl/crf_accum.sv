@@ -37,7 +37,10 @@ module crf_accum
   // the labeler may still send 8 updates after room falls
   localparam int DEPTH = 16;
   localparam int IN_FLIGHT = 8;
-  localparam int OUT_DEPTH = 2;
+
+  // a read-out spends three cycles in flight, so three entries keep one
+  // read-out every other cycle going to the queue
+  localparam int OUT_DEPTH = 3;
   localparam int PRODUCT_W = TOT_W + COORD_W;
 
   // start a new label from the neutral record of the merge
@@ -91,13 +94,27 @@ module crf_accum
   logic [TOT_W-1:0] fetch_tot;
   closed_t fetch_closed;
 
+  // pick the newest copy
+  logic select_write;
+  logic select_token;
+  logic select_first;
+  logic select_carry;
+  logic select_from_write;
+  logic [1:0] select_from_recent;
+  logic [LABEL_W-1:0] select_read_address;
+  logic [LABEL_W-1:0] select_label;
+  logic [COORD_W-1:0] select_row;
+  logic [COORD_W-1:0] select_column;
+  logic [TOT_W-1:0] select_tot;
+  closed_t select_closed;
+  record_t forwarded;
+
   // merge
   logic merge_write;
   logic merge_token;
   logic merge_first;
   logic merge_carry;
   logic merge_from_write;
-  logic [1:0] merge_from_recent;
   logic [LABEL_W-1:0] merge_label;
   logic [COORD_W-1:0] merge_row;
   logic [COORD_W-1:0] merge_column;
@@ -105,6 +122,7 @@ module crf_accum
   logic [PRODUCT_W-1:0] merge_row_moment;
   logic [PRODUCT_W-1:0] merge_column_moment;
   closed_t merge_closed;
+  record_t merge_read;
   logic [127:0] stored;
   record_t newest;
   record_t pixel;
@@ -123,8 +141,8 @@ module crf_accum
 
   // buffer the read-outs
   logic [127:0] out_buffer [OUT_DEPTH];
-  logic out_write_pointer;
-  logic out_read_pointer;
+  logic [1:0] out_write_pointer;
+  logic [1:0] out_read_pointer;
   logic [1:0] out_count;
   logic out_take;
 
@@ -171,7 +189,7 @@ module crf_accum
   assign ordered = ahead == '0;
 
   // take a root in a free port-A slot, a marker whenever the output has room
-  assign outstanding = 3'(out_count) + 3'(fetch_token) + 3'(merge_token);
+  assign outstanding = 3'(out_count) + 3'(fetch_token) + 3'(select_token) + 3'(merge_token);
   assign closed_ready = outstanding < 3'(OUT_DEPTH) && (closed.marker || (!head_reads && ordered));
   assign take = closed_valid && closed_ready;
 
@@ -212,46 +230,76 @@ module crf_accum
     fetch_closed <= closed;
   end
 
-  // multiply the pixel moments and choose the forwarding source
+  // match the read with the updates two to four places ahead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_write <= 1'b0;
+      select_token <= 1'b0;
+      select_from_write <= 1'b0;
+      select_from_recent <= '0;
+    end else begin
+      select_write <= fetch_write;
+      select_token <= fetch_token;
+      select_from_write <= merge_write && merge_label == fetch_read_address;
+      select_from_recent[0] <= write_valid && write_address == fetch_read_address;
+      select_from_recent[1] <= recent_valid && recent_address == fetch_read_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_first <= fetch_first;
+    select_carry <= fetch_carry;
+    select_read_address <= fetch_read_address;
+    select_label <= fetch_label;
+    select_row <= fetch_row;
+    select_column <= fetch_column;
+    select_tot <= fetch_tot;
+    select_closed <= fetch_closed;
+  end
+
+  // take the newest of the write stage, the two writes behind it and the macros
+  always_comb begin
+    if (select_from_write) begin
+      forwarded = write_record;
+    end else if (select_from_recent[0]) begin
+      forwarded = recent_record[0];
+    end else if (select_from_recent[1]) begin
+      forwarded = recent_record[1];
+    end else begin
+      forwarded = stored;
+    end
+  end
+
+  // the update just ahead has no result before the end of this cycle, so
+  // match it here and take its write register in the merge stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       merge_write <= 1'b0;
       merge_token <= 1'b0;
       merge_from_write <= 1'b0;
-      merge_from_recent <= '0;
     end else begin
-      merge_write <= fetch_write;
-      merge_token <= fetch_token;
-      merge_from_write <= merge_write && merge_label == fetch_read_address;
-      merge_from_recent[0] <= write_valid && write_address == fetch_read_address;
-      merge_from_recent[1] <= recent_valid && recent_address == fetch_read_address;
+      merge_write <= select_write;
+      merge_token <= select_token;
+      merge_from_write <= merge_write && merge_label == select_read_address;
     end
   end
 
+  // register the forwarded record and the pixel moments
   always_ff @(posedge clk) begin
-    merge_first <= fetch_first;
-    merge_carry <= fetch_carry;
-    merge_label <= fetch_label;
-    merge_row <= fetch_row;
-    merge_column <= fetch_column;
-    merge_tot <= fetch_tot;
-    merge_row_moment <= PRODUCT_W'(fetch_tot) * PRODUCT_W'(fetch_row);
-    merge_column_moment <= PRODUCT_W'(fetch_tot) * PRODUCT_W'(fetch_column);
-    merge_closed <= fetch_closed;
+    merge_first <= select_first;
+    merge_carry <= select_carry;
+    merge_label <= select_label;
+    merge_row <= select_row;
+    merge_column <= select_column;
+    merge_tot <= select_tot;
+    merge_row_moment <= PRODUCT_W'(select_tot) * PRODUCT_W'(select_row);
+    merge_column_moment <= PRODUCT_W'(select_tot) * PRODUCT_W'(select_column);
+    merge_closed <= select_closed;
+    merge_read <= forwarded;
   end
 
-  // pick the newest copy of the label that was read, the three latest writes first
-  always_comb begin
-    if (merge_from_write) begin
-      newest = write_record;
-    end else if (merge_from_recent[0]) begin
-      newest = recent_record[0];
-    end else if (merge_from_recent[1]) begin
-      newest = recent_record[1];
-    end else begin
-      newest = stored;
-    end
-  end
+  // pick the newest copy of the label that was read
+  assign newest = merge_from_write ? write_record : merge_read;
 
   // turn the pixel into a record
   assign pixel.count = COUNT_W'(1);
@@ -303,7 +351,13 @@ module crf_accum
 
   // send the read-outs to the queue
   assign out_valid = out_count != '0;
-  assign out_entry = out_buffer[out_read_pointer];
+  always_comb begin
+    case (out_read_pointer)
+      2'd1: out_entry = out_buffer[1];
+      2'd2: out_entry = out_buffer[2];
+      default: out_entry = out_buffer[0];
+    endcase
+  end
   assign out_take = out_valid && out_ready;
 
   always_ff @(posedge clk) begin
@@ -314,17 +368,17 @@ module crf_accum
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_write_pointer <= 1'b0;
-      out_read_pointer <= 1'b0;
+      out_write_pointer <= '0;
+      out_read_pointer <= '0;
       out_count <= '0;
       free_valid <= 1'b0;
       free_label <= '0;
     end else begin
       if (merge_token) begin
-        out_write_pointer <= !out_write_pointer;
+        out_write_pointer <= out_write_pointer == 2'(OUT_DEPTH - 1) ? '0 : out_write_pointer + 2'd1;
       end
       if (out_take) begin
-        out_read_pointer <= !out_read_pointer;
+        out_read_pointer <= out_read_pointer == 2'(OUT_DEPTH - 1) ? '0 : out_read_pointer + 2'd1;
       end
       out_count <= out_count + 2'(merge_token) - 2'(out_take);
       free_valid <= merge_token && !merge_closed.marker;
@@ -338,6 +392,8 @@ module crf_accum
                 || token_waiting
                 || fetch_write
                 || fetch_token
+                || select_write
+                || select_token
                 || merge_write
                 || merge_token
                 || write_valid
