@@ -20,8 +20,8 @@ Every figure of the outline is set once, in ``flow/config.mk``
 ``BLOCK_MARGIN``). The die and core polygons are derived from them, so you
 change the outline there and nowhere else.
 
-The width is set by the south edge, which must carry AC0, AC1 and WT1 side
-by side with the pin gap between them:
+The south edge must carry AC0, AC1 and WT1 side by side with the pin gap
+between them, which sets the least width:
 
 =========================================== ============
 Item on the south edge                      Width (um)
@@ -32,30 +32,33 @@ Pin gap (112 pins at 1.92 um, plus halos)   264
 WT1                                         784.5
 Output column against the east edge         80
 Core margin, east                           10
-Total, rounded                              2560
+Least width, rounded                        2560
 =========================================== ============
 
-The height then follows from the utilization target. The 12 SRAMs take
-1.335 mm2 and the cells are planned at 0.80 mm2 after the clock tree and
-repair, so 53% needs a core of 2.135 / 0.53 = 4.03 mm2. The core of the L
-is the core rectangle less the notch:
+The area follows from the utilization target. The core of the L is the core
+rectangle less the notch:
 
   A = (W - 2m)(H - 2m) - (W/2)(H/2)
 
-With W = 2560 um and m = 10 um this gives H = 2147 um. The height is
-rounded to 2144 um so that the notch is exactly 1280 x 1072 um.
+The plan's first estimate, 0.80 mm2 of cells after the clock tree and
+repair, needs 4.03 mm2 of core at 53%, which the least width gives with a
+height of 2144 um. The first synthesis gave 2.13 mm2 of cells before the
+tree and repair, so the outline was derived again from that figure plus 15%
+for the tree and repair: (2.45 + 1.335) / 0.53 = 7.14 mm2. A width of 3200
+um keeps the block close to square, and the height then comes to 3027 um,
+rounded to 3024 um so that the notch is exactly 1600 x 1512 um.
 
-=========================== =============
-Quantity                    Value
-=========================== =============
-Bounding box                2560 x 2144 um
-Notch (north-east quarter)  1280 x 1072 um
-Core margin                 10 um
-L-shaped core area          4.023 mm2
-SRAM area                   1.335 mm2
-Planned cell area           0.80 mm2
-Planned utilization         53.1%
-=========================== =============
+=========================== ========================= =================
+Quantity                    Plan's first estimate     First synthesis
+=========================== ========================= =================
+Bounding box                2560 x 2144 um            3200 x 3024 um
+Notch (north-east quarter)  1280 x 1072 um            1600 x 1512 um
+Core margin                 10 um                     10 um
+L-shaped core area          4.023 mm2                 7.134 mm2
+SRAM area                   1.335 mm2                 1.335 mm2
+Cell area                   0.80 mm2 (planned)        2.45 mm2 (estimate)
+Utilization                 53.1%                     53.1%
+=========================== ========================= =================
 
 The outline is an estimate until RTL freeze, when it is fixed from the
 synthesized cell area.
@@ -104,10 +107,10 @@ claims stops the flow.
 =============== ======== ======= ===========================================
 Ports           Edge     Count   Window
 =============== ======== ======= ===========================================
-``hit_*``       west     34      centred on the labeler channel (y 1814)
+``hit_*``       west     34      centred on the labeler channel (y 2694)
 ``roi_*``       west     50      above the queue macros (y 889)
-``m_axis_*``    east     67      between WT1 and WT0 (y 536)
-``ahb_*``,      south    112     between AC1 and WT1 (x 1553)
+``m_axis_*``    east     67      between WT1 and WT0 (y 756)
+``ahb_*``,      south    112     between AC1 and WT1 (x 1873)
 test, clocks,
 resets
 =============== ======== ======= ===========================================
@@ -132,10 +135,10 @@ as power sources:
 ====== ===================================================================
 Rail   Tap centres (x, y in um)
 ====== ===================================================================
-VDD    (421.08, 0.82) (1291.08, 0.82) (2131.08, 0.82) (331.08, 2143.18)
-       (961.08, 2143.18)
-VSS    (436.08, 0.82) (1276.08, 0.82) (2146.08, 0.82) (316.08, 2143.18)
-       (946.08, 2143.18)
+VDD    (541.08, 0.82) (1591.08, 0.82) (2671.08, 0.82) (391.08, 3023.18)
+       (1201.08, 3023.18)
+VSS    (526.08, 0.82) (1606.08, 0.82) (2656.08, 0.82) (406.08, 3023.18)
+       (1186.08, 3023.18)
 ====== ===================================================================
 
 Scan

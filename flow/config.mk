@@ -34,10 +34,10 @@ export CORNERS = slow fast
 # Outline
 # The north-east quarter of the bounding box belongs to the link
 # serializer, so the block is an L. Every figure below is in microns.
-export BLOCK_WIDTH = 2560
-export BLOCK_HEIGHT = 2144
-export NOTCH_WIDTH = 1280
-export NOTCH_HEIGHT = 1072
+export BLOCK_WIDTH = 3200
+export BLOCK_HEIGHT = 3024
+export NOTCH_WIDTH = 1600
+export NOTCH_HEIGHT = 1512
 export BLOCK_MARGIN = 10
 export TARGET_UTILIZATION = 53
 
@@ -78,7 +78,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placement_check.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS = 8
 export SCAN_FABRIC_CHAIN = 7
 export SCAN_FABRIC_CLOCK = hclk

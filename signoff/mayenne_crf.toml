@@ -97,3 +97,10 @@ reason = "response held from before the acknowledge rises until the fabric drops
 what = "unread_input"
 names = ["roi_data[42]", "roi_data[43]", "roi_data[44]", "roi_data[45]", "roi_data[46]", "roi_data[47]", "ahb_htrans[0]"]
 reason = "reserved ROI bits and the low HTRANS bit are not used"
+
+# The chip grid feeds each rail through five TopMetal1 taps, three on the
+# south edge and two on the north edge of the north-west quarter. The flow
+# writes these centres to supply_taps.toml in its results folder.
+[power]
+sources.VDD = [["TopMetal1", 541.080, 0.820], ["TopMetal1", 1591.080, 0.820], ["TopMetal1", 2671.080, 0.820], ["TopMetal1", 391.080, 3023.180], ["TopMetal1", 1201.080, 3023.180]]
+sources.VSS = [["TopMetal1", 526.080, 0.820], ["TopMetal1", 1606.080, 0.820], ["TopMetal1", 2656.080, 0.820], ["TopMetal1", 406.080, 3023.180], ["TopMetal1", 1186.080, 3023.180]]
