@@ -20,7 +20,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(FLOW_SDC) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place place-database layout-picture check-floorplan clean-flow
+.PHONY: floorplan place place-global place-database layout-picture doc-picture check-floorplan clean-flow
 
 # Take the netlist and constraints in
 # A new netlist, SDC or flow setting restarts the flow from the floorplan,
@@ -45,6 +45,16 @@ place-database: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
 place: $(PLACED_DEF)
 
+# Global placement alone, for CI: the netlist after scan stitching and the
+# placed cells, without the repair and legalization that follow
+GLOBAL_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
+
+place-global: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_TOOL_CHECK)
+	$(FLOW_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
+	DESIGN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb DESIGN_DEF=$(GLOBAL_DEF) DESIGN_NETLIST=$(GLOBAL_DEF:.def=.v) \
+	  $(PNR_EXE) -no_init -exit $(FLOW_PROJECT)/flow/write_def.tcl
+
 # Write the placed layout as DEF for sign-off and the picture
 # The stitched netlist beside it serves the equivalence check.
 $(PLACED_DEF): place-database
@@ -54,6 +64,12 @@ $(PLACED_DEF): place-database
 layout-picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(FLOW_WORK)/mayenne_crf_placed.png \
 	  openroad -no_init -exit $(FLOW_PROJECT)/scripts/layout_picture.tcl
+
+# The small picture in the README, scaled from the full one, because the
+# cells are not drawn at so coarse a resolution
+doc-picture: layout-picture
+	mkdir -p $(FLOW_PROJECT)/doc/images
+	convert $(FLOW_WORK)/mayenne_crf_placed.png -resize 480x $(FLOW_PROJECT)/doc/images/layout_placed.png
 
 check-floorplan: $(PLACED_DEF)
 	python3 $(FLOW_PROJECT)/scripts/check_floorplan.py $< $(FLOW_PROJECT)/flow/config.mk

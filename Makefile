@@ -1,0 +1,35 @@
+# mayenne-crf build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+CONFIG := signoff/mayenne_crf.toml
+BUILD := build
+THREADS ?= 8
+
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: all check bench early signoff ci clean
+
+all: place
+
+# sign-off checks on the sources alone
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+# constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF)
+
+# every check on the routed design
+signoff: $(FINAL_DEF)
+	signoff run $(CONFIG)
+
+# the checks that run on every landing
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)/*
