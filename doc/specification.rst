@@ -208,7 +208,10 @@ Classifier
 The network has eight inputs, 16 hidden ReLU units and one output, that is
 144 multiply-accumulates. LANES lanes take a cluster every 144/LANES cycles:
 9 cycles with 16 lanes, 18 with 8. Only 8 and 16 divide the 16-byte weight
-row, so LANES is one of these two. WT0 and WT1 hold 16 weight sets of 256
+row, so LANES is one of these two. The first synthesis gave 113,382 cells with
+16 lanes and 109,101 with 8, both far above the planned 32,000, so LANES is 8,
+the count nearer the plan. With 8 lanes full hit rate needs clusters outside
+every ROI to average at least 18 pixels. WT0 and WT1 hold 16 weight sets of 256
 bytes, one 64-bit word from each macro per cycle, that is one row of 16
 weights. Rows 0 to 7 hold the first layer with one input per row, and row 8
 holds the second layer. The selected set's biases and shifts (rows 9 to 11)
