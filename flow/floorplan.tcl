@@ -16,3 +16,13 @@ if { [llength $sdc_misses] > 0 } {
 
 # Swap every register to its scan twin
 source $::env(FLOW_DIR)/scan_swap.tcl
+
+# Keep global placement out of the notch
+# The die is an L and has no rows there, but the global placer spreads cells
+# over the bounding box and only legalization would take them out.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set notch_left [expr {[$die xMax] - [ord::microns_to_dbu $::env(NOTCH_WIDTH)]}]
+set notch_bottom [expr {[$die yMax] - [ord::microns_to_dbu $::env(NOTCH_HEIGHT)]}]
+set notch [odb::dbBlockage_create $block $notch_left $notch_bottom [$die xMax] [$die yMax]]
+puts "Notch blocked from ([ord::dbu_to_microns $notch_left], [ord::dbu_to_microns $notch_bottom])"

@@ -35,15 +35,18 @@ step bench signoff run signoff/mayenne_crf.toml --only lock,design,bench,coverag
 
 # synthesis and global placement on the floorplan
 step synthesis make synth
-step placement make place-global FLOW_CORES="$THREADS"
+step global-placement make place-global FLOW_CORES="$THREADS"
 placed=build/flow/results/ihp-sg13g2/mayenne_crf/base/3_3_place_gp
-step floorplan python3 scripts/check_floorplan.py "$placed.def" flow/config.mk
 
 # equivalence of the placed netlist with the RTL
 step equivalence make eqcheck-layout EQCHECK_NETLIST="$placed.v"
 
 # constraints and taps of the placed design
 step early signoff run signoff/mayenne_crf.toml --early "$placed.def" --out build/signoff/early
+
+# legal placement after repair, held to the floorplan and scan targets
+step placement make place FLOW_CORES="$THREADS"
+step floorplan python3 scripts/check_floorplan.py build/flow/results/ihp-sg13g2/mayenne_crf/base/3_place.def flow/config.mk
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
