@@ -77,3 +77,23 @@ tools-check:
 	  command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "tools: all found"
+
+# Four-state simulation of the bench in the simulator, with the kit's SRAM
+# and cell models; TEST names the run, as in design.json
+TEST ?= idle
+SIM_DIR := $(BUILD)/sim
+SRAM_MODELS := $(foreach sram,$(SRAMS),$(LIB_REF)/sg13g2_sram/verilog/$(sram).v) \
+  $(LIB_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(LIB_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS := -v $(LIB_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(LIB_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: sim
+sim:
+	@mkdir -p $(SIM_DIR)
+	@echo "sim: +test=$(TEST) in four states"
+	$(POPPY) sim -DFUNCTIONAL --top tb_mayenne_crf --threads 4 $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) \
+	  $(BENCH_FILES) +test=$(TEST) +period_ns=8.51 > $(SIM_DIR)/$(TEST).log 2>&1 \
+	  || { tail -20 $(SIM_DIR)/$(TEST).log; echo "sim: $(TEST) failed"; exit 1; }
+	@tail -1 $(SIM_DIR)/$(TEST).log | grep -qx "BENCH PASS" || { tail -20 $(SIM_DIR)/$(TEST).log; echo "sim: $(TEST) did not end with BENCH PASS"; exit 1; }
+	@echo "sim: $(TEST) passed"
