@@ -117,6 +117,44 @@ package crf_stimulus_pkg;
       end
     endfunction
 
+    // teeth from random rows down to a bar, and a slab under the bar
+    function void comb_slab(crf_random rng, int row, int column, int teeth, int pitch, int height, int slab);
+      int right;
+      right = column + (teeth - 1) * pitch;
+      for (int t = 0; t < teeth; t++) track(rng, column + t * pitch, row + rng.range(0, height - 1), row + height - 1);
+      for (int r = row + height; r < row + height + slab; r++)
+        for (int c = column; c <= right; c++) add(r, c, rng.range(1, 255));
+    endfunction
+
+    // Teeth down to a bar, and sparse pixels in the rows under it. A slope
+    // of 1 or -1 starts the teeth later to the right or to the left, and 0
+    // at random rows.
+    function void comb_dots(crf_random rng, int row, int column, int teeth, int pitch, int height, int rows,
+                            int slope = 0);
+      int right;
+      int first;
+      right = column + (teeth - 1) * pitch;
+      for (int t = 0; t < teeth; t++) begin
+        case (slope)
+          1: first = row + t % height;
+          -1: first = row + (teeth - 1 - t) % height;
+          default: first = row + rng.range(0, height - 1);
+        endcase
+        track(rng, column + t * pitch, first, row + height - 1);
+      end
+      for (int c = column; c <= right; c++) add(row + height, c, rng.range(1, 255));
+      for (int r = row + height + 1; r <= row + height + rows; r++)
+        for (int c = column; c <= right; c++)
+          if (rng.chance(40)) add(r, c, rng.range(1, 255));
+    endfunction
+
+    // V shapes side by side that share their upper ends, over a slab
+    function void zigzag(crf_random rng, int row, int column, int arm, int count, int slab);
+      for (int i = 0; i < count; i++) v_shape(rng, row, column + 2 * arm * i, arm);
+      for (int r = row + arm + 1; r <= row + arm + slab; r++)
+        for (int c = column; c <= column + 2 * arm * count; c++) add(r, c, rng.range(1, 255));
+    endfunction
+
     // random pixels scattered over a box
     function void scatter(crf_random rng, int row, int column, int height, int width, int count);
       for (int i = 0; i < count; i++)
@@ -170,6 +208,26 @@ package crf_stimulus_pkg;
     weights.bytes[set][177] = bias2[15:8];
     weights.bytes[set][178] = 8'(hidden_shift) | 8'h50;
     weights.bytes[set][179] = 8'(output_shift) | 8'hA0;
+  endfunction
+
+  // Drive every hidden unit past its upper limit for the larger clusters,
+  // with second-layer weights small enough that the score shows each unit.
+  function automatic void limit_set(crf_weights weights, int set);
+    int bias;
+    for (int i = 0; i < 256; i++) weights.bytes[set][i] = 8'h00;
+    for (int j = 0; j < 16; j++) begin
+      bias = 60 + 16 * j;
+      weights.bytes[set][j] = 8'(4 + j % 5);
+      weights.bytes[set][112 + j] = 8'd2;
+      weights.bytes[set][128 + j] = 8'(1 + j % 3);
+      weights.bytes[set][144 + 2 * j] = bias[7:0];
+      weights.bytes[set][145 + 2 * j] = bias[15:8];
+    end
+    bias = -4000;
+    weights.bytes[set][176] = bias[7:0];
+    weights.bytes[set][177] = bias[15:8];
+    weights.bytes[set][178] = 8'd1;
+    weights.bytes[set][179] = 8'd5;
   endfunction
 
 endpackage

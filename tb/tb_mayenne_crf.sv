@@ -886,12 +886,14 @@ module tb_mayenne_crf;
       end
       wait_drained();
       $display("random: phase %0d done, %0d events out", phase, trailers);
+      check_counters($sformatf("after phase %0d", phase));
     end
   endtask
 
   // directed cases from the design review
   task automatic test_directed();
     int sets[$];
+    int roi_counts[3] = '{16, 9, 12};
     rect_t none[$];
     rect_t rects[$];
     crf_frame frame;
@@ -1057,6 +1059,110 @@ module tb_mayenne_crf;
     queue_event(frame, rects);
     wait_drained();
     $display("DR-12: saturated clusters done, %0d events out", trailers);
+
+    // charge sum at its limit, in one block and by a merge of two parts
+    frame = new();
+    frame.block(rng, 0, 0, 91, 91, 255);
+    frame.blob(rng, 200, 200, 8, 8, 20);
+    queue_event(frame, none);
+    frame = new();
+    frame.block(rng, 100, 0, 70, 64, 255);
+    frame.block(rng, 100, 100, 70, 64, 255);
+    for (int c = 0; c < 164; c++) frame.add(170, c, 255);
+    frame.blob(rng, 300, 300, 8, 8, 20);
+    queue_event(frame, none);
+    wait_drained();
+    $display("directed: saturated charge done, %0d events out", trailers);
+
+    // ROI row_min of each rectangle: one cluster on the top row of its
+    // rectangle and one just above it, for 16, 9 and 12 rectangles
+    foreach (roi_counts[n]) begin
+      frame = new();
+      rects.delete();
+      for (int k = 0; k < roi_counts[n]; k++) begin
+        int top;
+        top = (k < 8) ? 300 + 12 * k : 40 + 12 * (k - 8);
+        rects.push_back(rect(30 * k + 4, 30 * k + 20, top, top + 30));
+        frame.block(rng, top - 1, 30 * k + 8, 2, 2, -1);
+        frame.block(rng, top - 4, 30 * k + 14, 2, 2, -1);
+      end
+      queue_event(frame, rects);
+    end
+    wait_drained();
+    $display("directed: ROI top rows done, %0d events out", trailers);
+
+    // link-table flattening: losers of one row found again from the next
+    rects.delete();
+    rects.push_back(rect(0, 511, 0, 511));
+    for (int e = 0; e < 8; e++) begin
+      frame = new();
+      for (int part = 0; part < 5; part++) begin
+        int column;
+        column = 4 + 100 * part;
+        case ((e + part) % 3)
+          0: frame.comb_slab(rng, 2 + rng.range(0, 6), column, rng.range(3, 30), rng.range(2, 3), rng.range(2, 8),
+                             rng.range(1, 6));
+          1: frame.comb_dots(rng, 2 + rng.range(0, 6), column, rng.range(3, 30), rng.range(2, 3), rng.range(2, 8),
+                             rng.range(1, 5));
+          default: frame.zigzag(rng, 2 + rng.range(0, 6), column, rng.range(1, 4), rng.range(3, 10), rng.range(1, 5));
+        endcase
+      end
+      queue_event(frame, rects);
+    end
+    for (int slope = -1; slope <= 1; slope += 2) begin
+      frame = new();
+      for (int part = 0; part < 4; part++)
+        frame.comb_dots(rng, 2, 4 + 120 * part, 4 + 6 * part, 2 + part % 2, 3 + part, 2, slope);
+      queue_event(frame, rects);
+    end
+    for (int density = 30; density <= 60; density += 5) begin
+      frame = new();
+      for (int i = 0; i < density * 120; i++) frame.add(rng.range(0, 23), rng.range(0, 511), rng.range(1, 255));
+      queue_event(frame, rects);
+    end
+    wait_drained();
+    $display("directed: link-table flattening done, %0d events out", trailers);
+
+    // hidden units past their upper limit, every scored cluster forwarded
+    limit_set(cfg.weights, 11);
+    load_set(11);
+    set_module_position(11);
+    set_threshold(-128);
+    for (int e = 0; e < 4; e++) begin
+      frame = new();
+      for (int i = 0; i < 12; i++) frame.blob(rng, 40 * i, 40 * e + 10 * (i % 3), 12, 12, rng.range(1, 80));
+      queue_event(frame, none);
+    end
+    wait_drained();
+    set_module_position(4);
+    set_threshold(0);
+    $display("directed: hidden unit limit done, %0d events out", trailers);
+
+    // one event after a long idle time, and the core idle straight after
+    // the last update of an event
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(3000);
+      frame = new();
+      case (i)
+        0: frame.add(rng.range(0, 511), rng.range(0, 511), rng.range(1, 255));
+        1: begin
+          frame.add(7, 10, 30);
+          frame.add(7, 12, 40);
+          frame.add(8, 11, 50);
+        end
+        2: begin
+          frame.add(7, 10, 30);
+          frame.add(8, 11, 50);
+        end
+        default: begin
+          frame.u_shape(rng, 20, 20, 9, 4);
+          frame.add(511, 511, 77);
+        end
+      endcase
+      queue_event(frame, rects);
+      wait_drained();
+    end
+    $display("directed: events after idle time done, %0d events out", trailers);
   endtask
 
   function automatic void queue_order_error_events();
@@ -1401,7 +1507,8 @@ module tb_mayenne_crf;
     errors[23:16] = 8'(min_long(count_overflows, 255));
     errors[31:24] = 8'(min_long(count_mismatches, 255));
     reg_check(ERROR_COUNT, errors);
-    $display("regs: counters match %s (%0d hits, %0d events)", where, count_hits, count_events);
+    $display("%s: counters match %s (%0d hits, %0d events, %0d forwarded)", test_name, where, count_hits, count_events,
+             count_forwarded);
   endtask
 
   // test: every register
@@ -1512,6 +1619,18 @@ module tb_mayenne_crf;
     wait_drained();
     check_counters("after error events");
 
+    // every scored cluster forwarded, then none
+    set_threshold(-128);
+    queue_random_events(8);
+    queue_roi_overflow(frame, 20);
+    wait_drained();
+    check_counters("with threshold -128");
+    set_threshold(127);
+    queue_random_events(8);
+    wait_drained();
+    check_counters("with threshold 127");
+    set_threshold(-5);
+
     // DRAINED with an event held open
     frame = new();
     frame.blob(rng, 50, 50, 8, 8, 30);
@@ -1556,6 +1675,25 @@ module tb_mayenne_crf;
     queue_random_events(5);
     wait_drained();
     check_counters("after a core reset");
+
+    // core reset at each cycle around the count of an event mismatch
+    for (int offset = 0; offset < 40; offset++) begin
+      int lasts;
+      frame = new();
+      lasts = hit_lasts;
+      queue_event(frame, none);
+      frame.add(20, 20 + offset, 5);
+      queue_event(frame, none, 1);
+      while (hit_lasts < lasts + 2) @(posedge clk);
+      wait_cycles(offset);
+      pulse_core_reset(CORE_RESET_CYCLES, 1'b1);
+      wait_configured();
+      check_counters($sformatf("after a core reset %0d cycles behind a mismatch", offset));
+      queue_resync();
+    end
+    queue_random_events(3);
+    wait_drained();
+    check_counters("after the mismatch resets");
   endtask
 
   // test: memory BIST
@@ -1620,6 +1758,25 @@ module tb_mayenne_crf;
     queue_random_events(10);
     wait_drained();
     $display("mbist: traffic after reset and reload done, %0d events out", trailers);
+
+    // core reset in mid-test
+    reg_write(BIST_CONTROL, 1);
+    wait_cycles(50);
+    queue_resync();
+    links_must_idle = 1'b1;
+    wait_cycles(rng.range(300, 3000));
+    reg_read(BIST_RESULT, data);
+    if (!data[17]) fail($sformatf("BIST_RESULT %h, not busy in mid-test", data));
+    links_must_idle = 1'b0;
+    pulse_core_reset(CORE_RESET_CYCLES, 1'b1);
+    wait_configured();
+    reg_check(BIST_RESULT, 0);
+    reg_check(STATUS, 32'h6, 32'h3F);
+    load_set(8);
+    queue_resync();
+    queue_random_events(10);
+    wait_drained();
+    $display("mbist: traffic after a reset in mid-test done, %0d events out", trailers);
   endtask
 
   // run the selected test
@@ -1643,6 +1800,7 @@ module tb_mayenne_crf;
     endcase
     wait_cycles(100);
     if (expected.size() != 0 || beat_index != 0 || received.size() != 0) fail("output left unfinished");
+    if (test_name inside {"directed", "merges", "small", "random"}) check_counters("at the end");
     if (first_problem != "") fail(first_problem);
     $display("%s: %0d events, %0d beats checked in %0d cycles", test_name, trailers, beats, cycle);
     $display("BENCH PASS");
