@@ -274,6 +274,25 @@ module tb_mayenne_crf;
     end
   endfunction
 
+  // Check that no control output is unknown once a reset has acted. Only a
+  // four-state simulator can show it, and there the registers start unknown.
+  int core_reset_age = 0;
+  int fabric_reset_age = 0;
+
+  always @(posedge clk) begin
+    core_reset_age = rst_n ? core_reset_age + 1 : 0;
+    if (core_reset_age > 4 && $isunknown({hit_ready, roi_ready, m_axis_tvalid}))
+      fail("a core control output is unknown after reset");
+    if (core_reset_age > 4 && m_axis_tvalid && $isunknown(m_axis_tlast))
+      fail("m_axis_tlast is unknown on a valid beat");
+  end
+
+  always @(posedge hclk) begin
+    fabric_reset_age = hresetn ? fabric_reset_age + 1 : 0;
+    if (fabric_reset_age > 4 && $isunknown({ahb_hreadyout, ahb_hresp}))
+      fail("an AHB-Lite control output is unknown after reset");
+  end
+
   // link monitors
   always @(posedge clk) begin
     if (hit_valid && !hit_ready) begin
