@@ -20,7 +20,7 @@ SRAM_LIBS := $(foreach sram,$(SRAMS),$(LIB_REF)/sg13g2_sram/lib/$(sram)_slow_1p0
 LANES ?=
 SYNTH_DIR := $(BUILD)/synth$(if $(LANES),/lanes$(LANES))
 
-.PHONY: synth eqcheck eqcheck-layout
+.PHONY: synth equivalence equivalence-layout
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
@@ -40,7 +40,7 @@ comma := ,
 space := $(subst x, ,x)
 LIBERTY_LIST := $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIB) $(SRAM_LIBS),'$(lib)'))
 
-eqcheck: $(BUILD)/synth/$(TOP).v
+equivalence: $(BUILD)/synth/$(TOP).v
 	@echo "eqcheck: RTL against $<"
 	rm -rf $(EQCHECK_DIR)/synth
 	mkdir -p $(EQCHECK_DIR)/synth
@@ -52,17 +52,17 @@ eqcheck: $(BUILD)/synth/$(TOP).v
 
 # The placed netlist after scan stitching, written from the placed
 # database. The stages of synthesis still guide the search.
-EQCHECK_NETLIST ?=
+LAYOUT_NETLIST ?=
 
-eqcheck-layout: $(BUILD)/synth/$(TOP).v
-	@test -n "$(EQCHECK_NETLIST)" || { echo "eqcheck-layout: give EQCHECK_NETLIST, the placed netlist"; exit 1; }
-	@test -f "$(EQCHECK_NETLIST)" || { echo "eqcheck-layout: $(EQCHECK_NETLIST) is missing"; exit 1; }
-	@echo "eqcheck: RTL against $(EQCHECK_NETLIST), scan_en held at 0"
+equivalence-layout: $(BUILD)/synth/$(TOP).v
+	@test -n "$(LAYOUT_NETLIST)" || { echo "equivalence-layout: give LAYOUT_NETLIST, the placed netlist"; exit 1; }
+	@test -f "$(LAYOUT_NETLIST)" || { echo "equivalence-layout: $(LAYOUT_NETLIST) is missing"; exit 1; }
+	@echo "eqcheck: RTL against $(LAYOUT_NETLIST), scan_en held at 0"
 	rm -rf $(EQCHECK_DIR)/layout
 	mkdir -p $(EQCHECK_DIR)/layout
 	$(GATESYN) ref $(REF_ARGS) --remove-port scan_out -o $(EQCHECK_DIR)/layout/ref.v \
 	  --findings $(EQCHECK_DIR)/layout/ref.findings $(RTL_FILES)
-	python3 tools/eqcheck/remove_port.py scan_out $(EQCHECK_NETLIST) $(EQCHECK_DIR)/layout/$(TOP).v
+	python3 tools/eqcheck/remove_port.py scan_out $(LAYOUT_NETLIST) $(EQCHECK_DIR)/layout/$(TOP).v
 	cp -r $(BUILD)/synth/stages $(EQCHECK_DIR)/layout/stages
 	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" tools/eqcheck/layout.yaml > $(EQCHECK_DIR)/layout.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config layout.yaml
