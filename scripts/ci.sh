@@ -39,7 +39,7 @@ step global-placement make place-global FLOW_CORES="$THREADS"
 placed=build/flow/results/ihp-sg13g2/mayenne_crf/base/3_3_place_gp
 
 # equivalence of the placed netlist with the RTL
-step equivalence make eqcheck-layout EQCHECK_NETLIST="$placed.v"
+step equivalence make equivalence-layout LAYOUT_NETLIST="$placed.v"
 
 # constraints and taps of the placed design
 step early signoff run signoff/mayenne_crf.toml --early "$placed.def" --out build/signoff/early
