@@ -82,3 +82,24 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS = 8
 export SCAN_FABRIC_CHAIN = 7
 export SCAN_FABRIC_CLOCK = hclk
+
+# Clock tree
+# The fanout limit of 8 binds the tree too. CTS_ARGS replaces every other
+# tree setting, so the cluster size is given there.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.2
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export TREE_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+# The antenna repair after global routing runs in its hook, with a margin
+# on the ratios, in place of the stock one.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Fill
+# Decap cells break rule M1.b, so only fill cells are used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

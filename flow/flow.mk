@@ -5,7 +5,8 @@ FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mayenne_crf/base
 FLOW_NETLIST ?= $(FLOW_PROJECT)/build/synth/mayenne_crf.v
 FLOW_SDC ?= $(FLOW_PROJECT)/constraints/func.sdc
-FLOW_SETTINGS = $(FLOW_PROJECT)/flow/config.mk $(wildcard $(FLOW_PROJECT)/flow/*.tcl)
+STAGE_HOOKS = $(wildcard $(FLOW_PROJECT)/flow/cts*.tcl $(FLOW_PROJECT)/flow/route*.tcl)
+FLOW_SETTINGS = $(FLOW_PROJECT)/flow/config.mk $(filter-out $(STAGE_HOOKS),$(wildcard $(FLOW_PROJECT)/flow/*.tcl))
 FLOW_CORES ?= 8
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
@@ -93,3 +94,41 @@ mode-timing: $(PLACED_DEF)
 	  $(PNR_EXE) -no_init -exit $(FLOW_PROJECT)/scripts/mode_timing.tcl 2>&1 | tee $(FLOW_WORK)/timing/$$mode.log | grep -A1 "mode_timing:" \
 	  || exit 1; \
 	done
+
+# Clock tree, routing and final stages
+# A hook of these stages is left out of the settings above, so that a change
+# to it reruns the flow from its own stage and not from the floorplan.
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+FINAL_PICTURE = $(FLOW_WORK)/mayenne_crf_routed.png
+
+# Remove the first database of a stage when one of its hooks is newer
+restart_stage = if [ -n "$(2)" ] && [ -f $(1) ] && [ -n "$$(find $(2) -newer $(1))" ]; then \
+  echo "flow: hooks changed, rerunning from $(notdir $(1))"; rm -f $(1); fi
+
+.PHONY: cts global-route route final final-picture
+
+cts: place-database
+	@$(call restart_stage,$(FLOW_RESULTS)/4_1_cts.odb,$(wildcard $(FLOW_PROJECT)/flow/cts*.tcl))
+	$(FLOW_MAKE) cts
+
+global-route: cts
+	@$(call restart_stage,$(FLOW_RESULTS)/5_1_grt.odb,$(wildcard $(FLOW_PROJECT)/flow/route*.tcl))
+	$(FLOW_MAKE) grt
+
+route: global-route
+	$(FLOW_MAKE) route
+
+# The final stage writes the DEF and netlist from the routed database and
+# merges the GDS with the SRAM layouts
+final: route
+	$(FLOW_MAKE) finish
+	@test -s $(FINAL_DEF) && test -s $(FINAL_GDS) && test -s $(FINAL_NETLIST) \
+	  || { echo "flow: the final stage left no DEF, GDS or netlist"; exit 1; }
+
+$(FINAL_DEF) $(FINAL_GDS): final
+
+final-picture: final
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=$(FINAL_PICTURE) \
+	  openroad -no_init -exit $(FLOW_PROJECT)/scripts/layout_picture.tcl

@@ -2,9 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow from a clean build folder. Slack figures are
-slow-corner setup (WNS, TNS) and hold (WHS) in ns, from placed databases with
-estimated wires and ideal clocks; overflow is the global placement overflow.
-No run has reached routing yet, so DRC counts are not available.
+slow-corner setup (WNS, TNS) and hold (WHS) in ns: up to run 04 from placed
+databases with estimated wires and ideal clocks, and in run 05 from the
+routed database with the flow's own extraction. Overflow is the global
+placement overflow, or the global route's tracks over capacity where marked
+GRT. DRC is the router's count after detailed routing.
 
 ===  =========================  =========  =======  =======  ======  ========  =====  =================
 Run  Change                     Stage      WNS      TNS      WHS     Overflow  DRC    Cells / area
@@ -13,8 +15,9 @@ Run  Change                     Stage      WNS      TNS      WHS     Overflow  D
 02   lookup stage, 8 lanes      placement  -3.58    n/r      -0.54   0.0999    n/a    110,750 / 86.2%
 03   split lookup, new outline  placement  -3.23    n/r      -0.52   0.0992    n/a    111,737 / 48.6%
 04   accumulator stage, repair  placement  +0.504   0.0      -0.52   0.0993    n/a    112,258 / 49.0%
+05   clock tree and routing     routed     +0.906   0.0      +0.112  7 (GRT)   0      112,258 / 49.0%
 ===  =========================  =========  =======  =======  ======  ========  =====  =================
 
 ``n/r``: not recorded. Area is utilization over the L-shaped core by
-``scripts/check_floorplan.py``. Records: r01-first-synthesis.rst,
-r02-lookup-stage.rst, r03-outline.rst, r04-placement-repair.rst.
+``scripts/check_floorplan.py``, before the clock tree. Each run has a record
+of its own in this folder, named by its number.

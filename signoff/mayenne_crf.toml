@@ -7,6 +7,11 @@ synth = "build/synth/mayenne_crf.v"
 def = "build/flow/results/ihp-sg13g2/mayenne_crf/base/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/mayenne_crf/base/6_final.gds"
 
+# The main rule deck runs on every pass; the extra rules, which run on one
+# core for over an hour on a die of this size, are left to the release run.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
