@@ -66,11 +66,11 @@ layout-picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$(FLOW_WORK)/mayenne_crf_placed.png \
 	  openroad -no_init -exit $(FLOW_PROJECT)/scripts/layout_picture.tcl
 
-# The small picture in the README, scaled from the full one, because the
+# The small picture in the README, scaled from the routed one, because the
 # cells are not drawn at so coarse a resolution
-doc-picture: layout-picture
+doc-picture: final-picture
 	mkdir -p $(FLOW_PROJECT)/doc/images
-	convert $(FLOW_WORK)/mayenne_crf_placed.png -resize 480x $(FLOW_PROJECT)/doc/images/layout_placed.png
+	convert $(FINAL_PICTURE) -resize 480x $(FLOW_PROJECT)/doc/images/layout_routed.png
 
 check-floorplan: $(PLACED_DEF)
 	python3 $(FLOW_PROJECT)/scripts/check_floorplan.py $< $(FLOW_PROJECT)/flow/config.mk

@@ -15,5 +15,6 @@ set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
 save_image -resolution [expr { $width / 1200.0 }] \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
+  -display_option {{Blockages/Placement} false} \
   $::env(LAYOUT_PNG)
 puts "Wrote $::env(LAYOUT_PNG)"
