@@ -73,6 +73,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
+# Repair keeps 10% below each pin's capacitance limit, because wires
+# extracted after routing came out above the estimate: one driver reached 318
+# fF against 300 at the slow corner.
+export CAP_MARGIN = 10
+
 # Placement
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
