@@ -2,10 +2,14 @@ include = "signoff/mayenne_crf.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow's results folder; -D flow=... judges another build of it
+[vars]
+flow = "build/flow/results/ihp-sg13g2/mayenne_crf/base"
+
 [files]
 synth = "build/synth/mayenne_crf.v"
-def = "build/flow/results/ihp-sg13g2/mayenne_crf/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/mayenne_crf/base/6_final.gds"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 # The main rule deck runs on every pass; the extra rules, which run on one
 # core for over an hour on a die of this size, are left to the release run.
