@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow from a clean build folder. Slack figures are
 slow-corner setup (WNS, TNS) and hold (WHS) in ns: up to run 04 from placed
 databases with estimated wires and ideal clocks, and in run 05 from the
-routed database with the flow's own extraction. Overflow is the global
+routed database with the flow's own extraction, and in run 06 from the
+sign-off command's extraction, every mode and corner. Overflow is the global
 placement overflow, or the global route's tracks over capacity where marked
 GRT. DRC is the router's count after detailed routing.
 
@@ -16,6 +17,7 @@ Run  Change                     Stage      WNS      TNS      WHS     Overflow  D
 03   split lookup, new outline  placement  -3.23    n/r      -0.52   0.0992    n/a    111,737 / 48.6%
 04   accumulator stage, repair  placement  +0.504   0.0      -0.52   0.0993    n/a    112,258 / 49.0%
 05   clock tree and routing     routed     +0.906   0.0      +0.112  7 (GRT)   0      112,258 / 49.0%
+06   first whole sign-off       signed     +0.457   0.0      +0.045  7 (GRT)   0      112,258 / 50.0%
 ===  =========================  =========  =======  =======  ======  ========  =====  =================
 
 ``n/r``: not recorded. Area is utilization over the L-shaped core by
