@@ -45,5 +45,8 @@ wherever a strap of the other net ran over them (PDN-0178), so it was not
 kept. Straps aligned over rails of their own net, or a ring, are the next
 trial. The drop stays open at 2.17%.
 
-After these changes the whole run was repeated with ``--record``, which
-wrote ``runs/signoff.csv``.
+After these changes the whole run was repeated with ``--record`` (run 07),
+which wrote ``runs/signoff.csv``. It ended ``SIGNOFF OPEN``: 26 checks
+passed, and mutants, size and IR drop stayed open on the pending list.
+Setup slack was +0.579 ns, hold slack +0.070 ns and full-load power 132.21
+mW; the drop was 2.1756% on VDD and 2.1512% on VSS.

@@ -18,6 +18,7 @@ Run  Change                     Stage      WNS      TNS      WHS     Overflow  D
 04   accumulator stage, repair  placement  +0.504   0.0      -0.52   0.0993    n/a    112,258 / 49.0%
 05   clock tree and routing     routed     +0.906   0.0      +0.112  7 (GRT)   0      112,258 / 49.0%
 06   first whole sign-off       signed     +0.457   0.0      +0.045  7 (GRT)   0      112,258 / 50.0%
+07   port buffers, cap margin   signed     +0.579   0.0      +0.070  7 (GRT)   0      112,258 / 50.2%
 ===  =========================  =========  =======  =======  ======  ========  =====  =================
 
 ``n/r``: not recorded. Area is utilization over the L-shaped core by
