@@ -97,3 +97,32 @@ sim:
 	  || { tail -20 $(SIM_DIR)/$(TEST).log; echo "sim: $(TEST) failed"; exit 1; }
 	@tail -1 $(SIM_DIR)/$(TEST).log | grep -qx "BENCH PASS" || { tail -20 $(SIM_DIR)/$(TEST).log; echo "sim: $(TEST) did not end with BENCH PASS"; exit 1; }
 	@echo "sim: $(TEST) passed"
+
+# Scan shift simulation of a netlist, the routed one unless NETLIST names
+# another. The chains are traced from the netlist, and the bench shifts a
+# sequence through each of them in four states. SCAN_TABLE gives the bench
+# the chain table of another trace, such as that of the signed-off netlist.
+NETLIST ?= $(FINAL_NETLIST)
+SCAN_DIR ?= $(BUILD)/scan
+SCAN_TABLE ?=
+
+# The cells run without their specify blocks, so every flop samples in the
+# same time step. A race through the clock tree would show as a chain that is
+# too short, never as a pass, and hold in shift is left to timing sign-off.
+.PHONY: scan-shift
+scan-shift:
+	@test -f "$(NETLIST)" || { echo "scan-shift: $(NETLIST) is missing"; echo "scan-shift: FAIL"; exit 1; }
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)/bench
+	@echo "scan-shift: tracing the chains of $(NETLIST)"
+	@python3 scripts/scan_chains.py $(NETLIST) --liberty $(CELL_LIB) --include $(SCAN_DIR)/scan_chains.svh \
+	  | tee $(SCAN_DIR)/scan_chains.log
+	@grep -q "^SCAN CHAINS PASS" $(SCAN_DIR)/scan_chains.log || test -n "$(SCAN_TABLE)" \
+	  || { echo "scan-shift: FAIL, the chains of $(NETLIST) do not trace"; exit 1; }
+	@cp $(or $(SCAN_TABLE),$(SCAN_DIR)/scan_chains.svh) $(SCAN_DIR)/bench/scan_chains.svh
+	@echo "scan-shift: shifting with the table $(or $(SCAN_TABLE),$(SCAN_DIR)/scan_chains.svh)"
+	@{ $(POPPY) sim -nospecify --top tb_scan_shift --threads 2 --build-threads 2 +incdir+$(SCAN_DIR)/bench \
+	  $(NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tb/scan/tb_scan_shift.sv 2>&1; echo $$? > $(SCAN_DIR)/sim.rc; } \
+	  | tee $(SCAN_DIR)/scan_shift.log
+	@grep -q "^SCAN CHAINS PASS" $(SCAN_DIR)/scan_chains.log \
+	  && test "$$(cat $(SCAN_DIR)/sim.rc)" = 0 && grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/scan_shift.log \
+	  && echo "scan-shift: PASS" || { echo "scan-shift: FAIL"; exit 1; }
