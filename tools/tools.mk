@@ -88,14 +88,20 @@ SRAM_MODELS := $(foreach sram,$(SRAMS),$(LIB_REF)/sg13g2_sram/verilog/$(sram).v)
 CELL_MODELS := -v $(LIB_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(LIB_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
+# SIM_NETLIST runs a netlist in place of the RTL, from unknown flop states
+# and without cell delays; the package stays for the bench's types.
+SIM_NETLIST ?=
+SIM_DESIGN = $(if $(SIM_NETLIST),-nospecify rtl/crf_pkg.sv $(SIM_NETLIST),-DFUNCTIONAL $(RTL_FILES))
+SIM_LOG = $(SIM_DIR)/$(TEST)$(if $(SIM_NETLIST),.netlist).log
+
 .PHONY: sim
 sim:
 	@mkdir -p $(SIM_DIR)
-	@echo "sim: +test=$(TEST) in four states"
-	$(POPPY) sim -DFUNCTIONAL --top tb_mayenne_crf --threads 4 $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) \
-	  $(BENCH_FILES) +test=$(TEST) +period_ns=8.51 > $(SIM_DIR)/$(TEST).log 2>&1 \
-	  || { tail -20 $(SIM_DIR)/$(TEST).log; echo "sim: $(TEST) failed"; exit 1; }
-	@tail -1 $(SIM_DIR)/$(TEST).log | grep -qx "BENCH PASS" || { tail -20 $(SIM_DIR)/$(TEST).log; echo "sim: $(TEST) did not end with BENCH PASS"; exit 1; }
+	@echo "sim: +test=$(TEST) in four states on $(or $(SIM_NETLIST),the RTL)"
+	$(POPPY) sim --top tb_mayenne_crf --threads 4 $(SIM_DESIGN) $(SRAM_MODELS) $(CELL_MODELS) \
+	  $(BENCH_FILES) +test=$(TEST) +period_ns=8.51 > $(SIM_LOG) 2>&1 \
+	  || { tail -20 $(SIM_LOG); echo "sim: $(TEST) failed"; exit 1; }
+	@tail -1 $(SIM_LOG) | grep -qx "BENCH PASS" || { tail -20 $(SIM_LOG); echo "sim: $(TEST) did not end with BENCH PASS"; exit 1; }
 	@echo "sim: $(TEST) passed"
 
 # Scan shift simulation of a netlist, the routed one unless NETLIST names
