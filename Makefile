@@ -23,9 +23,9 @@ bench:
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
-# every check on the routed design
+# every check on the routed design, and the project's own scripts
 signoff: $(FINAL_DEF)
-	signoff run $(CONFIG)
+	FLOW_RESULTS=$(FLOW_RESULTS) bash scripts/signoff.sh
 
 # the checks that run on every landing
 ci:

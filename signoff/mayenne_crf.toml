@@ -6,6 +6,10 @@ patience = 3
 [vars]
 flow = "build/flow/results/ihp-sg13g2/mayenne_crf/base"
 
+# The bench run whose activity gives power; -D workload=test=idle or
+# test=partial gives the figures of the power ratios
+workload = "test=workload"
+
 [files]
 synth = "build/synth/mayenne_crf.v"
 def = "$flow/6_final.def"
@@ -111,5 +115,6 @@ reason = "reserved ROI bits and the low HTRANS bit are not used"
 # south edge and two on the north edge of the north-west quarter. The flow
 # writes these centres to supply_taps.toml in its results folder.
 [power]
+workload = "$workload"
 sources.VDD = [["TopMetal1", 541.080, 0.820], ["TopMetal1", 1591.080, 0.820], ["TopMetal1", 2671.080, 0.820], ["TopMetal1", 391.080, 3023.180], ["TopMetal1", 1201.080, 3023.180]]
 sources.VSS = [["TopMetal1", 526.080, 0.820], ["TopMetal1", 1606.080, 0.820], ["TopMetal1", 2656.080, 0.820], ["TopMetal1", 406.080, 3023.180], ["TopMetal1", 1186.080, 3023.180]]

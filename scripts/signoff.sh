@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Sign-off of the routed block
+
+set -u
+cd "$(dirname "$0")/.."
+
+CONFIG=signoff/mayenne_crf.toml
+OUT=build/signoff
+RESULTS=${FLOW_RESULTS:-build/flow/results/ihp-sg13g2/mayenne_crf/base}
+passed=0
+failed=0
+failures=()
+mkdir -p "$OUT"
+
+step() {
+  local name=$1
+  shift
+  echo "signoff: ${name}: $*"
+  local start=$SECONDS
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "signoff: ${name}: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "signoff: ${name}: FAILED after $((SECONDS - start)) s"
+  fi
+  tail -n 3 "$OUT/$name.log" | sed "s/^/signoff: ${name}: /"
+}
+
+# Run the sign-off command to its verdict
+# The command exits 0 on OPEN too, with every miss on the pending list, so
+# only a PASS line passes this step.
+whole_run() {
+  signoff run "$CONFIG" --out "$OUT/mayenne_crf"
+  python3 -c "import json, sys; sys.exit(json.load(open('$OUT/mayenne_crf/report.json'))['verdict'] != 'PASS')"
+}
+step command whole_run
+
+# Power on the idle and partial-load workloads, for the ratios
+step power_idle signoff run "$CONFIG" --only power -D workload=test=idle --out "$OUT/power_idle"
+step power_partial signoff run "$CONFIG" --only power -D workload=test=partial --out "$OUT/power_partial"
+step power_ratios python3 scripts/power_ratios.py "$OUT/mayenne_crf/report.json" \
+  "$OUT/power_idle/report.json" "$OUT/power_partial/report.json"
+
+# Shift every scan chain of the routed netlist
+step scan_shift make -s scan-shift NETLIST="$RESULTS/6_final.v"
+
+# Run a bench test on the routed netlist in four states
+# The bench fails a run where a control output is unknown after reset.
+step four_state make -s sim TEST=regs SIM_NETLIST="$RESULTS/6_final.v"
+
+# Hold the routed design to the floorplan and the frozen utilization
+step floorplan python3 scripts/check_floorplan.py "$RESULTS/6_final.def" flow/config.mk --freeze
+
+echo "signoff: $(grep -h '^SIGNOFF ' "$OUT/command.log" | tail -n 1)"
+echo "signoff: failed steps: ${failures[*]:-none}"
+echo "signoff: ${passed} passed, ${failed} failed"
+test "$failed" -eq 0
