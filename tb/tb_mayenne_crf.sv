@@ -181,6 +181,10 @@ module tb_mayenne_crf;
     forever #(hclk_period_ns * 0.5 * 1ns) hclk = ~hclk;
   end
 
+  longint hclk_count = 0;
+
+  always @(posedge hclk) hclk_count <= hclk_count + 1;
+
   // power-on resets, both longer than their minimum
   initial begin
     #(1ns);
@@ -1289,6 +1293,24 @@ module tb_mayenne_crf;
     rst_n = 1'b1;
   endtask
 
+  // In test mode rst_n bypasses the synchronizer, so a pulse between two
+  // clk edges resets the core. Keep test_mode high until the synchronizer
+  // has released too, because dropping it earlier would reset the core again.
+  task automatic pulse_test_mode_reset();
+    @(posedge clk);
+    #(clk_period_ns * 0.1 * 1ns);
+    test_mode = 1'b1;
+    #(clk_period_ns * 0.1 * 1ns);
+    rst_n = 1'b0;
+    core_reset_model();
+    flush_senders();
+    #(clk_period_ns * 0.4 * 1ns);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    #(clk_period_ns * 0.3 * 1ns);
+    test_mode = 1'b0;
+  endtask
+
   // test: core reset alone
   task automatic test_core_reset();
     int sets[$];
@@ -1713,6 +1735,105 @@ module tb_mayenne_crf;
     queue_random_events(3);
     wait_drained();
     check_counters("after the mismatch resets");
+
+    // the same in test mode, with a reset shorter than a clk period
+    for (int offset = 0; offset < 40; offset++) begin
+      int lasts;
+      frame = new();
+      lasts = hit_lasts;
+      queue_event(frame, none);
+      frame.add(20, 20 + offset, 5);
+      queue_event(frame, none, 1);
+      while (hit_lasts < lasts + 2) @(posedge clk);
+      wait_cycles(offset);
+      pulse_test_mode_reset();
+      wait_configured();
+      check_counters($sformatf("after a test-mode reset %0d cycles behind a mismatch", offset));
+      queue_resync();
+    end
+    queue_random_events(3);
+    wait_drained();
+    check_counters("after the test-mode resets");
+  endtask
+
+  // BIST_RESULT is read in one core cycle, so it never shows a test both
+  // running and done
+  function automatic void check_bist_result(bit [31:0] data);
+    if (data[16] && data[17]) fail($sformatf("BIST_RESULT %h shows DONE with BUSY", data));
+  endfunction
+
+  task automatic read_bist_result(output bit [31:0] data);
+    reg_read(BIST_RESULT, data);
+    check_bist_result(data);
+  endtask
+
+  // start a test after a core reset, and return the hclk edge before the start
+  task automatic restart_bist(output longint issued);
+    pulse_core_reset(CORE_RESET_CYCLES, 1'b1);
+    wait_configured();
+    hclk_edge();
+    issued = hclk_count;
+    reg_write(BIST_CONTROL, 1);
+  endtask
+
+  // read BIST_RESULT from this hclk edge on, with a test started
+  task automatic read_bist_now(output bit [31:0] data);
+    int resp;
+    ahb(1'b0, BIST_RESULT, '0, data, resp, 2, 1'b1);
+    if (resp != OKAY) fail($sformatf("BIST_RESULT read ended %s", resp_text(resp)));
+    check_bist_result(data);
+    if (!data[16] && !data[17]) fail($sformatf("BIST_RESULT %h, neither busy nor done after a start", data));
+  endtask
+
+  // one BIST_RESULT read issued a given number of hclk edges after the start
+  task automatic probe_bist(int delay, output bit [31:0] data);
+    longint issued;
+    restart_bist(issued);
+    while (hclk_count < issued + delay) hclk_edge();
+    read_bist_now(data);
+  endtask
+
+  // With hclk at exactly twice the clk period, a read issued a fixed number
+  // of hclk edges after the start samples the core in a fixed cycle, and one
+  // edge more samples it two cycles later. Poll one test to bracket its end,
+  // then repeat the test and halve the bracket until the last read that sees
+  // BUSY and the first that sees DONE sample two cycles apart.
+  task automatic check_bist_end();
+    longint issued;
+    bit [31:0] data;
+    int busy_delay;
+    int done_delay;
+    int middle;
+    int runs;
+
+    hclk_period_ns = 2 * clk_period_ns;
+    repeat (4) hclk_edge();
+    restart_bist(issued);
+    busy_delay = -1;
+    done_delay = -1;
+    do begin
+      hclk_edge();
+      middle = int'(hclk_count - issued);
+      read_bist_now(data);
+      if (data[16]) done_delay = middle;
+      else busy_delay = middle;
+      if (middle > 20000) fail("BIST never finished");
+    end while (done_delay < 0);
+    if (busy_delay < 0) fail("BIST_RESULT.BUSY never seen");
+    $display("mbist: end of the test between reads issued %0d and %0d hclk cycles after the start", busy_delay,
+             done_delay);
+
+    runs = 1;
+    while (done_delay - busy_delay > 1) begin
+      middle = (busy_delay + done_delay) / 2;
+      probe_bist(middle, data);
+      if (data[16]) done_delay = middle;
+      else busy_delay = middle;
+      runs++;
+    end
+    $display("mbist: BUSY until a read issued %0d and DONE from one issued %0d hclk cycles after the start, %0d tests",
+             busy_delay, done_delay, runs);
+    hclk_period_ns = 16.0;
   endtask
 
   // test: memory BIST
@@ -1753,7 +1874,7 @@ module tb_mayenne_crf;
     busy_seen = 1'b0;
     do begin
       wait_cycles(200);
-      reg_read(BIST_RESULT, data);
+      read_bist_result(data);
       if (data[17]) busy_seen = 1'b1;
       polls++;
       if (polls > 1000) fail("BIST never finished");
@@ -1784,7 +1905,7 @@ module tb_mayenne_crf;
     queue_resync();
     links_must_idle = 1'b1;
     wait_cycles(rng.range(300, 3000));
-    reg_read(BIST_RESULT, data);
+    read_bist_result(data);
     if (!data[17]) fail($sformatf("BIST_RESULT %h, not busy in mid-test", data));
     links_must_idle = 1'b0;
     pulse_core_reset(CORE_RESET_CYCLES, 1'b1);
@@ -1796,6 +1917,9 @@ module tb_mayenne_crf;
     queue_random_events(10);
     wait_drained();
     $display("mbist: traffic after a reset in mid-test done, %0d events out", trailers);
+
+    // DONE rises as BUSY falls
+    check_bist_end();
   endtask
 
   // run the selected test
