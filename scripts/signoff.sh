@@ -50,6 +50,11 @@ step scan_shift make -s scan-shift NETLIST="$RESULTS/6_final.v"
 # The bench fails a run where a control output is unknown after reset.
 step four_state make -s sim TEST=regs SIM_NETLIST="$RESULTS/6_final.v"
 
+# Time the long buses with the fill's wires, and measure the clock tree
+# Both read the extraction of the whole run above.
+step fill_sensitivity make -s fill-sensitivity
+step clock_skew make -s clock-skew
+
 # Hold the routed design to the floorplan and the frozen utilization
 step floorplan python3 scripts/check_floorplan.py "$RESULTS/6_final.def" flow/config.mk --freeze
 
