@@ -132,3 +132,33 @@ $(FINAL_DEF) $(FINAL_GDS): final
 final-picture: final
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PNG=$(FINAL_PICTURE) \
 	  openroad -no_init -exit $(FLOW_PROJECT)/scripts/layout_picture.tcl
+
+# Timing scripts on the routed design
+# They read sign-off's extraction of the final layout, so they follow a
+# whole sign-off run, and the platform's cell Liberty, which sign-off and
+# the clock tree use.
+SRAM_MASTERS_ALL = RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+  RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PLATFORM_REF = $(FLOW_HOME)/platforms/ihp-sg13g2
+SIGNOFF_SPEF_DIR ?= $(FLOW_PROJECT)/build/signoff/mayenne_crf/parasitics
+ROUTED_TIMING = LEF_FILES="$(PLATFORM_REF)/lef/sg13g2_tech.lef $(PLATFORM_REF)/lef/sg13g2_stdcell.lef \
+    $(foreach m,$(SRAM_MASTERS_ALL),$(SRAM_REF)/lef/$(m).lef)" \
+  SLOW_LIBS="$(PLATFORM_REF)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach m,$(SRAM_MASTERS_ALL),$(SRAM_REF)/lib/$(m)_slow_1p08V_125C.lib)" \
+  FAST_LIBS="$(PLATFORM_REF)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach m,$(SRAM_MASTERS_ALL),$(SRAM_REF)/lib/$(m)_fast_1p32V_m55C.lib)" \
+  DESIGN_DEF=$(FINAL_DEF) SLOW_SPEF=$(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef \
+  FAST_SPEF=$(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef MODE_SDC=$(FLOW_PROJECT)/constraints/func.sdc
+
+.PHONY: fill-sensitivity clock-skew
+
+# Estimate of the long buses with the wires that the chip's fill will give
+fill-sensitivity:
+	$(ROUTED_TIMING) REPORT_DIR=$(FLOW_WORK)/fill \
+	  openroad -no_init -no_splash -threads 1 -exit $(FLOW_PROJECT)/scripts/fill_sensitivity.tcl
+
+# Insertion delay and skew at every register and SRAM clock pin
+clock-skew:
+	$(ROUTED_TIMING) REPORT_DIR=$(FLOW_WORK)/clock_skew \
+	  openroad -no_init -no_splash -threads 1 -exit $(FLOW_PROJECT)/scripts/clock_skew.tcl
