@@ -119,12 +119,34 @@ Power
 -----
 
 The block has one supply. VDD also feeds each SRAM's ``VDDARRAY!`` pins.
-Metal1 rails follow the rows and reach a TopMetal1 mesh (3 um stripes, VDD
-and VSS 15 um apart, 30 um pitch) through via stacks. Over each SRAM a
+Metal1 rails follow the rows and reach a TopMetal1 mesh (6 um stripes, VDD
+and VSS 15 um apart, 30 um pitch) through via stacks of four cut columns.
+Metal5 straps (1.8 um) run east to west in the middle of every other row,
+VDD and VSS one row apart, so that the pair repeats every four rows
+(15.12 um). They lie between the rails, clear of the rails' via stacks, and
+join the mesh at each crossing with a stripe of their net. Over each SRAM a
 Metal5 grid (1.6 um stripes at 20 um) crosses the macro's Metal4 supply pins
-and joins the mesh. Metal5 is kept out of the cell grid, because the grid
-generator cannot join the rails to Metal5 stripes that run parallel to them.
-TopMetal2 is left to the chip grid.
+and joins the mesh, and the cell grid's straps stop 4 um short of the
+macro. TopMetal2 is left to the chip grid.
+
+The straps and the rails are built as two grids that share the mesh,
+because the grid generator counts the gaps between parallel straps above
+the rails as unconnected channels and stops.
+
+The static drop is set by the spreading of each tap's current from one
+stripe end into the mesh, so the mesh's resistance near the taps matters
+more than the straps' density. Sign-off's drop on the layouts of the same
+netlist (full-load workload, five taps per rail):
+
+=================================== =========== ===========
+Grid                                VDD         VSS
+=================================== =========== ===========
+3 um stripes, no cell straps        2.18%       2.15%
+3 um stripes, Metal5 straps         1.58%       1.59%
+6 um stripes, Metal5 straps         0.954%      0.964%
+=================================== =========== ===========
+
+The limit is 1.6%, the specification's 2% at 1.25 times full-load power.
 
 The chip grid feeds each rail through five TopMetal1 taps, three on the
 south edge and two on the north edge of the north-west quarter. They are the
