@@ -52,8 +52,8 @@ first global placement. Chain 7 holds the ``hclk`` flops and chains 0 to 6 the
 needed. No chain ends on the first stage of a synchronizer.
 
 Each unit below the top level has its own clock gate (``crf_clock_gate``,
-an ``sg13g2_slgcp_1`` opened by ``scan_en`` while shifting). The gate's enable
-comes straight from a flop beside the gate, clocked from the ungated trunk,
+an ``sg13g2_slgcp_1`` opened by ``scan_en`` while shifting). A unit gate's
+enable comes straight from a flop beside the gate, clocked from the ungated trunk,
 because the gate's clock pin is early and an enable from deeper logic would
 have too little time. The enable flop takes the unit's ``busy`` output or an
 offered input, so a unit wakes one cycle after work arrives. A unit's input
@@ -77,6 +77,16 @@ Gate                    Units                          Macros
 
 The hit link's skid buffer, the ROI link's port registers, the register block
 and the reset synchronizers run on the ungated clocks.
+
+Below the labeler's unit gate, each of the 512 link-table entries has a gate
+of its own (``u_labeler.g_link[*].u_gate``). An entry's gate opens only in a
+cycle that links its label or the root that it points at, so the table's
+4,608 bits need no multiplexer. Its enable is the link table's own flatten
+compare, taken from the write-stage registers through a 9-bit comparison,
+not from a flop beside the gate. That path has more than 1 ns of slack at
+the slow corner, because each entry gate drives only nine flops and sits
+close to them in the tree. ``scan_en`` opens these gates while shifting, as
+it does the unit gates.
 
 Units and pipeline
 ------------------

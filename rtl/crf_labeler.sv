@@ -6,6 +6,7 @@ module crf_labeler
   input  logic clk,
   input  logic rst_n,
   input  logic bist_clk,
+  input  logic scan_en,
 
   input  logic in_valid,
   output logic in_ready,
@@ -148,14 +149,15 @@ module crf_labeler
     end
   end
 
+  // Every stage but the last loads on each edge. A stage that holds no word
+  // is never read, and the last stage holds its word for the outputs.
   always_ff @(posedge clk) begin
-    if (step) begin
-      stage_word[HIT] <= in_word;
+    stage_word[HIT] <= in_word;
+    for (int stage = 1; stage < WRITE; stage++) begin
+      stage_word[stage] <= stage_word[stage-1];
     end
-    for (int stage = 1; stage < STAGES; stage++) begin
-      if (stage_valid[stage-1]) begin
-        stage_word[stage] <= stage_word[stage-1];
-      end
+    if (stage_valid[SELECT]) begin
+      stage_word[WRITE] <= stage_word[SELECT];
     end
   end
 
@@ -183,11 +185,13 @@ module crf_labeler
     end
   end
 
+  // select the previous row's bits, then read entries c and c+1 together
+  logic [512:0] read_valid;
+
+  assign read_valid = {1'b0, entry_valid[read_buffer]};
+
   always_ff @(posedge clk) begin
-    if (stage_valid[RB_READ]) begin
-      data_entry_valid[0] <= read_enable && entry_valid[read_buffer][read_word.column];
-      data_entry_valid[1] <= read_enable && read_right && entry_valid[read_buffer][read_word.column + 1'b1];
-    end
+    data_entry_valid <= read_enable ? read_valid[read_word.column +: 2] : 2'b00;
   end
 
   // tail buffers of the rows that end while the next row reads
@@ -229,11 +233,9 @@ module crf_labeler
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[RB_DATA]) begin
-      pread_entry_valid <= data_entry_valid;
-      pread_tail_hit <= tail_hit;
-      pread_tail_label <= tail_hit_label;
-    end
+    pread_entry_valid <= data_entry_valid;
+    pread_tail_hit <= tail_hit;
+    pread_tail_label <= tail_hit_label;
   end
 
   // parent read of both upper neighbours
@@ -281,22 +283,18 @@ module crf_labeler
   assign pdata_word = stage_word[PT_DATA];
 
   always_ff @(posedge clk) begin
-    if (stage_valid[PT_READ]) begin
-      pdata_neighbour <= neighbour;
-      pdata_forward <= parent_forward;
-      pdata_forward_label <= pt_write_data;
-      pdata_label <= neighbour_label;
-    end
+    pdata_neighbour <= neighbour;
+    pdata_forward <= parent_forward;
+    pdata_forward_label <= pt_write_data;
+    pdata_label <= neighbour_label;
   end
 
   // take the neighbour columns a stage early to keep the adders off the match
   always_ff @(posedge clk) begin
-    if (stage_valid[PT_READ]) begin
-      pdata_has_left <= pread_word.column != '0;
-      pdata_has_right <= pread_word.column != LAST_COLUMN;
-      pdata_left_column <= pread_word.column - 1'b1;
-      pdata_right_column <= pread_word.column + 1'b1;
-    end
+    pdata_has_left <= pread_word.column != '0;
+    pdata_has_right <= pread_word.column != LAST_COLUMN;
+    pdata_left_column <= pread_word.column - 1'b1;
+    pdata_right_column <= pread_word.column + 1'b1;
   end
 
   // Look up both upper labels in the link table while the parent read is
@@ -313,7 +311,7 @@ module crf_labeler
   logic [LABEL_W-1:0] table_loser;
   logic last_merge;
   logic [511:0] link_valid;
-  logic [511:0] link_age;
+  logic [511:0] link_current;
   logic [511:0][LABEL_W-1:0] link_root;
   logic [1:0] lookup_linked;
   logic [1:0][LABEL_W-1:0] lookup_root;
@@ -334,12 +332,10 @@ module crf_labeler
   logic [LABEL_W-1:0] group_winner;
 
   always_ff @(posedge clk) begin
-    if (stage_valid[PT_READ]) begin
-      for (int side = 0; side < 2; side++) begin
-        for (int entry = 0; entry < GROUP; entry++) begin
-          group_valid[side][entry] <= link_valid[{neighbour_label[side][LABEL_W-1:GROUP_W], GROUP_W'(entry)}];
-          group_root[side][entry] <= link_root[{neighbour_label[side][LABEL_W-1:GROUP_W], GROUP_W'(entry)}];
-        end
+    for (int side = 0; side < 2; side++) begin
+      for (int entry = 0; entry < GROUP; entry++) begin
+        group_valid[side][entry] <= link_valid[{neighbour_label[side][LABEL_W-1:GROUP_W], GROUP_W'(entry)}];
+        group_root[side][entry] <= link_root[{neighbour_label[side][LABEL_W-1:GROUP_W], GROUP_W'(entry)}];
       end
     end
   end
@@ -442,18 +438,16 @@ module crf_labeler
   logic [1:0][LABEL_W-1:0] select_history_label;
 
   always_ff @(posedge clk) begin
-    if (stage_valid[PT_DATA]) begin
-      select_linked <= lookup_linked;
-      select_link_root <= lookup_root;
-      select_forward <= pdata_forward;
-      select_forward_label <= pdata_forward_label;
-      side_hit[0] <= match_left || match_upper[0] || pdata_neighbour[0];
-      side_hit[1] <= match_upper[1] || pdata_neighbour[1];
-      use_newest[0] <= match_left || match_newest[0];
-      use_newest[1] <= match_newest[1];
-      use_history <= match_upper & ~match_newest;
-      select_history_label <= match_label;
-    end
+    select_linked <= lookup_linked;
+    select_link_root <= lookup_root;
+    select_forward <= pdata_forward;
+    select_forward_label <= pdata_forward_label;
+    side_hit[0] <= match_left || match_upper[0] || pdata_neighbour[0];
+    side_hit[1] <= match_upper[1] || pdata_neighbour[1];
+    use_newest[0] <= match_left || match_newest[0];
+    use_newest[1] <= match_newest[1];
+    use_history <= match_upper & ~match_newest;
+    select_history_label <= match_label;
   end
 
   // compare and select: bring each candidate up to date with the link of the
@@ -517,10 +511,8 @@ module crf_labeler
   // their fan-out of more than a thousand loads stays off the left-neighbour
   // loop.
   always_ff @(posedge clk) begin
-    if (stage_valid[SELECT]) begin
-      table_label <= select_label;
-      table_loser <= side_root[0];
-    end
+    table_label <= select_label;
+    table_loser <= side_root[0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -585,16 +577,39 @@ module crf_labeler
 
   assign read_row_start = stage_valid[RB_READ] && read_word.new_row;
 
+  logic [511:0] written_mask;
+  logic [1:0] entry_clear;
+  logic [1:0] entry_set;
+
+  // decode the written pair c and c+1 from the column halved
+  always_comb begin
+    logic [255:0] pair;
+
+    pair = 256'(1) << write_word.column[COORD_W-1:1];
+    for (int entry = 0; entry < 256; entry++) begin
+      written_mask[2*entry+1] = pair[entry];
+      if (entry == 0) begin
+        written_mask[0] = pair[0] && !write_word.column[0];
+      end else begin
+        written_mask[2*entry] = write_word.column[0] ? pair[entry-1] : pair[entry];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      entry_clear[buffer] = read_row_start && read_word.epoch[0] == buffer[0];
+      entry_set[buffer] = rb_write && write_age == buffer[0] && !entry_clear[buffer];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else begin
       for (int buffer = 0; buffer < 2; buffer++) begin
-        if (read_row_start && read_word.epoch[0] == buffer[0]) begin
-          entry_valid[buffer] <= '0;
-        end else if (rb_write && write_age == buffer[0]) begin
-          entry_valid[buffer] <= entry_valid[buffer] | (512'(3) << write_word.column);
-        end
+        entry_valid[buffer] <= (entry_valid[buffer] & ~{512{entry_clear[buffer]}})
+                               | (written_mask & {512{entry_set[buffer]}});
       end
     end
   end
@@ -631,7 +646,7 @@ module crf_labeler
 
   always_comb begin
     for (int entry = 0; entry < 512; entry++) begin
-      aged_mask[entry] = row_change && link_valid[entry] && link_age[entry] == write_age;
+      aged_mask[entry] = row_change && link_valid[entry] && !link_current[entry];
     end
     released_mask = release_all ? (link_valid | loser_mask) : aged_mask;
   end
@@ -646,16 +661,35 @@ module crf_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (last_merge) begin
-      for (int entry = 0; entry < 512; entry++) begin
-        if (link_root[entry] == table_loser) begin
-          link_root[entry] <= table_label;
-        end
-      end
-      link_root[table_loser] <= table_label;
-      link_age[table_loser] <= write_age;
+  // Each entry has a clock gate of its own, opened for a link to its label
+  // or to the root that it points at. A multiplexer per bit would cost more
+  // cells than the gates.
+  logic [511:0] link_write;
+
+  always_comb begin
+    for (int entry = 0; entry < 512; entry++) begin
+      link_write[entry] = last_merge && (link_root[entry] == table_loser || loser_mask[entry]);
     end
+  end
+
+  for (genvar entry = 0; entry < 512; entry++) begin : g_link
+    logic entry_clk;
+
+    crf_clock_gate u_gate (
+      .clk(clk),
+      .enable(link_write[entry]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      link_root[entry] <= table_label;
+    end
+  end
+
+  // mark the links of the current row, which survive the next row change
+  always_ff @(posedge clk) begin
+    link_current <= (row_change ? '0 : link_current) | loser_mask;
   end
 
   // count losers by the row parity of their union, to return them in bulk

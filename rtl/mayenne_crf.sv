@@ -182,6 +182,7 @@ module mayenne_crf
     .clk(labeler_clk),
     .rst_n(core_rst_n),
     .bist_clk(mbist_clk),
+    .scan_en(scan_en),
     .in_valid(hit_word_valid && labeler_on),
     .in_ready(labeler_ready),
     .in_hit(hit_word),
