@@ -34,10 +34,10 @@ export CORNERS = slow fast
 # Outline
 # The north-east quarter of the bounding box belongs to the link
 # serializer, so the block is an L. Every figure below is in microns.
-export BLOCK_WIDTH = 3200
-export BLOCK_HEIGHT = 3024
-export NOTCH_WIDTH = 1600
-export NOTCH_HEIGHT = 1512
+export BLOCK_WIDTH = 3072
+export BLOCK_HEIGHT = 2895.48
+export NOTCH_WIDTH = 1536
+export NOTCH_HEIGHT = 1447.74
 export BLOCK_MARGIN = 10
 export TARGET_UTILIZATION = 53
 
@@ -62,7 +62,12 @@ export SUPPLY_TAPS_FILE = $(RESULTS_DIR)/supply_taps.toml
 # Macro channels
 # The halo is kept free of cells on every side of each SRAM. The channels
 # between facing pin edges also hold the logic that those pins serve.
-export MACRO_GAP = 40
+# The accumulators' nets run north past the accumulator and queue macros,
+# which overflowed global routing in 40 um gaps and along the west edge, so
+# the south-west column stands off the west edge and its gaps are wider.
+export MACRO_GAP = 60
+export WEST_CHANNEL = 30
+export QUEUE_GAP = 80
 export LABELER_CHANNEL = 200
 export MERGE_CHANNEL = 180
 export EAST_COLUMN = 80

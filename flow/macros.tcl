@@ -61,7 +61,7 @@ set notch_bottom [expr { $::env(BLOCK_HEIGHT) - $::env(NOTCH_HEIGHT) - $::env(BL
 set gap $::env(MACRO_GAP)
 
 # South-west: accumulators facing across the merge channel, queue above
-set x(AC0) $core_left
+set x(AC0) [expr { $core_left + $::env(WEST_CHANNEL) }]
 set y(AC0) $core_bottom
 set x(AC1) [expr { $x(AC0) + $width(AC0) + $gap }]
 set y(AC1) $core_bottom
@@ -69,9 +69,9 @@ set x(AC2) $x(AC0)
 set y(AC2) [expr { $y(AC0) + $height(AC0) + $::env(MERGE_CHANNEL) }]
 set x(AC3) $x(AC1)
 set y(AC3) $y(AC2)
-set x(CQ0) $core_left
+set x(CQ0) $x(AC0)
 set y(CQ0) [expr { $y(AC2) + $height(AC2) + $gap }]
-set x(CQ1) [expr { $x(CQ0) + $width(CQ0) + $gap }]
+set x(CQ1) [expr { $x(CQ0) + $width(CQ0) + $::env(QUEUE_GAP) }]
 set y(CQ1) $y(CQ0)
 
 # South-east: weights under the notch and on the south edge, lanes between

@@ -81,7 +81,7 @@ set lanes [expr { ($margin + $notch_bottom) / 2.0 }]
 place_group [port_names {m_axis_*}] east $lanes
 
 # AHB-Lite, test, clocks and resets on the south edge, between AC1 and WT1
-set accum_right [expr { $margin + 2 * $accum_width + $gap }]
+set accum_right [expr { $margin + $::env(WEST_CHANNEL) + 2 * $accum_width + $gap }]
 set weight_left [expr { $die_width - $margin - $::env(EAST_COLUMN) - $weight_width }]
 set south_names [concat [port_names {ahb_*}] clk rst_n hclk hresetn test_mode scan_en \
   [port_names {scan_in* scan_out*}]]
