@@ -157,10 +157,10 @@ as power sources:
 ====== ===================================================================
 Rail   Tap centres (x, y in um)
 ====== ===================================================================
-VDD    (541.08, 0.82) (1591.08, 0.82) (2671.08, 0.82) (391.08, 3023.18)
-       (1201.08, 3023.18)
-VSS    (526.08, 0.82) (1606.08, 0.82) (2656.08, 0.82) (406.08, 3023.18)
-       (1186.08, 3023.18)
+VDD    (511.08, 0.82) (1531.08, 0.82) (2551.08, 0.82) (391.08, 2894.66)
+       (1141.08, 2894.66)
+VSS    (526.08, 0.82) (1546.08, 0.82) (2566.08, 0.82) (376.08, 2894.66)
+       (1156.08, 2894.66)
 ====== ===================================================================
 
 Scan

@@ -116,5 +116,5 @@ reason = "reserved ROI bits and the low HTRANS bit are not used"
 # writes these centres to supply_taps.toml in its results folder.
 [power]
 workload = "$workload"
-sources.VDD = [["TopMetal1", 541.080, 0.820], ["TopMetal1", 1591.080, 0.820], ["TopMetal1", 2671.080, 0.820], ["TopMetal1", 391.080, 3023.180], ["TopMetal1", 1201.080, 3023.180]]
-sources.VSS = [["TopMetal1", 526.080, 0.820], ["TopMetal1", 1606.080, 0.820], ["TopMetal1", 2656.080, 0.820], ["TopMetal1", 406.080, 3023.180], ["TopMetal1", 1186.080, 3023.180]]
+sources.VDD = [["TopMetal1", 511.080, 0.820], ["TopMetal1", 1531.080, 0.820], ["TopMetal1", 2551.080, 0.820], ["TopMetal1", 391.080, 2894.660], ["TopMetal1", 1141.080, 2894.660]]
+sources.VSS = [["TopMetal1", 526.080, 0.820], ["TopMetal1", 1546.080, 0.820], ["TopMetal1", 2566.080, 0.820], ["TopMetal1", 376.080, 2894.660], ["TopMetal1", 1156.080, 2894.660]]
