@@ -122,3 +122,51 @@ Second review
      - A pixel whose upper neighbour is fewer than six pixels earlier finds no neighbour in the row buffer or tail and splits the cluster.
      - The pixel's position is matched with the last five results, beside the row-buffer and tail reads.
      - ``+test=directed``: pixels (0,10) and (1,10) in consecutive cycles
+
+Review of the clock gating
+--------------------------
+
+The per-entry gates of the link table and the register-group gates changed
+the clock architecture after the plan, so they were reviewed in the same
+way, from the statement of work, the plan, the specification and the RTL.
+The reviewers worked through enable setup and hold at both corners, the
+tree's fanout limit, glitches, scan shift and capture, memory BIST, a core
+reset in the cycle of a link, unknowns from flops without reset,
+equivalence, and the throughput and idle requirements, and found no fault in
+these. The faults below were shown on an emulation of the planned gates
+before they were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CG-1
+     - high
+     - Gating the accumulator's stages on their valid flags drops a merge's loser read, which carries no valid flag, and the winner adds a stale record (a trailer with 4 forwarded where 5 are expected).
+     - Each stage carries a flag of the loser read, and the stage gates open for it.
+     - ``+test=merges``, ``+test=directed``, ``+test=random``, ``+test=workload``
+   * - CG-2
+     - high
+     - The history registers must take the link correction in every cycle with a link in write-back, with or without a pixel. Gated on the pixel alone, a later pixel takes a dead label and an event shows 11 clusters where 12 are expected.
+     - The history gate opens on a pixel or a merge.
+     - ``+test=random``, ``+test=workload``
+   * - CG-3
+     - medium
+     - The planned groups left the link's current-row flags, the hit link's FIFO and the counters clocked in every cycle, and the estimate stayed above 40% of full load.
+     - These groups have gates too, and power is measured over each run's hit window.
+     - ``power_ratios`` in ``make signoff``
+   * - CG-4
+     - medium
+     - An enable formed from a 512-bit mask (``close_mask != 0``) adds about 1.2 ns ahead of an early gate and misses setup by about 0.75 ns.
+     - Every enable is formed from flops and event flags.
+     - ``signoff`` slack, clock-gating checks
+   * - CG-5
+     - low
+     - The specification said that every gate's enable comes from a flop beside it, which the entry gates do not keep.
+     - The rule is stated for unit gates, and the entry and group gates are described with their enables.
+     - the specification

@@ -88,6 +88,20 @@ the slow corner, because each entry gate drives only nine flops and sits
 close to them in the tree. ``scan_en`` opens these gates while shifting, as
 it does the unit gates.
 
+Inside the units, every group of 16 flops or more that loads only on some
+cycles has a register-group gate below its unit gate: the labeler's maps,
+link-valid bits, entry-valid bits, pipeline stages and history; the
+accumulator's fetch, select, merge and write stages, its in-flight records
+and read-out buffers; the ROI store; the feature, classifier and queue
+pipelines and held words; the hit link's FIFO; and the counters. Each
+group's enable is its own load condition, formed from flops and event flags,
+never from a wide mask, and a flop behind such a gate loads its input with no
+multiplexer where the enable equals the old load condition. A merge's loser
+read in the accumulator carries no valid flag, so each stage also carries a
+flag that keeps its gate open for that read. Synthesis gives 624 clock gates
+in all. These gates keep the flops that do not change out of the clock power,
+so that power follows the hit rate (see Power).
+
 Units and pipeline
 ------------------
 
@@ -290,4 +304,13 @@ feeds each rail through five taps, three along the south edge and two along
 the north edge of the north-west quarter. Idle cell power must be at most 15%
 of full load with every SRAM deselected, and power at 25% hit occupancy at
 most 40% of full load. Idle power rests on the unit clock gates and on every
-``*_MEN`` being low while a unit has no work.
+``*_MEN`` being low while a unit has no work. Partial-load power rests on the
+register-group gates, since at 25% occupancy the unit gates are open in most
+cycles.
+
+Each figure is measured by sign-off's power analysis on the final netlist,
+with the activity of a bench run, over the window in which that run sends
+hits at its rate (or idles): from the figure ``power_from_ns`` to
+``power_to_ns`` that the run prints. Configuration, weight loading and the
+checks that follow stay out of the window. The full load is the workload
+run, the partial load the partial run and the idle figure the idle run.

@@ -6,6 +6,7 @@ module crf_accum
   input  logic clk,
   input  logic rst_n,
   input  logic bist_clk,
+  input  logic scan_en,
 
   input  logic update_valid,
   input  update_t update,
@@ -158,10 +159,28 @@ module crf_accum
   assign push = update_valid && !(bypass && pop);
   assign pending_next = pending_count + 5'(push) - 5'(pop && !bypass);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      pending[write_pointer] <= update;
+  // Clock each FIFO entry only when it is written. The enable is push,
+  // written from flops alone, and the entry has no load enable of its own.
+  logic pending_write;
+
+  assign pending_write = update_valid && (pending_count != '0 || (update.merge && !loser_read_done));
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_pending
+    logic entry_clk;
+    update_t stored_update;
+
+    crf_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(pending_write && write_pointer == 4'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_update <= update;
     end
+
+    assign pending[entry] = stored_update;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -208,6 +227,75 @@ module crf_accum
   assign read_enable = (head_reads || (take && !closed.marker))
                        && !(write_valid && write_address == read_address);
 
+  // Mark each stage that holds a pass, the loser read of a merge included,
+  // because that pass carries the loser's record to the write register with
+  // no write or token flag of its own.
+  logic fetch_live;
+  logic select_live;
+  logic merge_live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_live <= 1'b0;
+      select_live <= 1'b0;
+      merge_live <= 1'b0;
+    end else begin
+      fetch_live <= head_valid || closed_valid;
+      select_live <= fetch_live;
+      merge_live <= select_live;
+    end
+  end
+
+  // clock each stage's fields only when the stage before it holds a pass
+  logic fetch_clk;
+  logic select_clk;
+  logic merge_clk;
+  logic write_clk;
+  logic recent_clk;
+  logic older_clk;
+
+  crf_clock_gate u_fetch_gate (
+    .clk(clk),
+    .enable(head_valid || closed_valid),
+    .test_enable(scan_en),
+    .gated_clk(fetch_clk)
+  );
+
+  crf_clock_gate u_select_gate (
+    .clk(clk),
+    .enable(fetch_live),
+    .test_enable(scan_en),
+    .gated_clk(select_clk)
+  );
+
+  crf_clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(select_live),
+    .test_enable(scan_en),
+    .gated_clk(merge_clk)
+  );
+
+  crf_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(merge_live),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  crf_clock_gate u_recent_gate (
+    .clk(clk),
+    .enable(write_valid),
+    .test_enable(scan_en),
+    .gated_clk(recent_clk)
+  );
+
+  crf_clock_gate u_older_gate (
+    .clk(clk),
+    .enable(recent_valid),
+    .test_enable(scan_en),
+    .gated_clk(older_clk)
+  );
+
   // start the read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -219,7 +307,7 @@ module crf_accum
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fetch_clk) begin
     fetch_first <= head.first && !loser_phase;
     fetch_carry <= head.merge && !loser_phase;
     fetch_read_address <= read_address;
@@ -246,7 +334,7 @@ module crf_accum
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     select_first <= fetch_first;
     select_carry <= fetch_carry;
     select_read_address <= fetch_read_address;
@@ -285,7 +373,7 @@ module crf_accum
   end
 
   // register the forwarded record and the pixel moments
-  always_ff @(posedge clk) begin
+  always_ff @(posedge merge_clk) begin
     merge_first <= select_first;
     merge_carry <= select_carry;
     merge_label <= select_label;
@@ -332,13 +420,26 @@ module crf_accum
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     write_address <= merge_label;
     write_record <= result;
-    recent_address <= write_address;
-    recent_record[0] <= write_record;
-    recent_record[1] <= recent_record[0];
   end
+
+  // keep the older writes only while a valid write moves down
+  record_t recent_newer;
+  record_t recent_older;
+
+  always_ff @(posedge recent_clk) begin
+    recent_address <= write_address;
+    recent_newer <= write_record;
+  end
+
+  always_ff @(posedge older_clk) begin
+    recent_older <= recent_newer;
+  end
+
+  assign recent_record[0] = recent_newer;
+  assign recent_record[1] = recent_older;
 
   // build the end-of-event marker
   assign marker.reserved = '0;
@@ -360,10 +461,23 @@ module crf_accum
   end
   assign out_take = out_valid && out_ready;
 
-  always_ff @(posedge clk) begin
-    if (merge_token) begin
-      out_buffer[out_write_pointer] <= merge_closed.marker ? 128'(marker) : newest;
+  // clock each read-out entry only when it is written
+  for (genvar entry = 0; entry < OUT_DEPTH; entry++) begin : g_out
+    logic entry_clk;
+    logic [127:0] stored_entry;
+
+    crf_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(merge_token && out_write_pointer == 2'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_entry <= merge_closed.marker ? 128'(marker) : newest;
     end
+
+    assign out_buffer[entry] = stored_entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -484,6 +598,8 @@ module crf_accum
         else $error("crf_accum: label %0d merged into itself", update.label);
       assert (!push || pending_count != 5'(DEPTH) || (pop && !bypass))
         else $error("crf_accum: update FIFO overflow");
+      assert (pending_write == push)
+        else $error("crf_accum: FIFO clock enable differs from push");
     end
   end
 

@@ -9,6 +9,7 @@ module crf_classifier
   input  logic rst_n,
   input  logic weight_rst_n,
   input  logic bist_clk,
+  input  logic scan_en,
 
   input  logic [3:0] module_position,
   input  logic [7:0] threshold,
@@ -79,6 +80,8 @@ module crf_classifier
   crf_classifier_order #(.DEPTH(DEPTH), .INDEX_W(INDEX_W)) u_order (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
+    .offer(in_valid),
     .push(push),
     .push_item(in_featured.item),
     .push_scored(push_scored),
@@ -206,11 +209,24 @@ module crf_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock the waiting features only while a cluster is offered
+  logic next_clk;
+
+  crf_clock_gate u_next_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
     if (push && push_scored) begin
       next_features <= in_featured.features;
       next_index <= push_index;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (step && !in_slot && next_valid) begin
       cluster_set[!parity] <= bias_set;
     end
@@ -300,10 +316,6 @@ module crf_classifier
     if (enable_next != 2'b00) begin
       wt_address <= address_next;
     end
-    if (access && weight_req.write) begin
-      wt_wdata <= weight_req.wdata;
-      wt_upper <= weight_req.quarter[0];
-    end
   end
 
   assign wt_mask = wt_upper ? {{32{1'b1}}, {32{1'b0}}} : {{32{1'b0}}, {32{1'b1}}};
@@ -356,22 +368,46 @@ module crf_classifier
 
   assign row_data = {wt1_rdata, wt0_rdata};
 
-  // copy biases and shifts
-  always_ff @(posedge clk) begin
-    if (token2.valid && token2.kind == COPY) begin
-      for (int i = 0; i < 8; i++) begin
-        if (token2.row == 4'd9) begin
-          bias1[i] <= row_data[16*i +: 16];
-        end
-        if (token2.row == 4'd10) begin
-          bias1[8 + i] <= row_data[16*i +: 16];
-        end
+  // copy biases and shifts, clocked only by a copy token
+  logic copy_clk;
+
+  crf_clock_gate u_copy_gate (
+    .clk(clk),
+    .enable(token2.valid && token2.kind == COPY),
+    .test_enable(scan_en),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (token2.row == 4'd9) begin
+        bias1[i] <= row_data[16*i +: 16];
       end
-      if (token2.row == 4'd11) begin
-        bias2 <= row_data[15:0];
-        hidden_shift <= row_data[19:16];
-        output_shift <= row_data[27:24];
+      if (token2.row == 4'd10) begin
+        bias1[8 + i] <= row_data[16*i +: 16];
       end
+    end
+    if (token2.row == 4'd11) begin
+      bias2 <= row_data[15:0];
+      hidden_shift <= row_data[19:16];
+      output_shift <= row_data[27:24];
+    end
+  end
+
+  // clock the write data and the read quarter only around a register block access
+  logic weight_clk;
+
+  crf_clock_gate u_weight_gate (
+    .clk(clk),
+    .enable(weight_req_valid || (token2.valid && token2.kind == READ)),
+    .test_enable(scan_en),
+    .gated_clk(weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    if (access && weight_req.write) begin
+      wt_wdata <= weight_req.wdata;
+      wt_upper <= weight_req.quarter[0];
     end
   end
 
@@ -384,7 +420,7 @@ module crf_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge weight_clk) begin
     if (token2.valid && token2.kind == READ) begin
       weight_rsp_data <= row_data[32*token2.quarter +: 32];
     end
@@ -434,7 +470,18 @@ module crf_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the stage fields while any stage holds a token. A stage's fields
+  // are read only when its own valid is set, so they may hold stale values.
+  logic stage_clk;
+
+  crf_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(token2.valid || layer1_t3 || layer2_t3 || layer2_t4 || layer2_t5),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     first_t3 <= token2.row == 4'd0;
     last_t3 <= token2.row == 4'd7;
     half_t3 <= token2.half;
@@ -458,16 +505,47 @@ module crf_classifier
   logic [3:0] snap_hidden_shift [2];
   logic [3:0] snap_output_shift [2];
 
-  always_ff @(posedge clk) begin
-    if (layer1_t3 && first_t3 && !half_t3) begin
-      snap_bias2[parity_t3] <= bias2;
-      snap_hidden_shift[parity_t3] <= hidden_shift;
-      snap_output_shift[parity_t3] <= output_shift;
-    end
+  logic snap_clk;
+
+  crf_clock_gate u_snap_gate (
+    .clk(clk),
+    .enable(layer1_t3 && first_t3 && !half_t3),
+    .test_enable(scan_en),
+    .gated_clk(snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    snap_bias2[parity_t3] <= bias2;
+    snap_hidden_shift[parity_t3] <= hidden_shift;
+    snap_output_shift[parity_t3] <= output_shift;
   end
 
-  // lanes
+  // lanes, with one gate for each of their register stages
   logic signed [16:0] product [LANES];
+  logic multiply_clk;
+  logic accumulate_clk;
+  logic capture_clk;
+
+  crf_clock_gate u_multiply_gate (
+    .clk(clk),
+    .enable(multiply),
+    .test_enable(scan_en),
+    .gated_clk(multiply_clk)
+  );
+
+  crf_clock_gate u_accumulate_gate (
+    .clk(clk),
+    .enable(layer1_t3),
+    .test_enable(scan_en),
+    .gated_clk(accumulate_clk)
+  );
+
+  crf_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(capture_t4),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [7:0] weight;
@@ -482,17 +560,16 @@ module crf_classifier
     end
 
     crf_classifier_lane #(.HALVES(HALVES)) u_lane (
-      .clk(clk),
-      .multiply(multiply),
+      .multiply_clk(multiply_clk),
+      .accumulate_clk(accumulate_clk),
+      .capture_clk(capture_clk),
       .layer2(token2.kind == LAYER2),
       .select_half(HALVES == 2 ? token2.half : 1'b0),
       .weight(weight),
       .feature(token2.feature),
-      .accumulate(layer1_t3),
       .first(first_t3),
       .accumulate_half(HALVES == 2 ? half_t3 : 1'b0),
       .bias(bias),
-      .capture(capture_t4),
       .capture_half(HALVES == 2 ? half_t4 : 1'b0),
       .hidden_shift(snap_hidden_shift[parity_t4]),
       .product(product[lane])
@@ -504,11 +581,35 @@ module crf_classifier
   logic signed [20:0] total;
   logic signed [20:0] total_next;
 
-  always_ff @(posedge clk) begin
-    if (layer2_t3) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        partial[g] <= 19'(product[4*g]) + 19'(product[4*g + 1]) + 19'(product[4*g + 2]) + 19'(product[4*g + 3]);
-      end
+  // each sum register is clocked only in its layer-2 stage
+  logic partial_clk;
+  logic total_clk;
+  logic output_clk;
+
+  crf_clock_gate u_partial_gate (
+    .clk(clk),
+    .enable(layer2_t3),
+    .test_enable(scan_en),
+    .gated_clk(partial_clk)
+  );
+
+  crf_clock_gate u_total_gate (
+    .clk(clk),
+    .enable(layer2_t4),
+    .test_enable(scan_en),
+    .gated_clk(total_clk)
+  );
+
+  crf_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(layer2_t5),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      partial[g] <= 19'(product[4*g]) + 19'(product[4*g + 1]) + 19'(product[4*g + 2]) + 19'(product[4*g + 3]);
     end
   end
 
@@ -519,20 +620,16 @@ module crf_classifier
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (layer2_t4) begin
-      total <= total_next;
-    end
+  always_ff @(posedge total_clk) begin
+    total <= total_next;
   end
 
   // output unit and score
   logic signed [21:0] output_sum;
   logic signed [21:0] shifted;
 
-  always_ff @(posedge clk) begin
-    if (layer2_t5) begin
-      output_sum <= (half_t5 ? output_sum : 22'(signed'(snap_bias2[parity_t5]))) + 22'(total);
-    end
+  always_ff @(posedge output_clk) begin
+    output_sum <= (half_t5 ? output_sum : 22'(signed'(snap_bias2[parity_t5]))) + 22'(total);
   end
 
   assign shifted = output_sum >>> snap_output_shift[parity_t6];

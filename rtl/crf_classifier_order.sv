@@ -8,7 +8,9 @@ module crf_classifier_order
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
+  input  logic offer,
   input  logic push,
   input  item_t push_item,
   input  logic push_scored,
@@ -54,20 +56,43 @@ module crf_classifier_order
     end
   end
 
-  // an item that is not scored is ready at once, with a zero score
-  always_ff @(posedge clk) begin
-    if (push) begin
-      items[push_index] <= push_item;
-      scored[push_index] <= push_scored;
-      ready[push_index] <= !push_scored;
-      low[push_index] <= 1'b0;
-      score[push_index] <= '0;
+  // Clock each entry only when an item is offered to it or its result
+  // returns. An item that is not scored is ready at once, with a zero score.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+    item_t item;
+    logic item_scored;
+    logic item_ready;
+    logic item_low;
+    logic [7:0] item_score;
+
+    crf_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable((offer && push_index == INDEX_W'(entry)) || (result_valid && result_index == INDEX_W'(entry))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (push && push_index == INDEX_W'(entry)) begin
+        item <= push_item;
+        item_scored <= push_scored;
+        item_ready <= !push_scored;
+        item_low <= 1'b0;
+        item_score <= '0;
+      end
+      if (result_valid && result_index == INDEX_W'(entry)) begin
+        item_ready <= 1'b1;
+        item_low <= result_low;
+        item_score <= result_score;
+      end
     end
-    if (result_valid) begin
-      ready[result_index] <= 1'b1;
-      low[result_index] <= result_low;
-      score[result_index] <= result_score;
-    end
+
+    assign items[entry] = item;
+    assign scored[entry] = item_scored;
+    assign ready[entry] = item_ready;
+    assign low[entry] = item_low;
+    assign score[entry] = item_score;
   end
 
   assign head.item = items[read_index];

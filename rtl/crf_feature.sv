@@ -5,6 +5,7 @@ module crf_feature
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic in_valid,
   output logic in_ready,
@@ -58,7 +59,17 @@ module crf_feature
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock the item register only while an item is offered
+  logic work_clk;
+
+  crf_clock_gate u_work_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gated_clk(work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
     if (in_valid && in_ready) begin
       work <= in_item;
     end
@@ -70,11 +81,18 @@ module crf_feature
   logic [MOMENT_W:0] row_offset;
   logic [MOMENT_W:0] column_offset;
 
-  always_ff @(posedge clk) begin
-    if (work_valid && work_scored && step == 3'd0) begin
-      row_product <= record.row_min * record.charge;
-      column_product <= record.column_min * record.charge;
-    end
+  logic product_clk;
+
+  crf_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(work_valid && work_scored && step == 3'd0),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    row_product <= record.row_min * record.charge;
+    column_product <= record.column_min * record.charge;
   end
 
   assign row_offset = {MOMENT_W'(record.row_moment - MOMENT_W'(row_product)), 1'b0};
@@ -90,8 +108,17 @@ module crf_feature
   assign load = work_valid && step == 3'd1;
   assign divide = work_valid && step >= 3'd2 && step != LAST_STEP;
 
-  crf_feature_divider #(.DIVIDEND_W(CHARGE_W), .DIVISOR_W(COUNT_W + 1)) u_mean (
+  logic divide_clk;
+
+  crf_clock_gate u_divide_gate (
     .clk(clk),
+    .enable(load || divide),
+    .test_enable(scan_en),
+    .gated_clk(divide_clk)
+  );
+
+  crf_feature_divider #(.DIVIDEND_W(CHARGE_W), .DIVISOR_W(COUNT_W + 1)) u_mean (
+    .clk(divide_clk),
     .load(load),
     .step(divide),
     .dividend(record.charge),
@@ -100,7 +127,7 @@ module crf_feature
   );
 
   crf_feature_divider #(.DIVIDEND_W(MOMENT_W + 1), .DIVISOR_W(CHARGE_W)) u_row (
-    .clk(clk),
+    .clk(divide_clk),
     .load(load),
     .step(divide),
     .dividend(row_offset),
@@ -109,7 +136,7 @@ module crf_feature
   );
 
   crf_feature_divider #(.DIVIDEND_W(MOMENT_W + 1), .DIVISOR_W(CHARGE_W)) u_column (
-    .clk(clk),
+    .clk(divide_clk),
     .load(load),
     .step(divide),
     .dividend(column_offset),
@@ -148,7 +175,16 @@ module crf_feature
     features[7] = charge_scaled > 16'd127 ? 8'd127 : 8'(charge_scaled);
   end
 
-  always_ff @(posedge clk) begin
+  logic out_clk;
+
+  crf_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(done),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
     if (advance) begin
       out_featured.item <= work;
       out_featured.features <= work_scored ? features : '0;

@@ -6,6 +6,7 @@ module crf_hit_in
   input  logic clk,
   input  logic rst_n,
   input  logic core_ready,
+  input  logic scan_en,
 
   input  logic hit_valid,
   output logic hit_ready,
@@ -66,10 +67,23 @@ module crf_hit_in
   assign head = hit_t'(fifo[read_pointer]);
   assign head_valid = fifo_count != '0;
 
-  always_ff @(posedge clk) begin
-    if (link_valid) begin
-      fifo[write_pointer] <= link_data;
+  // clock each entry only when the pin register writes it
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_fifo
+    logic entry_clk;
+    logic [31:0] word;
+
+    crf_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(link_valid && write_pointer == POINTER_W'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= link_data;
     end
+
+    assign fifo[entry] = word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -177,7 +191,17 @@ module crf_hit_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the output word and the last position load only from a waiting head
+  logic head_clk;
+
+  crf_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_valid),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (pop && sync_state == RUN && !head.empty && !out_of_order) begin
       last_row <= head.row;
       last_column <= head.column;
@@ -193,7 +217,7 @@ module crf_hit_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge head_clk) begin
     if (out_free && head_valid && pass) begin
       out_hit <= head;
       if (!head.empty && out_of_order) begin

@@ -126,7 +126,23 @@ module crf_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock each stage's registers only when the stage before it holds a
+  // word. The hit register opens on an offered hit, because step is late.
+  logic [STAGES-1:0] stage_open;
+  logic [STAGES-1:0] stage_clk;
+
+  assign stage_open = {stage_valid[STAGES-2:0], in_valid};
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage_gate
+    crf_clock_gate u_gate (
+      .clk(clk),
+      .enable(stage_open[stage]),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk[stage])
+    );
+  end
+
+  always_ff @(posedge stage_clk[HIT]) begin
     if (step && !in_hit.empty) begin
       last_row <= in_hit.row;
     end
@@ -149,16 +165,22 @@ module crf_labeler
     end
   end
 
-  // Every stage but the last loads on each edge. A stage that holds no word
+  // Every stage loads on each edge of its clock. A stage that holds no word
   // is never read, and the last stage holds its word for the outputs.
-  always_ff @(posedge clk) begin
-    stage_word[HIT] <= in_word;
-    for (int stage = 1; stage < WRITE; stage++) begin
-      stage_word[stage] <= stage_word[stage-1];
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    word_t word;
+
+    if (stage == HIT) begin : g_first
+      always_ff @(posedge stage_clk[stage]) begin
+        word <= in_word;
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clk[stage]) begin
+        word <= stage_word[stage-1];
+      end
     end
-    if (stage_valid[SELECT]) begin
-      stage_word[WRITE] <= stage_word[SELECT];
-    end
+
+    assign stage_word[stage] = word;
   end
 
   // row-buffer read, entries c and c+1 of the previous row
@@ -190,7 +212,7 @@ module crf_labeler
 
   assign read_valid = {1'b0, entry_valid[read_buffer]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[RB_DATA]) begin
     data_entry_valid <= read_enable ? read_valid[read_word.column +: 2] : 2'b00;
   end
 
@@ -232,7 +254,7 @@ module crf_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[PT_READ]) begin
     pread_entry_valid <= data_entry_valid;
     pread_tail_hit <= tail_hit;
     pread_tail_label <= tail_hit_label;
@@ -282,7 +304,7 @@ module crf_labeler
 
   assign pdata_word = stage_word[PT_DATA];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[PT_DATA]) begin
     pdata_neighbour <= neighbour;
     pdata_forward <= parent_forward;
     pdata_forward_label <= pt_write_data;
@@ -290,7 +312,7 @@ module crf_labeler
   end
 
   // take the neighbour columns a stage early to keep the adders off the match
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[PT_DATA]) begin
     pdata_has_left <= pread_word.column != '0;
     pdata_has_right <= pread_word.column != LAST_COLUMN;
     pdata_left_column <= pread_word.column - 1'b1;
@@ -331,7 +353,7 @@ module crf_labeler
   logic [LABEL_W-1:0] group_loser;
   logic [LABEL_W-1:0] group_winner;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[PT_DATA]) begin
     for (int side = 0; side < 2; side++) begin
       for (int entry = 0; entry < GROUP; entry++) begin
         group_valid[side][entry] <= link_valid[{neighbour_label[side][LABEL_W-1:GROUP_W], GROUP_W'(entry)}];
@@ -348,7 +370,17 @@ module crf_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clock the copies of the last link only on a merge
+  logic merge_clk;
+
+  crf_clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(last_merge),
+    .test_enable(scan_en),
+    .gated_clk(merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
     group_loser <= table_loser;
     group_winner <= table_label;
   end
@@ -437,7 +469,7 @@ module crf_labeler
   logic [1:0] use_history;
   logic [1:0][LABEL_W-1:0] select_history_label;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[SELECT]) begin
     select_linked <= lookup_linked;
     select_link_root <= lookup_root;
     select_forward <= pdata_forward;
@@ -498,7 +530,7 @@ module crf_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[WRITE]) begin
     if (stage_valid[SELECT]) begin
       write_first <= select_first;
       write_merge <= select_merge;
@@ -510,7 +542,7 @@ module crf_labeler
   // Copies of the result feed the link table and the label maps, so that
   // their fan-out of more than a thousand loads stays off the left-neighbour
   // loop.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[WRITE]) begin
     table_label <= select_label;
     table_loser <= side_root[0];
   end
@@ -523,7 +555,17 @@ module crf_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the history moves on a pixel and its labels change on a merge
+  logic history_clk;
+
+  crf_clock_gate u_history_gate (
+    .clk(clk),
+    .enable(select_pixel || last_merge),
+    .test_enable(scan_en),
+    .gated_clk(history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
     history_epoch <= next_epoch;
     history_column <= next_column;
     history_label <= next_label;
@@ -603,15 +645,27 @@ module crf_labeler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-    end else begin
-      for (int buffer = 0; buffer < 2; buffer++) begin
-        entry_valid[buffer] <= (entry_valid[buffer] & ~{512{entry_clear[buffer]}})
-                               | (written_mask & {512{entry_set[buffer]}});
+  // clock each buffer's bits only on its row start or a pixel of its row
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_entry_valid
+    logic valid_clk;
+    logic [511:0] valid_bits;
+
+    crf_clock_gate u_gate (
+      .clk(clk),
+      .enable((read_row_start && read_word.epoch[0] == buffer[0]) || (write_pixel && write_age == buffer[0])),
+      .test_enable(scan_en),
+      .gated_clk(valid_clk)
+    );
+
+    always_ff @(posedge valid_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_bits <= '0;
+      end else begin
+        valid_bits <= (valid_bits & ~{512{entry_clear[buffer]}}) | (written_mask & {512{entry_set[buffer]}});
       end
     end
+
+    assign entry_valid[buffer] = valid_bits;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -628,7 +682,16 @@ module crf_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic tail_clk;
+
+  crf_clock_gate u_tail_gate (
+    .clk(clk),
+    .enable(tail_write),
+    .test_enable(scan_en),
+    .gated_clk(tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
     if (tail_write) begin
       tail_column[write_age][tail_count[write_age]] <= write_word.column;
       tail_label[write_age][tail_count[write_age]] <= write_label;
@@ -651,7 +714,18 @@ module crf_labeler
     released_mask = release_all ? (link_valid | loser_mask) : aged_mask;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // link valid bits and current-row marks change on a merge, a row change or
+  // an event end
+  logic link_valid_clk;
+
+  crf_clock_gate u_link_valid_gate (
+    .clk(clk),
+    .enable(stage_valid[WRITE] && (write_merge || write_word.new_row || write_word.last)),
+    .test_enable(scan_en),
+    .gated_clk(link_valid_clk)
+  );
+
+  always_ff @(posedge link_valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       link_valid <= '0;
     end else if (release_all) begin
@@ -688,7 +762,7 @@ module crf_labeler
   end
 
   // mark the links of the current row, which survive the next row change
-  always_ff @(posedge clk) begin
+  always_ff @(posedge link_valid_clk) begin
     link_current <= (row_change ? '0 : link_current) | loser_mask;
   end
 
@@ -736,13 +810,29 @@ module crf_labeler
   assign returned_mask = free_valid ? 512'(1) << free_label : '0;
   assign taken_mask = refill ? 512'(1) << free_index : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the pool changes on a release, a return or a refill
+  logic free_clk;
+
+  crf_clock_gate u_free_gate (
+    .clk(clk),
+    .enable(row_change || event_end || free_valid || prefetch_count != 2'd2),
+    .test_enable(scan_en),
+    .gated_clk(free_clk)
+  );
+
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       free_map <= '1;
+    end else begin
+      free_map <= (free_map | released_mask | returned_mask) & ~taken_mask;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       free_count <= 10'd512;
       prefetch_count <= '0;
     end else begin
-      free_map <= (free_map | released_mask | returned_mask) & ~taken_mask;
       free_count <= free_count + released_count + 10'(free_valid) - 10'(write_pixel && write_first);
       prefetch_count <= prefetch_count + 2'(refill) - 2'(select_first);
     end
@@ -785,15 +875,41 @@ module crf_labeler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // open roots change on a new label, a merge, a row change or an event
+  // end, and the touched map on every pixel besides
+  logic open_clk;
+  logic touched_clk;
+
+  crf_clock_gate u_open_gate (
+    .clk(clk),
+    .enable(stage_valid[WRITE] && (write_first || write_merge || write_word.new_row || write_word.last)),
+    .test_enable(scan_en),
+    .gated_clk(open_clk)
+  );
+
+  crf_clock_gate u_touched_gate (
+    .clk(clk),
+    .enable(stage_valid[WRITE] && (write_word.pixel || write_word.new_row || write_word.last)),
+    .test_enable(scan_en),
+    .gated_clk(touched_clk)
+  );
+
+  always_ff @(posedge open_clk or negedge rst_n) begin
     if (!rst_n) begin
       open_map <= '0;
-      touched_map <= '0;
     end else if (event_end) begin
       open_map <= '0;
-      touched_map <= '0;
     end else begin
       open_map <= open_after;
+    end
+  end
+
+  always_ff @(posedge touched_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      touched_map <= '0;
+    end else if (event_end) begin
+      touched_map <= '0;
+    end else begin
       touched_map <= (row_change ? '0 : touched_map) | label_mask;
     end
   end
@@ -823,16 +939,45 @@ module crf_labeler
   assign load_marker = offer_free && !pending_found && slot_ended[offer_slot];
   assign offered_mask = load_token ? 512'(1) << pending_index : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending <= '0;
-    end else begin
-      for (int event_slot = 0; event_slot < 2; event_slot++) begin
-        pending[event_slot] <= (pending[event_slot]
-                                | (write_word.slot == event_slot[0] ? close_mask : '0))
-                               & ~(offer_slot == event_slot[0] ? offered_mask : '0);
+  // Clock each slot's map only when roots close into it or it offers one. A
+  // flop per slot, set by a close and kept while the map holds a root, keeps
+  // the gate enable off the 512-bit search. It stays set for one cycle after
+  // the map empties.
+  logic [1:0] pending_held;
+
+  for (genvar event_slot = 0; event_slot < 2; event_slot++) begin : g_pending
+    logic close_here;
+    logic map_clk;
+    logic [511:0] map;
+
+    assign close_here = stage_valid[WRITE] && (write_word.new_row || write_word.last)
+                        && write_word.slot == event_slot[0];
+
+    crf_clock_gate u_gate (
+      .clk(clk),
+      .enable(close_here || (offer_slot == event_slot[0] && pending_held[event_slot])),
+      .test_enable(scan_en),
+      .gated_clk(map_clk)
+    );
+
+    always_ff @(posedge map_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        map <= '0;
+      end else begin
+        map <= (map | (write_word.slot == event_slot[0] ? close_mask : '0))
+               & ~(offer_slot == event_slot[0] ? offered_mask : '0);
       end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending_held[event_slot] <= 1'b0;
+      end else begin
+        pending_held[event_slot] <= close_here || (|map);
+      end
+    end
+
+    assign pending[event_slot] = map;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -858,7 +1003,16 @@ module crf_labeler
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic closed_clk;
+
+  crf_clock_gate u_closed_gate (
+    .clk(clk),
+    .enable(pending_held[offer_slot] || slot_ended[offer_slot]),
+    .test_enable(scan_en),
+    .gated_clk(closed_clk)
+  );
+
+  always_ff @(posedge closed_clk) begin
     if (load_token || load_marker) begin
       closed.marker <= load_marker;
       closed.label <= load_token ? pending_index : '0;
@@ -870,7 +1024,16 @@ module crf_labeler
   end
 
   // event figures for the marker
-  always_ff @(posedge clk) begin
+  logic figures_clk;
+
+  crf_clock_gate u_figures_gate (
+    .clk(clk),
+    .enable(stage_valid[WRITE]),
+    .test_enable(scan_en),
+    .gated_clk(figures_clk)
+  );
+
+  always_ff @(posedge figures_clk) begin
     if (stage_valid[WRITE]) begin
       if (write_word.event_first) begin
         slot_event[write_word.slot] <= write_word.event_number;

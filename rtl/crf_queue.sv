@@ -6,6 +6,7 @@ module crf_queue
   input  logic clk,
   input  logic rst_n,
   input  logic bist_clk,
+  input  logic scan_en,
 
   input  logic in_valid,
   output logic in_ready,
@@ -76,7 +77,16 @@ module crf_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic upper_clk;
+
+  crf_clock_gate u_upper_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gated_clk(upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
     if (accept) begin
       upper_word <= in_entry[127:64];
     end
@@ -114,13 +124,24 @@ module crf_queue
   // assemble the entry in its prefetch slot as the words return
   assign complete = read_valid[1] && read_upper[1];
 
-  always_ff @(posedge clk) begin
-    if (read_valid[1]) begin
-      if (read_upper[1]) begin
-        prefetch[fill_pointer][127:64] <= read_word;
-      end else begin
-        prefetch[fill_pointer][63:0] <= read_word;
+  // clock each half of each slot only when its word returns
+  for (genvar slot = 0; slot < PREFETCH; slot++) begin : g_slot
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic word_clk;
+      logic [63:0] word;
+
+      crf_clock_gate u_word_gate (
+        .clk(clk),
+        .enable(read_valid[1] && fill_pointer == slot[0] && read_upper[1] == half[0]),
+        .test_enable(scan_en),
+        .gated_clk(word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word <= read_word;
       end
+
+      assign prefetch[slot][64*half +: 64] = word;
     end
   end
 

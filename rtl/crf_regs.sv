@@ -10,6 +10,7 @@ module crf_regs
   input  logic clk,
   input  logic rst_n,
   input  logic core_rst_n_raw,
+  input  logic scan_en,
 
   input  logic ahb_hsel,
   input  logic [15:0] ahb_haddr,
@@ -101,6 +102,7 @@ module crf_regs
   crf_regs_counters u_counters (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .count_hit(count_hit),
     .count_order_error(count_order_error),
     .count_event(count_event),
@@ -118,6 +120,7 @@ module crf_regs
   crf_regs_core u_core (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .req(req),
     .req_config(req_config),
     .req_weight(req_weight),

@@ -5,6 +5,7 @@ module crf_regs_core
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic req,
   input  logic req_config,
@@ -105,8 +106,19 @@ module crf_regs_core
     endcase
   end
 
+  // clock the response and the weight request only while a request is taken
+  // or a weight read returns
+  logic access_clk;
+
+  crf_clock_gate u_access_gate (
+    .clk(clk),
+    .enable(accept || state == WEIGHT_RESPONSE),
+    .test_enable(scan_en),
+    .gated_clk(access_clk)
+  );
+
   // response word, held without reset until the next request
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (accept && req_read) begin
       rsp_data <= read_data;
     end else if (state == WEIGHT_RESPONSE && weight_rsp_valid) begin
@@ -119,7 +131,7 @@ module crf_regs_core
   end
 
   // weight request to the classifier
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (accept && req_weight) begin
       weight_req.write <= req_write;
       weight_req.set <= req_index[9:6];

@@ -3,6 +3,7 @@
 module crf_regs_counters (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic count_hit,
   input  logic count_order_error,
@@ -48,31 +49,84 @@ module crf_regs_counters (
     end
   end
 
+  // Clock each counter only on its own pulse, so the wrapping counters have
+  // no load enable of their own.
+  logic hit_clk;
+  logic event_clk;
+  logic cluster_clk;
+  logic forward_clk;
+  logic error_clk;
+
+  crf_clock_gate u_hit_gate (
+    .clk(clk),
+    .enable(hit),
+    .test_enable(scan_en),
+    .gated_clk(hit_clk)
+  );
+
+  crf_clock_gate u_event_gate (
+    .clk(clk),
+    .enable(event_sent),
+    .test_enable(scan_en),
+    .gated_clk(event_clk)
+  );
+
+  crf_clock_gate u_cluster_gate (
+    .clk(clk),
+    .enable(cluster),
+    .test_enable(scan_en),
+    .gated_clk(cluster_clk)
+  );
+
+  crf_clock_gate u_forward_gate (
+    .clk(clk),
+    .enable(forwarded),
+    .test_enable(scan_en),
+    .gated_clk(forward_clk)
+  );
+
+  crf_clock_gate u_error_gate (
+    .clk(clk),
+    .enable(order_error || roi_overflow || event_mismatch),
+    .test_enable(scan_en),
+    .gated_clk(error_clk)
+  );
+
   // wrapping counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge hit_clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_count <= '0;
+    end else begin
+      hit_count <= hit_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
       event_count <= '0;
+    end else begin
+      event_count <= event_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge cluster_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cluster_count <= '0;
+    end else begin
+      cluster_count <= cluster_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge forward_clk or negedge rst_n) begin
+    if (!rst_n) begin
       forward_count <= '0;
     end else begin
-      if (hit) begin
-        hit_count <= hit_count + 32'd1;
-      end
-      if (event_sent) begin
-        event_count <= event_count + 32'd1;
-      end
-      if (cluster) begin
-        cluster_count <= cluster_count + 32'd1;
-      end
-      if (forwarded) begin
-        forward_count <= forward_count + 32'd1;
-      end
+      forward_count <= forward_count + 32'd1;
     end
   end
 
   // saturating error fields
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_count <= '0;
     end else begin

@@ -8,6 +8,7 @@ module crf_roi
   input  logic rst_n,
   input  logic gated_on,
   input  logic core_ready,
+  input  logic scan_en,
 
   input  logic roi_valid,
   output logic roi_ready,
@@ -67,6 +68,16 @@ module crf_roi
     pin_word <= roi_t'(roi_data);
   end
 
+  // clock the word buffer only when a word enters or leaves it
+  logic buffer_clk;
+
+  crf_clock_gate u_buffer_gate (
+    .clk(clk),
+    .enable(pin_valid || take),
+    .test_enable(scan_en),
+    .gated_clk(buffer_clk)
+  );
+
   // keep room for the word at the pins and one more, because roi_ready is a register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,7 +91,7 @@ module crf_roi
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (pop) begin
       if (held == 2'd2) begin
         head <= tail;
@@ -199,12 +210,34 @@ module crf_roi
     if (state == LOAD && take && head.last) begin
       store_event <= head.event_number;
     end
-    if (state == LOAD && take && !head.empty && !stored[4]) begin
-      column_min[stored[3:0]] <= head.column_min;
-      column_max[stored[3:0]] <= head.column_max;
-      row_min[stored[3:0]] <= head.row_min;
-      row_max[stored[3:0]] <= head.row_max;
+  end
+
+  // clock each rectangle only when the link loads it
+  for (genvar roi = 0; roi < ROIS; roi++) begin : g_store
+    logic rectangle_clk;
+    logic [COORD_W-1:0] rectangle_column_min;
+    logic [COORD_W-1:0] rectangle_column_max;
+    logic [COORD_W-1:0] rectangle_row_min;
+    logic [COORD_W-1:0] rectangle_row_max;
+
+    crf_clock_gate u_gate (
+      .clk(gated_clk),
+      .enable(state == LOAD && head_valid && !head.empty && stored == 5'(roi)),
+      .test_enable(scan_en),
+      .gated_clk(rectangle_clk)
+    );
+
+    always_ff @(posedge rectangle_clk) begin
+      rectangle_column_min <= head.column_min;
+      rectangle_column_max <= head.column_max;
+      rectangle_row_min <= head.row_min;
+      rectangle_row_max <= head.row_max;
     end
+
+    assign column_min[roi] = rectangle_column_min;
+    assign column_max[roi] = rectangle_column_max;
+    assign row_min[roi] = rectangle_row_min;
+    assign row_max[roi] = rectangle_row_max;
   end
 
   // compare the bounding box with every stored rectangle
@@ -236,10 +269,31 @@ module crf_roi
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // clock the entry and the output item only when they can load
+  logic entry_clk;
+  logic item_clk;
+
+  crf_clock_gate u_entry_gate (
+    .clk(gated_clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  crf_clock_gate u_item_gate (
+    .clk(gated_clk),
+    .enable(entry_valid && state == HOLD),
+    .test_enable(scan_en),
+    .gated_clk(item_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (in_valid && in_ready) begin
       entry <= in_entry;
     end
+  end
+
+  always_ff @(posedge item_clk) begin
     if (advance) begin
       out_item.entry <= entry;
       out_item.in_roi <= !is_marker && (overflow || |overlap);

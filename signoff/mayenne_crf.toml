@@ -7,7 +7,10 @@ patience = 3
 flow = "build/flow/results/ihp-sg13g2/mayenne_crf/base"
 
 # The bench run whose activity gives power; -D workload=test=idle or
-# test=partial gives the figures of the power ratios
+# test=partial gives the figures of the power ratios. Each of these runs
+# marks the time over which it sends hits at its rate (or idles) as the
+# figures power_from_ns and power_to_ns, so that weight loading and
+# checks outside that window stay out of the power.
 workload = "test=workload"
 
 [files]
@@ -116,5 +119,7 @@ reason = "reserved ROI bits and the low HTRANS bit are not used"
 # writes these centres to supply_taps.toml in its results folder.
 [power]
 workload = "$workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 sources.VDD = [["TopMetal1", 511.080, 0.820], ["TopMetal1", 1531.080, 0.820], ["TopMetal1", 2551.080, 0.820], ["TopMetal1", 391.080, 2894.660], ["TopMetal1", 1141.080, 2894.660]]
 sources.VSS = [["TopMetal1", 526.080, 0.820], ["TopMetal1", 1546.080, 0.820], ["TopMetal1", 2566.080, 0.820], ["TopMetal1", 376.080, 2894.660], ["TopMetal1", 1156.080, 2894.660]]

@@ -832,8 +832,10 @@ module tb_mayenne_crf;
     foreach (frames[i]) queue_event(frames[i], strip);
     $display("%s: %0d events, %0d pixels queued, occupancy %0d%%", test_name, events, queued, occupancy);
     window_start();
+    $display("FIGURE power_from_ns %0d", longint'($realtime / 1ns));
     hit_rate = occupancy;
     wait_drained();
+    $display("FIGURE power_to_ns %0d", longint'($realtime / 1ns));
     stalls = window_stalls();
     merges = merges_total;
     pixels = pixels_taken;
@@ -867,12 +869,14 @@ module tb_mayenne_crf;
     int sets[$];
     bit [31:0] status;
     start(sets, 0, 0);
+    $display("FIGURE power_from_ns %0d", longint'($realtime / 1ns));
     for (int i = 0; i < 5; i++) begin
       wait_cycles(500);
       reg_read(STATUS, status);
       if (status[5:0] != 6'b000110) fail($sformatf("idle STATUS %h", status));
       $display("idle: cycle %0d, STATUS %h", cycle, status);
     end
+    $display("FIGURE power_to_ns %0d", longint'($realtime / 1ns));
     if (beats != 0) fail("output beats while idle");
     reg_check(HIT_COUNT, 0);
   endtask
