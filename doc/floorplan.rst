@@ -27,12 +27,13 @@ between them, which sets the least width:
 Item on the south edge                      Width (um)
 =========================================== ============
 Core margin, west                           10
-AC0 and AC1 with a 40 um gap                1411.0
+Routing channel, west                       30
+AC0 and AC1 with a 60 um gap                1431.0
 Pin gap (112 pins at 1.92 um, plus halos)   264
 WT1                                         784.5
 Output column against the east edge         80
 Core margin, east                           10
-Least width, rounded                        2560
+Least width, rounded                        2610
 =========================================== ============
 
 The area follows from the utilization target. The core of the L is the core
@@ -41,27 +42,29 @@ rectangle less the notch:
   A = (W - 2m)(H - 2m) - (W/2)(H/2)
 
 The plan's first estimate, 0.80 mm2 of cells after the clock tree and
-repair, needs 4.03 mm2 of core at 53%, which the least width gives with a
-height of 2144 um. The first synthesis gave 2.13 mm2 of cells before the
-tree and repair, so the outline was derived again from that figure plus 15%
-for the tree and repair: (2.45 + 1.335) / 0.53 = 7.14 mm2. A width of 3200
-um keeps the block close to square, and the height then comes to 3027 um,
-rounded to 3024 um so that the notch is exactly 1600 x 1512 um.
+repair, needed 4.03 mm2 of core at 53%. The first synthesis gave 2.13 mm2
+of cells before the tree, and the trial outline of 3200 x 3024 um was
+derived from that figure plus 15% for the tree and repair.
 
-=========================== ========================= =================
-Quantity                    Plan's first estimate     First synthesis
-=========================== ========================= =================
-Bounding box                2560 x 2144 um            3200 x 3024 um
-Notch (north-east quarter)  1280 x 1072 um            1600 x 1512 um
-Core margin                 10 um                     10 um
-L-shaped core area          4.023 mm2                 7.134 mm2
-SRAM area                   1.335 mm2                 1.335 mm2
-Cell area                   0.80 mm2 (planned)        2.45 mm2 (estimate)
-Utilization                 53.1%                     53.1%
-=========================== ========================= =================
+The outline was fixed at RTL freeze from the freeze netlist's own layout:
+2.089 mm2 of cells after the tree and repair (run 10) and 1.335 mm2 of
+SRAMs need 6.460 mm2 of core at 53%. Keeping the trial outline's aspect
+(height 0.945 of the width), a notch half the width, and a notch height of
+whole rows (381 rows of 3.78 um), the width comes to 3048 um and the height
+to 2880.36 um:
 
-The outline is an estimate until RTL freeze, when it is fixed from the
-synthesized cell area.
+=========================== =================== ============== ==============
+Quantity                    Plan's estimate     Trial outline  RTL freeze
+=========================== =================== ============== ==============
+Bounding box                2560 x 2144 um      3200 x 3024 um 3048 x 2880.36 um
+Bounding-box area           5.489 mm2           9.677 mm2      8.779 mm2
+Notch (north-east quarter)  1280 x 1072 um      1600 x 1512 um 1524 x 1440.18 um
+Core margin                 10 um               10 um          10 um
+L-shaped core area          4.023 mm2           7.134 mm2      6.466 mm2
+SRAM area                   1.335 mm2           1.335 mm2      1.335 mm2
+Cell area after repair      0.80 mm2 (planned)  2.228 mm2      2.089 mm2
+Utilization                 53.1%               49.9%          53.0%
+=========================== =================== ============== ==============
 
 SRAM placement
 --------------
@@ -157,10 +160,10 @@ as power sources:
 ====== ===================================================================
 Rail   Tap centres (x, y in um)
 ====== ===================================================================
-VDD    (511.08, 0.82) (1531.08, 0.82) (2551.08, 0.82) (391.08, 2894.66)
-       (1141.08, 2894.66)
-VSS    (526.08, 0.82) (1546.08, 0.82) (2566.08, 0.82) (376.08, 2894.66)
-       (1156.08, 2894.66)
+VDD    (511.08, 0.82) (1531.08, 0.82) (2551.08, 0.82) (391.08, 2879.54)
+       (1141.08, 2879.54)
+VSS    (496.08, 0.82) (1516.08, 0.82) (2536.08, 0.82) (376.08, 2879.54)
+       (1156.08, 2879.54)
 ====== ===================================================================
 
 Scan
@@ -198,6 +201,9 @@ and fails unless every target below holds:
   the side given above.
 * Every port is on its edge, in its window and on its layer.
 * ``MAX_ROUTING_LAYER`` is TopMetal1.
+* Each rail has three taps on the south edge and two on the north edge of
+  the north-west quarter, and the power sources in the sign-off
+  configuration are exactly their centres.
 * Each rail has its five TopMetal1 taps, three south and two north-west.
 * Every register is a scan flop in one of eight chains, chain 7 clocked by
   ``hclk`` and the rest by ``clk``, with every synchronizer first stage

@@ -34,10 +34,10 @@ export CORNERS = slow fast
 # Outline
 # The north-east quarter of the bounding box belongs to the link
 # serializer, so the block is an L. Every figure below is in microns.
-export BLOCK_WIDTH = 3072
-export BLOCK_HEIGHT = 2895.48
-export NOTCH_WIDTH = 1536
-export NOTCH_HEIGHT = 1447.74
+export BLOCK_WIDTH = 3048
+export BLOCK_HEIGHT = 2880.36
+export NOTCH_WIDTH = 1524
+export NOTCH_HEIGHT = 1440.18
 export BLOCK_MARGIN = 10
 export TARGET_UTILIZATION = 53
 

@@ -6,6 +6,7 @@ import glob
 import os
 import re
 import sys
+import tomllib
 
 # Planned SRAM sides: the edge that each macro's pins face
 MACRO_PLAN = {
@@ -223,6 +224,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="placed or routed DEF")
     parser.add_argument("config", help="flow settings (flow/config.mk)")
+    parser.add_argument("--signoff", default="signoff/mayenne_crf.toml",
+                        help="sign-off configuration, whose power sources must be the taps")
     parser.add_argument("--freeze", action="store_true",
                         help="hold utilization to the target, as at RTL freeze")
     arguments = parser.parse_args()
@@ -359,6 +362,8 @@ def main():
           f"MIN_ROUTING_LAYER is {settings.get('MIN_ROUTING_LAYER')}")
 
     # Supply taps
+    with open(arguments.signoff, "rb") as handle:
+        power_sources = tomllib.load(handle).get("power", {}).get("sources", {})
     for net_name in ("VDD", "VSS"):
         pin = design["pins"].get(net_name)
         if not check(pin is not None, f"no {net_name} pin"):
@@ -374,6 +379,12 @@ def main():
                 check(False, f"{net_name} tap at {left / units:.1f} {bottom / units:.1f} is off the planned edges")
         print(f"Supply {net_name}: {south} taps south, {north} taps north-west")
         check(south == 3 and north == 2, f"{net_name} has {south} south and {north} north taps, planned 3 and 2")
+
+        # The sign-off sources must be these taps
+        centres = sorted((round((left + right) / 2 / units, 2), round((bottom + top) / 2 / units, 2))
+                         for layer, left, bottom, right, top in pin["ports"])
+        sources = sorted((round(x, 2), round(y, 2)) for layer, x, y in power_sources.get(net_name, []))
+        check(centres == sources, f"{net_name} sign-off sources {sources} are not the taps {centres}")
 
     # Scan chains
     netlist = Netlist(design, masters)

@@ -121,5 +121,5 @@ reason = "reserved ROI bits and the low HTRANS bit are not used"
 workload = "$workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal1", 511.080, 0.820], ["TopMetal1", 1531.080, 0.820], ["TopMetal1", 2551.080, 0.820], ["TopMetal1", 391.080, 2894.660], ["TopMetal1", 1141.080, 2894.660]]
-sources.VSS = [["TopMetal1", 526.080, 0.820], ["TopMetal1", 1546.080, 0.820], ["TopMetal1", 2566.080, 0.820], ["TopMetal1", 376.080, 2894.660], ["TopMetal1", 1156.080, 2894.660]]
+sources.VDD = [["TopMetal1", 511.080, 0.820], ["TopMetal1", 1531.080, 0.820], ["TopMetal1", 2551.080, 0.820], ["TopMetal1", 391.080, 2879.540], ["TopMetal1", 1141.080, 2879.540]]
+sources.VSS = [["TopMetal1", 496.080, 0.820], ["TopMetal1", 1516.080, 0.820], ["TopMetal1", 2536.080, 0.820], ["TopMetal1", 376.080, 2879.540], ["TopMetal1", 1156.080, 2879.540]]
