@@ -86,7 +86,9 @@ export CAP_MARGIN = 10
 # Placement
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
-export PLACE_DENSITY = 0.62
+# At 0.62 the labeler's logic packed against the notch's inner corner and
+# global routing overflowed there; 0.56 spreads it into the free core.
+export PLACE_DENSITY = 0.56
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS = 8

@@ -4,7 +4,10 @@
 # With the derates of the floorplan, the labeler logic at the notch corner
 # and the merge channel overflowed Metal2 and Metal4 at global route, while
 # the detailed router still had free tracks there. These values hold from
-# global routing on and leave placement as it was.
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
+# global routing on and leave placement as it was. On the frozen outline a
+# track or two stayed over on Metal2 where the queue macros' pins escape
+# north, and on Metal3 along the notch's latitude, with the detailed router
+# clean there, so those two layers have a little more.
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.05
