@@ -162,3 +162,78 @@ fill-sensitivity:
 clock-skew:
 	$(ROUTED_TIMING) REPORT_DIR=$(FLOW_WORK)/clock_skew \
 	  openroad -no_init -no_splash -threads 1 -exit $(FLOW_PROJECT)/scripts/clock_skew.tcl
+
+# Hand-off views
+# They are written from the routed database and sign-off's extraction of it,
+# so they follow a whole sign-off run. Each corner's timing model comes from
+# a session of its own, because with several corners loaded the fast model
+# takes the slow corner's clock-to-output. The models are written from a copy
+# of the constraints without set_driving_cell, which the writer would count
+# into every arc.
+HANDOFF_DIR ?= $(FLOW_PROJECT)/build/handoff
+HANDOFF_WORK ?= $(FLOW_WORK)/handoff
+HANDOFF_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+HANDOFF_VIEWS = mayenne_crf.gds mayenne_crf.lef mayenne_crf.v mayenne_crf.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),mayenne_crf_$(corner).spef mayenne_crf_$(corner).lib)
+
+# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
+corner_libs = $(PLATFORM_REF)/lib/sg13g2_stdcell_$(1).lib \
+  $(foreach m,$(SRAM_MASTERS_ALL),$(SRAM_REF)/lib/$(m)_$(subst m40C,m55C,$(1)).lib)
+
+handoff_session = DESIGN_ODB=$(FINAL_ODB) CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" \
+  CORNER_SPEF=$(SIGNOFF_SPEF_DIR)/$(1).spef TEST_CONTROLS_FREE=0 \
+  $(PNR_EXE) -no_init -threads 2 -exit $(FLOW_PROJECT)/scripts/handoff.tcl > $(HANDOFF_WORK)/$(2).log 2>&1 \
+  || { tail -5 $(HANDOFF_WORK)/$(2).log; echo "handoff: $(2) failed, see $(HANDOFF_WORK)/$(2).log"; exit 1; }; \
+  grep "^handoff:" $(HANDOFF_WORK)/$(2).log
+
+.PHONY: handoff
+handoff:
+	$(FLOW_TOOL_CHECK)
+	@for file in $(FINAL_ODB) $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST); do \
+	  test -s $$file || { echo "handoff: $$file is missing or empty, run make final"; exit 1; }; \
+	done
+	@for corner in $(HANDOFF_CORNERS); do \
+	  test -s $(SIGNOFF_SPEF_DIR)/$$corner.spef \
+	    || { echo "handoff: sign-off left no extraction $(SIGNOFF_SPEF_DIR)/$$corner.spef, run make signoff"; exit 1; }; \
+	done
+	@rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	@rm -rf $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/constraints
+
+	@echo "handoff: copying the GDS, netlist and extraction into $(HANDOFF_DIR)"
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/mayenne_crf.gds
+	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/mayenne_crf.v
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(SIGNOFF_SPEF_DIR)/$$corner.spef $(HANDOFF_DIR)/mayenne_crf_$$corner.spef || exit 1; \
+	done
+
+	@echo "handoff: abstract and functional constraints at slow_1p08V_125C"
+	@ABSTRACT_LEF=$(HANDOFF_DIR)/mayenne_crf.lef SESSION_SDC=$(HANDOFF_DIR)/mayenne_crf.sdc \
+	  MODE_SDC=$(FLOW_PROJECT)/constraints/func.sdc \
+	  $(call handoff_session,slow_1p08V_125C,abstract)
+
+	cp $(FLOW_PROJECT)/constraints/*.sdc $(FLOW_PROJECT)/constraints/*.tcl $(HANDOFF_WORK)/constraints/
+	sed -i '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_WORK)/constraints/*
+	@$(foreach corner,$(HANDOFF_CORNERS), \
+	  echo "handoff: timing model at $(corner)"; \
+	  CONSTRAINTS_DIR=$(HANDOFF_WORK)/constraints MODE_SDC=$(HANDOFF_WORK)/constraints/func.sdc \
+	  SESSION_SDC=$(HANDOFF_WORK)/model_$(corner).sdc TIMING_MODEL=$(HANDOFF_DIR)/mayenne_crf_$(corner).lib \
+	  $(call handoff_session,$(corner),model_$(corner));)
+
+	@echo "handoff: reading the abstract and the models back"
+	@TECH_LEF=$(PLATFORM_REF)/lef/sg13g2_tech.lef ABSTRACT_LEF=$(HANDOFF_DIR)/mayenne_crf.lef \
+	  TIMING_MODELS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mayenne_crf_$(corner).lib)" \
+	  DESIGN_PINS=$$(grep -m1 -o '^PINS [0-9]*' $(FINAL_DEF) | cut -d' ' -f2) \
+	  openroad -no_init -no_splash -threads 1 -exit $(FLOW_PROJECT)/scripts/handoff_check.tcl \
+	  > $(HANDOFF_WORK)/check.log 2>&1; status=$$?; grep "^handoff_check:" $(HANDOFF_WORK)/check.log; \
+	  test $$status = 0 && grep -q "^handoff_check: PASS" $(HANDOFF_WORK)/check.log \
+	  || { echo "handoff: the views do not read back, see $(HANDOFF_WORK)/check.log"; exit 1; }
+
+	@printf "%-40s %14s\n" view bytes
+	@missing=0; for view in $(HANDOFF_VIEWS); do \
+	  if [ -s $(HANDOFF_DIR)/$$view ]; then size=$$(stat -c %s $(HANDOFF_DIR)/$$view); else size=missing; missing=1; fi; \
+	  printf "%-40s %14s\n" $$view $$size; \
+	done; \
+	test $$missing = 0 || { echo "handoff: FAIL, a view is missing or empty"; exit 1; }
+	@echo "handoff: PASS, views in $(HANDOFF_DIR)"

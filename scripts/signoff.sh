@@ -55,6 +55,9 @@ step four_state make -s sim TEST=regs SIM_NETLIST="$RESULTS/6_final.v"
 step fill_sensitivity make -s fill-sensitivity
 step clock_skew make -s clock-skew
 
+# Write the hand-off views from the routed design and the extraction
+step handoff make -s handoff
+
 # Hold the routed design to the floorplan and the frozen utilization
 step floorplan python3 scripts/check_floorplan.py "$RESULTS/6_final.def" flow/config.mk --freeze
 
