@@ -32,14 +32,14 @@ step() {
 # The command exits 0 on OPEN too, with every miss on the pending list, so
 # only a PASS line passes this step.
 whole_run() {
-  signoff run "$CONFIG" --out "$OUT/mayenne_crf"
+  signoff run "$CONFIG" -D flow="$RESULTS" --out "$OUT/mayenne_crf"
   python3 -c "import json, sys; sys.exit(json.load(open('$OUT/mayenne_crf/report.json'))['verdict'] != 'PASS')"
 }
 step command whole_run
 
 # Power on the idle and partial-load workloads, for the ratios
-step power_idle signoff run "$CONFIG" --only power -D workload=test=idle --out "$OUT/power_idle"
-step power_partial signoff run "$CONFIG" --only power -D workload=test=partial --out "$OUT/power_partial"
+step power_idle signoff run "$CONFIG" -D flow="$RESULTS" --only power -D workload=test=idle --out "$OUT/power_idle"
+step power_partial signoff run "$CONFIG" -D flow="$RESULTS" --only power -D workload=test=partial --out "$OUT/power_partial"
 step power_ratios python3 scripts/power_ratios.py "$OUT/mayenne_crf/report.json" \
   "$OUT/power_idle/report.json" "$OUT/power_partial/report.json"
 
