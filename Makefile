@@ -11,6 +11,9 @@ RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.js
 include tools/tools.mk
 include flow/flow.mk
 
+# The flow names the synthesized netlist by its full path
+$(abspath $(BUILD)/synth/$(TOP).v): $(BUILD)/synth/$(TOP).v
+
 .PHONY: all check bench early signoff ci clean
 
 all: place
