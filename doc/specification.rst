@@ -8,7 +8,9 @@ cluster, and forwards every cluster that touches a region of interest (ROI).
 A cluster outside every ROI is scored by a small fixed-point network and
 forwarded only when the score calls it low-momentum. The data-reduction chip
 carries four copies, one per sensor module. The block is hardened flat as one
-level, ``mayenne_crf``, with 12 SRAM macros and about 32,000 standard cells.
+level, ``mayenne_crf``, with 12 SRAM macros. The plan's 32,000 standard
+cells proved too few for the labeler's structures; the frozen RTL gives
+84,873 cells without buffers and ties (run 10).
 
 Everything that can be seen at the ports and registers, with the word
 formats, the cluster rules, the features, the network and the reset
@@ -292,8 +294,19 @@ IR drop                     2% at 1.25 times full-load power is 1.6% at the
 =========================== ================================================
 
 The outline is fixed at RTL freeze from the cell area after repair and 53%
-utilization. The floorplan description (Floorplan of mayenne-crf) gives the
-placement of the macros, pins and power taps.
+utilization: a bounding box of 3048 x 2880.36 um with a notch of
+1524 x 1440.18 um. The floorplan description (Floorplan of mayenne-crf)
+derives it and gives the placement of the macros, pins and power taps.
+
+RTL freeze
+----------
+
+The RTL is frozen with the outline, at commit 2e4955d. The last changes
+before the freeze each came from a report: the link-table entry gates and
+the register-group gates from the size check and the partial-load power
+ratio (run 09), and the outline from the freeze netlist's own layout
+(run 10). From here on, a change to the RTL needs a reason from a report, a
+review or a failing test, and the outline is derived again only with it.
 
 Power
 -----

@@ -19,7 +19,16 @@ Run  Change                     Stage      WNS      TNS      WHS     Overflow  D
 05   clock tree and routing     routed     +0.906   0.0      +0.112  7 (GRT)   0      112,258 / 49.0%
 06   first whole sign-off       signed     +0.457   0.0      +0.045  7 (GRT)   0      112,258 / 50.0%
 07   port buffers, cap margin   signed     +0.579   0.0      +0.070  7 (GRT)   0      112,258 / 50.2%
+08   Metal5 straps, 6 um mesh   routed     +0.782   0.0      +0.043  17 (GRT)  0      112,258 / 49.9%
+09   link and group gates       routed     +0.520   0.0      +0.063  6 (GRT)   0      90,601 / 52.3%
+10   frozen outline, channels   routed     +0.377   0.0      +0.043  0 (GRT)   0      90,601 / 53.2%
 ===  =========================  =========  =======  =======  ======  ========  =====  =================
+
+Runs 08 to 10 give the flow's own slack after routing, from its extraction
+with the kit's newer cell Liberty; their power and drop figures are
+sign-off's and stand in the records, and their utilization is taken after
+the tree and repair. Run 09's row is the layout with both
+kinds of gate on the 3072 um trial of the derived outline.
 
 ``n/r``: not recorded. Area is utilization over the L-shaped core by
 ``scripts/check_floorplan.py``, before the clock tree. Each run has a record
