@@ -237,3 +237,54 @@ handoff:
 	done; \
 	test $$missing = 0 || { echo "handoff: FAIL, a view is missing or empty"; exit 1; }
 	@echo "handoff: PASS, views in $(HANDOFF_DIR)"
+
+# Timing ECO on the routed database
+# It reads sign-off's extraction of the final layout, so it follows a whole
+# sign-off run. The mended layout is a flow variant of its own, which the
+# stock final stages write out as DEF, netlist and GDS. An endpoint is
+# mended when its slack is under the margin. When none is, nothing is
+# written, and an earlier ECO is removed so that sign-off never judges it
+# in place of this database.
+ECO_SOURCE ?= $(FINAL_ODB)
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mayenne_crf/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mayenne_crf/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/mayenne_crf/$(ECO_VARIANT)
+ECO_SLOW_SPEF ?= $(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef
+ECO_FAST_SPEF ?= $(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef
+ECO_MODES ?= $(MODES)
+SETUP_MARGIN ?= 0.02
+HOLD_MARGIN ?= 0.03
+ECO_THREADS ?= $(FLOW_CORES)
+flow_setting = $(shell $(FLOW_MAKE) -s print-$(1) | sed -n 's/^$(1): //p')
+
+.PHONY: eco
+eco:
+	$(FLOW_TOOL_CHECK)
+	@for file in $(ECO_SOURCE) $(ECO_SOURCE:.odb=.sdc) $(ECO_SLOW_SPEF) $(ECO_FAST_SPEF); do \
+	  test -s $$file || { echo "eco: $$file is missing or empty"; exit 1; }; \
+	done
+	@if [ -d $(ECO_RESULTS) ]; then echo "eco: removing the earlier ECO in $(ECO_RESULTS)"; \
+	  rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS); fi
+	@echo "eco: $(ECO_SOURCE), modes $(ECO_MODES), setup margin $(SETUP_MARGIN) ns, hold margin $(HOLD_MARGIN) ns"
+	@log=$$(mktemp); start=$$(date +%s); \
+	ECO_ODB=$(ECO_SOURCE) ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb REPORT_DIR=$(ECO_REPORTS) \
+	  SLOW_LIBS="$(call corner_libs,slow_1p08V_125C)" FAST_LIBS="$(call corner_libs,fast_1p32V_m40C)" \
+	  SLOW_SPEF=$(ECO_SLOW_SPEF) FAST_SPEF=$(ECO_FAST_SPEF) CONSTRAINTS_DIR=$(FLOW_PROJECT)/constraints \
+	  MODES="$(ECO_MODES)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) FLOW_DIR=$(FLOW_PROJECT)/flow \
+	  FILL_CELLS="$(call flow_setting,FILL_CELLS)" DONT_USE_CELLS="$(call flow_setting,DONT_USE_CELLS)" \
+	  MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	  $(PNR_EXE) -no_init -threads $(ECO_THREADS) -exit $(FLOW_PROJECT)/flow/eco.tcl > $$log 2>&1; status=$$?; \
+	  grep "^eco:" $$log; echo "eco: the repair session took $$(( $$(date +%s) - start )) s"; \
+	  if [ -s $(ECO_RESULTS)/6_1_fill.odb ]; then mkdir -p $(ECO_LOGS) && mv $$log $(ECO_LOGS)/eco.log; \
+	    log=$(ECO_LOGS)/eco.log; echo "eco: log in $$log"; elif [ $$status = 0 ]; then rm -f $$log; fi; \
+	  test $$status = 0 || { tail -5 $$log; echo "eco: FAIL, the repair session ended with $$status, see $$log"; exit 1; }
+	@test -s $(ECO_RESULTS)/6_1_fill.odb || { echo "eco: done, nothing was written"; exit 0; }; \
+	  echo "eco: writing the DEF, netlist and GDS of $(ECO_RESULTS)"; \
+	  cp $(ECO_SOURCE:.odb=.sdc) $(ECO_RESULTS)/6_1_fill.sdc && cp $(ECO_SOURCE:.odb=.sdc) $(ECO_RESULTS)/6_final.sdc \
+	  && $(FLOW_MAKE) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(ECO_LOGS)/final.log 2>&1 \
+	  || { tail -5 $(ECO_LOGS)/final.log; echo "eco: FAIL, the final stages failed, see $(ECO_LOGS)/final.log"; exit 1; }; \
+	  for file in 6_final.odb 6_final.def 6_final.v 6_final.gds; do \
+	    test -s $(ECO_RESULTS)/$$file || { echo "eco: FAIL, the final stages left no $$file"; exit 1; }; \
+	  done; \
+	  echo "eco: PASS, judge it with: signoff run signoff/mayenne_crf.toml -D flow=$(ECO_RESULTS)"

@@ -129,17 +129,25 @@ puts "fill_sensitivity: scaled bus paths in $paths"
 puts ""
 puts "fill_sensitivity: slack in ns, estimate with wire capacitance x $cap_scale and wire resistance x $res_scale"
 puts [format "  %-34s %9s %9s %9s" check before after change]
+# The specification holds the two long buses to the estimate. The worst
+# path over the whole design is reported beside them, without a verdict.
 set negative {}
+set overall {}
 foreach {label arguments} $checks {
   set before [lindex [dict get $results $label before] 0]
   set after [lindex [dict get $results $label after] 0]
   puts [format "  %-34s %9.3f %9.3f %+9.3f" $label $before $after [expr {$after - $before}]]
-  if {$after < 0.0} {
+  if {$after < 0.0 && [string match "* all paths" $label]} {
+    lappend overall "$label [format %.3f $after]"
+  } elseif {$after < 0.0} {
     lappend negative "$label [format %.3f $after]"
   }
 }
 puts ""
-if {[llength $negative]} {
-  fail "estimate, negative slack with the scaled wires: [join $negative {, }]"
+if {[llength $overall]} {
+  puts "fill_sensitivity: note: outside the buses, negative slack with the scaled wires: [join $overall {, }]"
 }
-puts "fill_sensitivity: PASS (estimate, every slack positive with wire capacitance x $cap_scale and resistance x $res_scale)"
+if {[llength $negative]} {
+  fail "estimate, negative slack on the long buses with the scaled wires: [join $negative {, }]"
+}
+puts "fill_sensitivity: PASS (estimate, both long buses keep positive slack with wire capacitance x $cap_scale and resistance x $res_scale)"

@@ -6,7 +6,9 @@ cd "$(dirname "$0")/.."
 
 CONFIG=signoff/mayenne_crf.toml
 OUT=build/signoff
-RESULTS=${FLOW_RESULTS:-build/flow/results/ihp-sg13g2/mayenne_crf/base}
+BASE=${FLOW_RESULTS:-build/flow/results/ihp-sg13g2/mayenne_crf/base}
+ECO=$(dirname "$BASE")/eco
+RECORD=${SIGNOFF_RECORD:+--record}
 passed=0
 failed=0
 failures=()
@@ -28,18 +30,43 @@ step() {
   tail -n 3 "$OUT/$name.log" | sed "s/^/signoff: ${name}: /"
 }
 
+# Mend the last timing violations by ECO on the routed database
+# The ECO reads sign-off's extraction of the routed layout. It writes a
+# layout of its own only when an endpoint misses, and sign-off then judges
+# that one.
+step extraction signoff run "$CONFIG" -D flow="$BASE" --only parasitics --out "$OUT/eco_input"
+step eco make -s eco SIGNOFF_SPEF_DIR="$PWD/$OUT/eco_input/parasitics"
+RESULTS=$BASE
+if [ -s "$ECO/6_final.def" ]; then
+  RESULTS=$ECO
+fi
+echo "signoff: judging the layout in $RESULTS"
+
 # Run the sign-off command to its verdict
 # The command exits 0 on OPEN too, with every miss on the pending list, so
 # only a PASS line passes this step.
 whole_run() {
-  signoff run "$CONFIG" -D flow="$RESULTS" --out "$OUT/mayenne_crf"
+  signoff run "$CONFIG" -D flow="$RESULTS" --out "$OUT/mayenne_crf" $RECORD
   python3 -c "import json, sys; sys.exit(json.load(open('$OUT/mayenne_crf/report.json'))['verdict'] != 'PASS')"
 }
 step command whole_run
 
 # Power on the idle and partial-load workloads, for the ratios
-step power_idle signoff run "$CONFIG" -D flow="$RESULTS" --only power -D workload=test=idle --out "$OUT/power_idle"
-step power_partial signoff run "$CONFIG" -D flow="$RESULTS" --only power -D workload=test=partial --out "$OUT/power_partial"
+power_runs() {
+  local run status=0
+  local ids=()
+  for run in idle partial; do
+    signoff run "$CONFIG" -D flow="$RESULTS" --only power -D workload=test=$run --out "$OUT/power_$run" \
+      > "$OUT/power_$run.log" 2>&1 &
+    ids+=($!)
+  done
+  for run in "${ids[@]}"; do
+    wait "$run" || status=1
+  done
+  tail -n 1 "$OUT/power_idle.log" "$OUT/power_partial.log"
+  return $status
+}
+step power_runs power_runs
 step power_ratios python3 scripts/power_ratios.py "$OUT/mayenne_crf/report.json" \
   "$OUT/power_idle/report.json" "$OUT/power_partial/report.json"
 
@@ -52,11 +79,11 @@ step four_state make -s sim TEST=regs SIM_NETLIST="$RESULTS/6_final.v"
 
 # Time the long buses with the fill's wires, and measure the clock tree
 # Both read the extraction of the whole run above.
-step fill_sensitivity make -s fill-sensitivity
-step clock_skew make -s clock-skew
+step fill_sensitivity make -s fill-sensitivity FLOW_RESULTS="$RESULTS"
+step clock_skew make -s clock-skew FLOW_RESULTS="$RESULTS"
 
 # Write the hand-off views from the routed design and the extraction
-step handoff make -s handoff
+step handoff make -s handoff FLOW_RESULTS="$RESULTS"
 
 # Hold the routed design to the floorplan and the frozen utilization
 step floorplan python3 scripts/check_floorplan.py "$RESULTS/6_final.def" flow/config.mk --freeze
