@@ -1150,6 +1150,103 @@ module tb_mayenne_crf;
     wait_drained();
     $display("directed: link-table flattening done, %0d events out", trailers);
 
+    // Read a loser X from the row buffer once the link table alone knows
+    // its root. Single pixels keep the last union more than five pixels
+    // ahead of the read, so that no in-flight correction applies.
+    // X loses to R, then an unrelated A loses to W in the same row
+    frame = new();
+    frame.u_shape(rng, 0, 10, 5, 5);
+    frame.u_shape(rng, 0, 30, 5, 5);
+    for (int c = 50; c <= 58; c += 2) frame.add(5, c, rng.range(1, 255));
+    frame.add(6, 10, rng.range(1, 255));
+    frame.add(6, 11, rng.range(1, 255));
+    queue_event(frame, rects);
+
+    // X loses to R, then an unrelated A loses to W in the next row
+    frame = new();
+    frame.u_shape(rng, 0, 2, 5, 6);
+    frame.u_shape(rng, 0, 30, 5, 5);
+    for (int c = 10; c <= 18; c += 2) frame.add(6, c, rng.range(1, 255));
+    frame.add(6, 30, rng.range(1, 255));
+    queue_event(frame, rects);
+
+    // X loses to R, then R loses to W further along the same row
+    frame = new();
+    frame.comb_up(rng, 0, 10, 3, 4, 5);
+    for (int c = 30; c <= 38; c += 2) frame.add(5, c, rng.range(1, 255));
+    frame.add(6, 10, rng.range(1, 255));
+    queue_event(frame, rects);
+
+    // X loses to R in one row, then R loses to W in the next, left of X
+    frame = new();
+    for (int c = 5; c <= 40; c++) frame.add(0, c, rng.range(1, 255));
+    frame.track(rng, 5, 1, 5);
+    frame.track(rng, 40, 1, 4);
+    frame.track(rng, 30, 2, 4);
+    for (int c = 30; c <= 40; c++) frame.add(5, c, rng.range(1, 255));
+    frame.track(rng, 10, 2, 5);
+    for (int c = 5; c <= 9; c++) frame.add(6, c, rng.range(1, 255));
+    for (int c = 14; c <= 22; c += 2) frame.add(6, c, rng.range(1, 255));
+    frame.add(6, 30, rng.range(1, 255));
+    queue_event(frame, rects);
+    wait_drained();
+    $display("directed: link-table lookups after later unions done, %0d events out", trailers);
+
+    // Hold the lowest labels with open tracks at the even columns, so that
+    // the clusters right of them take labels from about 190 upwards. The
+    // three track counts shift the chains X to R to W by one label each, so
+    // that every label of that range is the loser X of one chain.
+    for (int tracks = 193; tracks <= 195; tracks++) begin
+      frame = new();
+      for (int t = 0; t < tracks; t++) frame.track(rng, 2 * t, 0, 7);
+      for (int c = 2 * tracks + 2; c + 8 <= 511; c += 10) begin
+        frame.comb_up(rng, 0, c, 3, 4, 5);
+        frame.add(6, c, rng.range(1, 255));
+      end
+      queue_event(frame, rects);
+    end
+
+    // U shapes side by side: each loser is read back in the next row after
+    // the later unions of its own row and a union of the first two tracks
+    for (int tracks = 193; tracks <= 194; tracks++) begin
+      frame = new();
+      for (int t = 0; t < tracks; t++) frame.track(rng, 2 * t, 0, 7);
+      frame.add(6, 1, rng.range(1, 255));
+      for (int c = 2 * tracks + 2; c + 4 <= 511; c += 6) begin
+        frame.u_shape(rng, 0, c, 5, 5);
+        frame.add(6, c, rng.range(1, 255));
+      end
+      queue_event(frame, rects);
+    end
+    wait_drained();
+    $display("directed: unions above 190 labels in use done, %0d events out", trailers);
+
+    // Hold the output so that closed clusters keep their labels. The single
+    // pixels of rows 0 and 2 close at the row gaps and fill the queue, and
+    // those that do not fit hold their labels, so that the U shapes below
+    // take labels from about 430 upwards. The two counts in row 2 shift the
+    // U shapes by one label.
+    for (int pad = 0; pad <= 1; pad++) begin
+      frame = new();
+      for (int c = 0; c <= 510; c += 2) frame.add(0, c, rng.range(1, 255));
+      for (int c = 0; c < 2 * (152 + pad); c += 2) frame.add(2, c, rng.range(1, 255));
+      for (int t = 0; t < 170; t++) frame.track(rng, 2 * t, 10, 17);
+      frame.add(16, 1, rng.range(1, 255));
+      for (int c = 2 * 170 + 2; c + 4 <= 511; c += 6) begin
+        frame.u_shape(rng, 10, c, 5, 5);
+        frame.add(16, c, rng.range(1, 255));
+      end
+      tready_rate = 0;
+      queue_event(frame, rects);
+
+      // release the output once every hit is taken
+      while (hit_queue.size() > 0 || hit_valid) @(posedge clk);
+      wait_cycles(20);
+      tready_rate = 100;
+      wait_drained();
+    end
+    $display("directed: unions above 450 labels in use done, %0d events out", trailers);
+
     // hidden units past their upper limit, every scored cluster forwarded
     limit_set(cfg.weights, 11);
     load_set(11);
