@@ -378,8 +378,10 @@ Memory BIST
 
 A write of 1 to BIST_CONTROL starts a March C- test of all 12 macros through
 their BIST ports, both ports of each two-port macro. The start is accepted
-only while STATUS.DRAINED is 1, the core is out of reset and no test is
-running. Otherwise the write ends with ERROR. During the test ``hit_ready``
+only while STATUS.DRAINED is 1, the core is out of reset, no test is
+running and no finished test's DONE is standing. Otherwise the write ends
+with ERROR, so a second test needs a core reset first, which also clears
+BIST_RESULT. During the test ``hit_ready``
 and ``roi_ready`` are low. When it ends, BIST_RESULT shows DONE and a fail
 flag for each macro, numbered as follows.
 
