@@ -22,9 +22,12 @@ Run  Change                     Stage      WNS      TNS      WHS     Overflow  D
 08   Metal5 straps, 6 um mesh   routed     +0.782   0.0      +0.043  17 (GRT)  0      112,258 / 49.9%
 09   link and group gates       routed     +0.520   0.0      +0.063  6 (GRT)   0      90,601 / 52.3%
 10   frozen outline, channels   routed     +0.377   0.0      +0.043  0 (GRT)   0      90,601 / 53.2%
+11   make signoff, empty build  signed     -0.102   -0.193   +0.059  0 (GRT)   0      90,601 / 53.1%
+12   ECO, routed database       signed     +0.041   0.0      +0.059  0 (GRT)   0      90,601 / 53.1%
 ===  =========================  =========  =======  =======  ======  ========  =====  =================
 
-Runs 08 to 10 give the flow's own slack after routing, from its extraction
+Runs 11 and 12 give sign-off's slack over every mode and corner; run 12
+ended ``SIGNOFF PASS``. Runs 08 to 10 give the flow's own slack after routing, from its extraction
 with the kit's newer cell Liberty; their power and drop figures are
 sign-off's and stand in the records, and their utilization is taken after
 the tree and repair. Run 09's row is the layout with both

@@ -5,20 +5,22 @@ mayenne_crf,bench_label_merges,508
 mayenne_crf,bench_mac_lanes,8
 mayenne_crf,bench_out_of_roi_hits_per_cluster,25
 mayenne_crf,bench_partial_hits,2617
+mayenne_crf,bench_power_from_ns,10083
+mayenne_crf,bench_power_to_ns,192483
 mayenne_crf,bench_small_cluster_stalls,3721
 mayenne_crf,bench_workload_hits,20743
-mayenne_crf,cell_area_um2,2.2404e+06
+mayenne_crf,cell_area_um2,2.09541e+06
 mayenne_crf,class_lane_cycles,144
-mayenne_crf,core_area_um2,9.54276e+06
-mayenne_crf,die_area_um2,9.6768e+06
-mayenne_crf,excepted_endpoints,10700
+mayenne_crf,core_area_um2,8.6526e+06
+mayenne_crf,die_area_um2,8.77934e+06
+mayenne_crf,excepted_endpoints,10710
 mayenne_crf,exceptions,12
 mayenne_crf,hit_stalls_over_merges,-4
-mayenne_crf,hold_slack_ns,0.069551
+mayenne_crf,hold_slack_ns,0.059266
 mayenne_crf,max_delays_ns,8.51
 mayenne_crf,period_ns,8.51
-mayenne_crf,power_mw,132.212
-mayenne_crf,setup_slack_ns,0.578921
-mayenne_crf,synth_cells,112258
-mayenne_crf,timed_endpoints,133465
-mayenne_crf,wire_length_um,9.12077e+06
+mayenne_crf,power_mw,92.0844
+mayenne_crf,setup_slack_ns,0.040842
+mayenne_crf,synth_cells,90601
+mayenne_crf,timed_endpoints,135361
+mayenne_crf,wire_length_um,8.88337e+06
