@@ -95,9 +95,19 @@ Channel           Width (um) Holds
 ================= ========== ==========================================
 Labeler           200        labeler logic between RB and PT
 Merge             180        accumulator merge slices between AC rows
-Side by side      40         routing only
+Side by side      60         routing only
+Queue gap         80         routing north past the queue
+West edge         30         routing beside the south-west column
 East column       80         routing and the output stage edge
 ================= ========== ==========================================
+
+On the frozen outline the accumulators' nets, which run north past the
+accumulator and queue macros, overflowed global routing in 40 um gaps and
+along the west edge, so the south-west column stands off the west edge and
+its gaps are wider. Placement runs at a density of 0.56, because at 0.62 the
+labeler's logic packed against the notch's inner corner, and global routing
+derates Metal2 and Metal3 by 0.35 and 0.2. With these, global routing ends
+with no overflow and detailed routing with no violations (run 10).
 
 Pins
 ----
@@ -110,10 +120,10 @@ claims stops the flow.
 =============== ======== ======= ===========================================
 Ports           Edge     Count   Window
 =============== ======== ======= ===========================================
-``hit_*``       west     34      centred on the labeler channel (y 2694)
-``roi_*``       west     50      above the queue macros (y 889)
-``m_axis_*``    east     67      between WT1 and WT0 (y 756)
-``ahb_*``,      south    112     between AC1 and WT1 (x 1873)
+``hit_*``       west     34      centred on the labeler channel (y 2551)
+``roi_*``       west     50      above the queue macros (y 909)
+``m_axis_*``    east     67      between WT1 and WT0 (y 720)
+``ahb_*``,      south    112     between AC1 and WT1 (x 1822)
 test, clocks,
 resets
 =============== ======== ======= ===========================================
