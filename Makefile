@@ -14,7 +14,7 @@ include flow/flow.mk
 # The flow names the synthesized netlist by its full path
 $(abspath $(BUILD)/synth/$(TOP).v): $(BUILD)/synth/$(TOP).v
 
-.PHONY: all check bench early signoff ci clean
+.PHONY: all check bench early signoff ir-map ci clean
 
 all: place
 
@@ -29,6 +29,12 @@ early: $(PLACED_DEF)
 # every check on the routed design, and the project's own scripts
 signoff: $(FINAL_DEF)
 	FLOW_RESULTS=$(FLOW_RESULTS) bash scripts/signoff.sh
+
+# the full-load IR map of VDD in the README, from the whole run's voltages
+ir-map:
+	python3 scripts/ir_map.py $(BUILD)/signoff/mayenne_crf/ir/VDD.voltage.csv $(BUILD)/ir_map_vdd.png \
+	  --supply 1.2 --net VDD --bin 10
+	convert $(BUILD)/ir_map_vdd.png -resize 480x doc/images/ir_map_vdd.png
 
 # the checks that run on every landing
 ci:
