@@ -225,5 +225,81 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   }
 }
 
+# SRAM clock pins against their own data registers
+# The lead that the read path and the macro's input hold see is the one
+# against the registers that launch into the port and capture from it.
+# BIST clock pins share the data outputs with the functional port.
+proc port_registers {macro clock_pin} {
+  set pin_name [get_property $clock_pin lib_pin_name]
+  set port [string index $pin_name 0]
+  set bist [string match *_BIST_* $pin_name]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $macro -filter "lib_pin_name =~ ${port}_*"] {
+    if {![llength [get_nets -quiet -of_objects $pin]] || [get_property $pin is_clock]} {
+      continue
+    }
+    if {[get_property $pin direction] ne "input"} {
+      lappend outputs $pin
+    } elseif {$bist == [string match *_BIST_* [get_property $pin lib_pin_name]]} {
+      lappend inputs $pin
+    }
+  }
+  set launch [get_pins -quiet [get_fanin -to $inputs -startpoints_only -flat]]
+  set capture {}
+  if {[llength $outputs]} {
+    foreach data [get_fanout -from $outputs -endpoints_only -flat] {
+      lappend capture {*}[get_pins -of_objects [get_cells -of_objects $data] -filter "direction == input && is_clock"]
+    }
+  }
+  return [list $launch [get_pins -quiet [lsort -unique $capture]] $inputs]
+}
+
+# worst slack of a set of paths, or a dash where there is none
+proc worst_path_slack {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1]
+  if {![llength $paths]} {
+    return "-"
+  }
+  format %.3f [get_property [lindex $paths 0] slack]
+}
+
+puts ""
+puts "clock_skew: SRAM clock pins early against their own launch and capture registers (ns)"
+puts [format "  %-44s %-6s %6s %8s %6s %8s %6s %7s %7s" pin corner arrival launch early capture early read input]
+puts [format "  %-44s %-6s %6s %8s %6s %8s %6s %7s %7s" "" "" "" "" "" "" "" setup hold]
+set beyond {}
+foreach pin $macro_pins {
+  set name [get_full_name $pin]
+  lassign [port_registers [get_cells -of_objects $pin] $pin] launch capture inputs
+  if {![llength $launch] || ![llength $capture]} {
+    fail "$name has no launch or capture registers"
+  }
+  foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    foreach scene {slow fast} {
+      if {![dict exists $arrival $name $clock $scene]} {
+        continue
+      }
+      set time [dict get $arrival $name $clock $scene]
+      set launch_times [group_times $launch $clock $scene]
+      set capture_times [group_times $capture $clock $scene]
+      if {![dict size $launch_times] || ![dict size $capture_times]} {
+        fail "$name: its registers have no arrival for $clock at the $scene corner"
+      }
+      set launch_early [expr {[mean $launch_times] - $time}]
+      set capture_early [expr {[mean $capture_times] - $time}]
+      set read_setup [worst_path_slack -from $pin -path_delay max -corner $scene]
+      set input_hold [worst_path_slack -to $inputs -path_delay min -corner $scene]
+      puts [format "  %-44s %-6s %6.3f %4d reg %6.3f %4d reg %6.3f %7s %7s" $name $scene $time \
+        [dict size $launch_times] $launch_early [dict size $capture_times] $capture_early \
+        $read_setup $input_hold]
+      if {$scene eq "slow" && ![string match *_BIST_* $name] && max($launch_early, $capture_early) > 0.6} {
+        lappend beyond $name
+      }
+    }
+  }
+}
+puts "  [llength $beyond] functional SRAM clock pins more than 0.6 ns early at the slow corner"
+
 puts ""
 puts "clock_skew: PASS ($short_total SRAM clock pin arrivals short of 0.3 ns early over both corners)"
