@@ -245,6 +245,9 @@ proc port_registers {macro clock_pin} {
       lappend inputs $pin
     }
   }
+  if {![llength $inputs]} {
+    fail "[get_full_name $clock_pin] has no connected data inputs"
+  }
   set launch [get_pins -quiet [get_fanin -to $inputs -startpoints_only -flat]]
   set capture {}
   if {[llength $outputs]} {
