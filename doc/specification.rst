@@ -80,6 +80,21 @@ Gate                    Units                          Macros
 The hit link's skid buffer, the ROI link's port registers, the register block
 and the reset synchronizers run on the ungated clocks.
 
+The SRAM clock pins are taken off the tree before it is built and hung
+afterwards on an earlier point of their own gate's branch, each through a
+buffer beside the macro. The tree step places each pin 0.3 to 0.6 ns ahead
+of the registers below the same gate, as the wires are estimated from the
+placement. On the routed and extracted design the register branches come out
+slower than that estimate. Against each port's own launch and capture
+registers, the 22 functional clock pins are then 0.26 to 1.01 ns early at
+the slow corner, 17 of them by more than 0.6 ns, and 0.08 to 0.44 ns early
+at the fast corner (``make clock-skew`` on the routed design of run 13).
+The extra lead is kept, because hold into the macro inputs at the fast
+corner is the binding figure (0.064 ns at worst), while every SRAM read
+path keeps at least 1.09 ns of setup slack at the slow corner. Taking the
+lead back to 0.6 ns would cost hold margin at the fast corner and gain
+nothing.
+
 Below the labeler's unit gate, each of the 512 link-table entries has a gate
 of its own (``u_labeler.g_link[*].u_gate``). An entry's gate opens only in a
 cycle that links its label or the root that it points at, so the table's
