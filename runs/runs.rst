@@ -24,10 +24,11 @@ Run  Change                     Stage      WNS      TNS      WHS     Overflow  D
 10   frozen outline, channels   routed     +0.377   0.0      +0.043  0 (GRT)   0      90,601 / 53.2%
 11   make signoff, empty build  signed     -0.102   -0.193   +0.059  0 (GRT)   0      90,601 / 53.1%
 12   ECO, routed database       signed     +0.041   0.0      +0.059  0 (GRT)   0      90,601 / 53.1%
+13   rebuild on a new machine   signed     +0.041   0.0      +0.059  0 (GRT)   0      90,601 / 53.1%
 ===  =========================  =========  =======  =======  ======  ========  =====  =================
 
-Runs 11 and 12 give sign-off's slack over every mode and corner; run 12
-ended ``SIGNOFF PASS``. Runs 08 to 10 give the flow's own slack after routing, from its extraction
+Runs 11 to 13 give sign-off's slack over every mode and corner; runs 12
+and 13 ended ``SIGNOFF PASS``. Runs 08 to 10 give the flow's own slack after routing, from its extraction
 with the kit's newer cell Liberty; their power and drop figures are
 sign-off's and stand in the records, and their utilization is taken after
 the tree and repair. Run 09's row is the layout with both
