@@ -10,10 +10,20 @@ FLOW_SETTINGS = $(FLOW_PROJECT)/flow/config.mk $(filter-out $(STAGE_HOOKS),$(wil
 FLOW_CORES ?= 8
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
+include $(FLOW_PROJECT)/scripts/stamps.mk
+
 FLOW_TOOL_CHECK = @test -n "$(PNR_EXE)" || { echo "flow: PNR_EXE names no place-and-route binary (tools/tools.mk)"; exit 1; }
 
-FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
+# The stock rules redo a stage when one of its scripts is newer, so they
+# read a copy of the flow scripts that is rewritten only where the content
+# changed.
+FLOW_HOOKS = $(FLOW_WORK)/hooks
+stage_hooks = mkdir -p $(FLOW_HOOKS); for file in $(FLOW_PROJECT)/flow/*.tcl; do \
+  cmp -s $$file $(FLOW_HOOKS)/$$(basename $$file) || cp $$file $(FLOW_HOOKS)/; done
+
+FLOW_MAKE = { $(stage_hooks); } && $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk \
+  FLOW_DIR=$(FLOW_HOOKS) \
   WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(FLOW_CORES) \
@@ -26,15 +36,19 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # Take the netlist and constraints in
 # A new netlist, SDC or flow setting restarts the flow from the floorplan,
 # because the stock rules do not follow the hooks.
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_SETTINGS)
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+$(eval $(call content_stamp,$(FLOW_STAMPS)/settings,$(FLOW_SETTINGS)))
+$(eval $(call content_stamp,$(FLOW_STAMPS)/sdc,$(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)))
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) $(FLOW_STAMPS)/settings.sha256
 	mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 	cp $< $@
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_STAMPS)/sdc.sha256
 	mkdir -p $(@D)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
-	cp $< $@
+	cp $(FLOW_SDC) $@
 
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_TOOL_CHECK)
@@ -103,9 +117,13 @@ FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
 FINAL_PICTURE = $(FLOW_WORK)/mayenne_crf_routed.png
 
-# Remove the first database of a stage when one of its hooks is newer
-restart_stage = if [ -n "$(2)" ] && [ -f $(1) ] && [ -n "$$(find $(2) -newer $(1))" ]; then \
-  echo "flow: hooks changed, rerunning from $(notdir $(1))"; rm -f $(1); fi
+# Remove the first database of a stage when the content of a hook changed
+# The hooks' checksums are kept beside the database, so a newer date alone
+# reruns nothing. A database without them is taken as out of date.
+restart_stage = sums="$$(sha256sum $(2) /dev/null)"; \
+  if [ -f $(1) ] && [ "$$sums" != "$$(cat $(1).hooks 2>/dev/null)" ]; then \
+  echo "flow: hooks changed, rerunning from $(notdir $(1))"; rm -f $(1); fi; \
+  mkdir -p $(dir $(1)); echo "$$sums" > $(1).hooks
 
 .PHONY: cts global-route route final final-picture
 
