@@ -1,5 +1,7 @@
 # Synthesis and equivalence rules
 
+include $(dir $(lastword $(MAKEFILE_LIST)))../scripts/stamps.mk
+
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 POPPY ?= poppy
@@ -24,7 +26,10 @@ SYNTH_DIR := $(BUILD)/synth$(if $(LANES),/lanes$(LANES))
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json
+SYNTH_STAMP := $(BUILD)/stamps/synth$(if $(LANES),_lanes$(LANES))
+$(eval $(call content_stamp,$(SYNTH_STAMP),$(RTL_FILES) $(SDC_FILES) tools/synth.tcl design.json))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_STAMP).sha256
 	@echo "synth: $(TOP) into $(SYNTH_DIR)"
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
