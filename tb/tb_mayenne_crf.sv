@@ -1036,6 +1036,18 @@ module tb_mayenne_crf;
     frame.add(13, 1, 6);
     queue_event(frame, none);
 
+    // DR-7 through the row buffer: six later hits push column 0 out of the
+    // tail, so the hit at column 511 below it reads column 0 from the macro
+    frame = new();
+    frame.add(20, 0, 11);
+    for (int c = 100; c < 112; c += 2) frame.add(20, c, 12);
+    frame.add(21, 511, 13);
+    frame.add(23, 0, 14);
+    for (int c = 200; c < 212; c += 2) frame.add(23, c, 15);
+    frame.add(24, 510, 16);
+    frame.add(24, 511, 17);
+    queue_event(frame, none);
+
     // review case 1: even columns of row 0 joined by odd columns of row 1
     window_start();
     frame = new();
