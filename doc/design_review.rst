@@ -53,12 +53,12 @@ First review
      - high
      - A pixel at column 511 reads and writes entry ``c+1``, which wraps to entry 0.
      - At column 511 there is no ``c+1`` read or dilation write.
-     - ``+test=directed``: pixels at columns 0 and 511 in adjacent rows
+     - ``+test=directed``: pixels at columns 0 and 511 in adjacent rows, in the tail buffer and in the row buffer; the planted column-wrap fault
    * - DR-8
      - high
      - A core reset during an access that waits on the core hangs it or replays it, and the core runs with reset values while software reads others.
      - A fabric flag set by ``rst_n`` ends the access with ERROR and drops its request. The core ignores a request until it has seen it low, the configuration is replayed, and minimum reset lengths are stated.
-     - ``+test=core_reset``, ``+test=fabric_reset``, ``+test=both_resets``: each reset alone in mid-traffic and during a pending access, an access in the first cycle after each
+     - ``+test=core_reset``, ``+test=fabric_reset``, ``+test=both_resets``: each reset alone in mid-traffic and during a pending access, an access in the first cycle after each; the planted reset-during-access fault
    * - DR-9
      - medium
      - Starting memory BIST during traffic overwrites live records, parent entries and weights.

@@ -117,6 +117,33 @@ and the kit's SRAM models have no fault input. The BIST's detection of a
 faulty word is therefore not shown by any run, only its passing on good
 memories, on the RTL and on the routed netlist.
 
+Planted faults
+--------------
+
+Every whole sign-off run plants the faults below in a copy of the project
+and its build, and fails unless each is caught. The patches and the script
+that damages the layout files are in ``tests/cases``.
+
+======================= ============================================ ==============================
+Fault                   Planted                                      Caught by
+======================= ============================================ ==============================
+column wrap             a hit at column 511 takes column 0 of the    ``+test=directed``
+                        row above as its right-hand neighbour
+reset during an access  an access waiting for the core is not ended  ``+test=core_reset``
+                        with ERROR when the core reset asserts
+turned macro            AC0 turned from MX to R0 in the routed DEF   ``check_floorplan.py``
+cut scan link           one scan flop's scan input tied low in the   ``make scan-shift``
+                        routed netlist
+======================= ============================================ ==============================
+
+The directed run holds a second column-511 case, in which six later hits
+push column 0 out of the tail buffer, so that the hit at column 511 below it
+reads column 0 from the row buffer macro. The original case, with every hit
+in the tail, does not reach the macro's neighbour read. The label's valid
+bits already stop a wrapped read there, so the macro's enable at column 511
+only saves power, and a fault that drops that enable alone changes no
+output.
+
 Other checks
 ------------
 

@@ -123,3 +123,27 @@ from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 sources.VDD = [["TopMetal1", 511.080, 0.820], ["TopMetal1", 1531.080, 0.820], ["TopMetal1", 2551.080, 0.820], ["TopMetal1", 391.080, 2879.540], ["TopMetal1", 1141.080, 2879.540]]
 sources.VSS = [["TopMetal1", 496.080, 0.820], ["TopMetal1", 1516.080, 0.820], ["TopMetal1", 2536.080, 0.820], ["TopMetal1", 376.080, 2879.540], ["TopMetal1", 1156.080, 2879.540]]
+
+# Faults planted in a copy of the project, each caught by the check or the
+# project's own script named
+[[fault]]
+patch = "tests/cases/fault_column_wrap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_reset_wait.patch"
+fails = "bench"
+
+[[fault]]
+name = "macro_turned"
+build = "bash tests/cases/damage_layout.sh turn-macro"
+command = "python3 scripts/check_floorplan.py build/flow/results/ihp-sg13g2/mayenne_crf/base/6_final.def flow/config.mk --freeze"
+says = "faces its pins south"
+needs = ["build/flow/results/ihp-sg13g2/mayenne_crf/base/6_final.def"]
+
+[[fault]]
+name = "scan_link_cut"
+build = "bash tests/cases/damage_layout.sh cut-scan"
+command = "make -s scan-shift NETLIST=build/flow/results/ihp-sg13g2/mayenne_crf/base/6_final.v"
+says = "SCAN CHAINS FAIL"
+needs = ["build/flow/results/ihp-sg13g2/mayenne_crf/base/6_final.v"]
