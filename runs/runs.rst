@@ -25,10 +25,13 @@ Run  Change                     Stage      WNS      TNS      WHS     Overflow  D
 11   make signoff, empty build  signed     -0.102   -0.193   +0.059  0 (GRT)   0      90,601 / 53.1%
 12   ECO, routed database       signed     +0.041   0.0      +0.059  0 (GRT)   0      90,601 / 53.1%
 13   rebuild on a new machine   signed     +0.041   0.0      +0.059  0 (GRT)   0      90,601 / 53.1%
+14   SRAM lead measurement      signed     +0.041   0.0      +0.059  0 (GRT)   0      90,601 / 53.1%
+15   content-based restarts     signed     +0.041   0.0      +0.059  0 (GRT)   0      90,601 / 53.1%
+16   planted faults, DR-7 case  signed     +0.041   0.0      +0.059  0 (GRT)   0      90,601 / 53.1%
 ===  =========================  =========  =======  =======  ======  ========  =====  =================
 
-Runs 11 to 13 give sign-off's slack over every mode and corner; runs 12
-and 13 ended ``SIGNOFF PASS``. Runs 08 to 10 give the flow's own slack after routing, from its extraction
+Runs 11 to 16 give sign-off's slack over every mode and corner; runs 12
+to 16 ended ``SIGNOFF PASS``. Runs 08 to 10 give the flow's own slack after routing, from its extraction
 with the kit's newer cell Liberty; their power and drop figures are
 sign-off's and stand in the records, and their utilization is taken after
 the tree and repair. Run 09's row is the layout with both
@@ -36,4 +39,5 @@ kinds of gate on the 3072 um trial of the derived outline.
 
 ``n/r``: not recorded. Area is utilization over the L-shaped core by
 ``scripts/check_floorplan.py``, before the clock tree. Each run has a record
-of its own in this folder, named by its number.
+in this folder, named by its number. Run 07 is recorded with run 06, and
+runs 14 to 16 share one record.
