@@ -137,3 +137,52 @@ scan-shift:
 	@grep -q "^SCAN CHAINS PASS" $(SCAN_DIR)/scan_chains.log \
 	  && test "$$(cat $(SCAN_DIR)/sim.rc)" = 0 && grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/scan_shift.log \
 	  && echo "scan-shift: PASS" || { echo "scan-shift: FAIL"; exit 1; }
+
+# Memory BIST against injected macro faults. The bench forces one read-data
+# bit of one macro port, on every read or only on the reads of one word, and
+# expects the fail flag of that macro alone. A case is MACRO.PORT.BIT.VALUE,
+# with :WORD for a single-word fault. On the RTL the list faults every port
+# once; NETLIST on the command line runs that netlist instead, from unknown
+# flop states and without cell delays, with a shorter list that faults every
+# macro once. One compile serves every case, two cases run at a time.
+MBIST_FAULT_NETLIST := $(if $(filter-out file,$(origin NETLIST)),$(NETLIST))
+MBIST_FAULT_RTL_CASES := none RB0.A.3.0 RB0.B.12.1:0 RB1.A.0.1:511 RB1.B.15.0 PT0.A.7.1 PT0.B.8.0:256 \
+  PT1.A.15.0:100 PT1.B.1.1 AC0.A.31.1 AC0.B.0.0:511 AC1.A.16.0:37 AC1.B.9.1 AC2.A.20.0 AC2.B.30.1:255 \
+  AC3.A.5.1:300 AC3.B.27.0 CQ0.A.11.0 CQ0.B.31.1:128 CQ1.A.2.1:255 CQ1.B.19.0 WT0.A.40.0:7 WT1.A.63.1
+MBIST_FAULT_NETLIST_CASES := none RB0.A.3.0 RB1.B.15.0:511 PT0.A.7.1:0 PT1.B.1.1 AC0.A.31.1:200 AC1.B.9.1 \
+  AC2.A.20.0 AC3.B.27.0:64 CQ0.A.11.0:255 CQ1.B.19.0 WT0.A.40.0:7 WT1.A.63.1
+MBIST_FAULT_CASES = $(if $(MBIST_FAULT_NETLIST),$(MBIST_FAULT_NETLIST_CASES),$(MBIST_FAULT_RTL_CASES))
+MBIST_FAULT_DESIGN = $(if $(MBIST_FAULT_NETLIST),-nospecify -DNETLIST $(MBIST_FAULT_NETLIST),-DFUNCTIONAL $(RTL_FILES))
+MBIST_FAULT_DIR = $(BUILD)/mbist_fault/$(if $(MBIST_FAULT_NETLIST),netlist,rtl)
+
+.PHONY: mbist-fault
+mbist-fault:
+	@test -z "$(MBIST_FAULT_NETLIST)" || test -f "$(MBIST_FAULT_NETLIST)" \
+	  || { echo "mbist-fault: $(MBIST_FAULT_NETLIST) is missing"; echo "mbist-fault: FAIL"; exit 1; }
+	@rm -rf $(MBIST_FAULT_DIR) && mkdir -p $(MBIST_FAULT_DIR)
+	@for case in $(MBIST_FAULT_CASES); do \
+	  fault=$${case%%:*}; word=$${case#$$fault}; word=$${word#:}; \
+	  echo "+fault=$$fault$${word:+ +word=$$word}"; \
+	done > $(MBIST_FAULT_DIR)/cases.txt
+	@echo "mbist-fault: $(words $(MBIST_FAULT_CASES)) cases on $(or $(MBIST_FAULT_NETLIST),the RTL), in four states"
+	@start=$$(date +%s); \
+	{ $(POPPY) batch --plain --lanes $(MBIST_FAULT_DIR)/cases.txt --out $(MBIST_FAULT_DIR)/cases -j 2 \
+	  --timeout 600 --compile-timeout 600 --top tb_mbist_fault --threads 2 --build-threads 2 \
+	  $(MBIST_FAULT_DESIGN) $(SRAM_MODELS) $(CELL_MODELS) tb/mbist_fault/tb_mbist_fault.sv 2>&1; \
+	  echo $$? > $(MBIST_FAULT_DIR)/batch.rc; } > $(MBIST_FAULT_DIR)/batch.log; \
+	echo "mbist-fault: cases ran in $$(( $$(date +%s) - start )) s"
+	@index=0; passed=0; \
+	while read -r case; do \
+	  log=$(MBIST_FAULT_DIR)/cases/rows/$$index/stdout; \
+	  if test -f $$log && tail -1 $$log | grep -qx "MBIST FAULT PASS"; then \
+	    passed=$$((passed + 1)); echo "mbist-fault: $$case: pass"; \
+	  else \
+	    echo "mbist-fault: $$case: $$(tail -1 $$log 2>/dev/null || echo no log)"; \
+	  fi; \
+	  index=$$((index + 1)); \
+	done < $(MBIST_FAULT_DIR)/cases.txt > $(MBIST_FAULT_DIR)/mbist_fault.log; \
+	echo "mbist-fault: $$passed of $$index cases passed" >> $(MBIST_FAULT_DIR)/mbist_fault.log; \
+	cat $(MBIST_FAULT_DIR)/mbist_fault.log
+	@test "$$(cat $(MBIST_FAULT_DIR)/batch.rc)" = 0 \
+	  && tail -1 $(MBIST_FAULT_DIR)/mbist_fault.log | grep -qx "mbist-fault: \([0-9]*\) of \1 cases passed" \
+	  && echo "mbist-fault: PASS" || { echo "mbist-fault: FAIL, see $(MBIST_FAULT_DIR)"; exit 1; }
