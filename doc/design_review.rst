@@ -63,7 +63,7 @@ First review
      - medium
      - Starting memory BIST during traffic overwrites live records, parent entries and weights.
      - A start is taken only while the core is drained, the links stay stopped until a core reset, and every MEN is low for one cycle around each BIST enable change.
-     - ``+test=mbist`` on RTL; on the final netlist once it exists
+     - ``+test=mbist`` on RTL and on the synthesized and routed netlists; ``make mbist-fault`` with a stuck bit on each macro port, on RTL and on the routed netlist
    * - DR-10
      - medium
      - With 16 lanes, 2x2 clusters outside every ROI fill the queue and stall the hit link with no merge.

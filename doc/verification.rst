@@ -62,8 +62,11 @@ excluded. What is not reached:
 ================================ =============================================
 Place                            Why no run reaches it
 ================================ =============================================
-``crf_mbist_collar`` fail flag   Every macro model is fault-free, so no BIST
-                                 read ever differs from its expected value.
+``crf_mbist_collar`` fail flag   Every macro model is fault-free in these
+                                 runs, so no BIST read differs from its
+                                 expected value. The fault-injection bench
+                                 below sets it, but sign-off's coverage counts
+                                 only the main bench.
 ``crf_regs_ahb`` waiting access  A core reset that falls exactly while an
 ended by the core reset          access waits for its slot.
 ``crf_regs_core`` request not    A request that the core sees only after it
@@ -112,10 +115,40 @@ RTL, not from a proof.
 === ===================================================== =====================================================
 
 Five of the seven survivors, and the uncovered fail flag, need a memory
-fault to show. The bench can't inject one, because it drives only the ports
-and the kit's SRAM models have no fault input. The BIST's detection of a
-faulty word is therefore not shown by any run, only its passing on good
-memories, on the RTL and on the routed netlist.
+fault to show. The main bench can't inject one, because it drives only the
+ports, so these mutants stay survivors in sign-off's count. The
+fault-injection bench below catches a planted fault of the same effect as
+mutants 93 and 106. Mutants 21 and 112 would need a fault that a write
+masks or that depends on the address order, which it does not inject.
+
+Memory BIST against faulty memories
+-----------------------------------
+
+A second bench (``tb/mbist_fault/tb_mbist_fault.sv``) shows that the BIST
+finds faulty memories. It forces one read-data bit of one macro port to a
+stuck value, on every read or only on the reads of one word, starts the
+test over AHB-Lite with the links idle, and expects DONE with the fail flag
+of that macro alone in BIST_RESULT. It also counts the BIST reads of the
+faulted port or word against March C-'s five reads per word, so a port that
+is never read can't pass on unknown data. It reaches inside the design,
+which the sign-off bench may not do, so ``make mbist-fault`` runs it in the
+four-state simulator, and every ``make signoff`` runs it on the RTL and on
+the routed netlist.
+
+======================= ===================================================
+Design                  Cases
+======================= ===================================================
+RTL                     every port of every macro once (22), half of them
+                        on one word only, and a fault-free case
+routed netlist          every macro once (12) and a fault-free case, with
+                        ``NETLIST=file``
+======================= ===================================================
+
+On the routed netlist of run 16 all 13 cases passed in 57 s, and on the RTL
+all 23 in 5 s. A stuck bit on port A of RB0, for example, gave
+``BIST_RESULT 00010001`` (DONE and the RB0 flag) after 2,560 BIST reads of
+that port. The bench injects stuck-at faults on the read data only, not
+coupling, transition or address decoder faults in the array.
 
 Planted faults
 --------------
@@ -134,6 +167,10 @@ reset during an access  an access waiting for the core is not ended  ``+test=cor
 turned macro            AC0 turned from MX to R0 in the routed DEF   ``check_floorplan.py``
 cut scan link           one scan flop's scan input tied low in the   ``make scan-shift``
                         routed netlist
+BIST port A untested    the BIST sends RB0 the port-B commands in    ``make mbist-fault``
+                        both passes
+BIST reads of WT0 lost  WT0's BIST read enable passes only with its  ``make mbist-fault``
+                        write enable
 ======================= ============================================ ==============================
 
 The directed run holds a second column-511 case, in which six later hits

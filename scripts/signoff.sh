@@ -77,6 +77,12 @@ step scan_shift make -s scan-shift NETLIST="$RESULTS/6_final.v"
 # The bench fails a run where a control output is unknown after reset.
 step four_state make -s sim TEST=regs SIM_NETLIST="$RESULTS/6_final.v"
 
+# Inject macro faults and expect the memory BIST to flag them
+# The bench forces read data inside the design, which the sign-off bench may
+# not do, so it runs here, on the RTL and on the routed netlist.
+step mbist_fault_rtl make -s mbist-fault
+step mbist_fault_netlist make -s mbist-fault NETLIST="$RESULTS/6_final.v"
+
 # Time the long buses with the fill's wires, and measure the clock tree
 # Both read the extraction of the whole run above.
 step fill_sensitivity make -s fill-sensitivity FLOW_RESULTS="$RESULTS"

@@ -147,3 +147,15 @@ build = "bash tests/cases/damage_layout.sh cut-scan"
 command = "make -s scan-shift NETLIST=build/flow/results/ihp-sg13g2/mayenne_crf/base/6_final.v"
 says = "SCAN CHAINS FAIL"
 needs = ["build/flow/results/ihp-sg13g2/mayenne_crf/base/6_final.v"]
+
+[[fault]]
+name = "bist_port_a_untested"
+patch = "tests/cases/fault_collar_port_a.patch"
+command = "make -s mbist-fault"
+says = "MBIST FAULT FAIL"
+
+[[fault]]
+name = "bist_wt0_reads_lost"
+patch = "tests/cases/fault_wt0_reads.patch"
+command = "make -s mbist-fault"
+says = "MBIST FAULT FAIL"
