@@ -14,7 +14,7 @@ include flow/flow.mk
 # The flow names the synthesized netlist by its full path
 $(abspath $(BUILD)/synth/$(TOP).v): $(BUILD)/synth/$(TOP).v
 
-.PHONY: all check bench early signoff ir-map ci clean
+.PHONY: all check bench early signoff drc-extra ir-map ci clean
 
 all: place
 
@@ -29,6 +29,21 @@ early: $(PLACED_DEF)
 # every check on the routed design, and the project's own scripts
 signoff: $(FINAL_DEF)
 	FLOW_RESULTS=$(FLOW_RESULTS) bash scripts/signoff.sh
+
+# DRC with the kit's extra rules too, on the layout that sign-off judged
+# The extra rules run on one core for over an hour on this die, so the
+# whole run leaves them out, and this target runs them on their own.
+DRC_EXTRA_DIR := $(BUILD)/drc_extra
+drc-extra:
+	mkdir -p $(DRC_EXTRA_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(CONFIG) > $(DRC_EXTRA_DIR)/mayenne_crf.toml
+	grep -qx "extra_rules = true" $(DRC_EXTRA_DIR)/mayenne_crf.toml
+	results=$(FLOW_RESULTS); \
+	if test -s $$(dirname $$results)/eco/6_final.def; then results=$$(dirname $$results)/eco; fi; \
+	signoff run $(DRC_EXTRA_DIR)/mayenne_crf.toml -D flow=$$results --only drc --out $(DRC_EXTRA_DIR)/run \
+	  > $(DRC_EXTRA_DIR)/drc.log 2>&1; \
+	tail -n 5 $(DRC_EXTRA_DIR)/drc.log
+	grep -q "^PASS  drc" $(DRC_EXTRA_DIR)/drc.log
 
 # the full-load IR map of VDD in the README, from the whole run's voltages
 ir-map:

@@ -125,5 +125,7 @@ by 0.43 ns. The chip's fill over the north-west quarter, where the labeler
 sits, must therefore add less than that, or the block must be timed again
 with the chip's fill.
 
-Sign-off ran the kit's main DRC deck on the block. Its extra rules and the
-density checks were not run, and the block carries no metal fill of its own.
+Sign-off runs the kit's main DRC deck on every whole run. The extra rules
+ran once, on the routed layout of run 16 (``make drc-extra``, 67 minutes),
+and found no violation. The density checks were not run, because the block
+carries no metal fill of its own.

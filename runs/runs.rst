@@ -28,10 +28,11 @@ Run  Change                     Stage      WNS      TNS      WHS     Overflow  D
 14   SRAM lead measurement      signed     +0.041   0.0      +0.059  0 (GRT)   0      90,601 / 53.1%
 15   content-based restarts     signed     +0.041   0.0      +0.059  0 (GRT)   0      90,601 / 53.1%
 16   planted faults, DR-7 case  signed     +0.041   0.0      +0.059  0 (GRT)   0      90,601 / 53.1%
+17   BIST fault cases           signed     +0.041   0.0      +0.059  0 (GRT)   0      90,601 / 53.1%
 ===  =========================  =========  =======  =======  ======  ========  =====  =================
 
-Runs 11 to 16 give sign-off's slack over every mode and corner; runs 12
-to 16 ended ``SIGNOFF PASS``. Runs 08 to 10 give the flow's own slack after routing, from its extraction
+Runs 11 to 17 give sign-off's slack over every mode and corner; runs 12
+to 17 ended ``SIGNOFF PASS``. Runs 08 to 10 give the flow's own slack after routing, from its extraction
 with the kit's newer cell Liberty; their power and drop figures are
 sign-off's and stand in the records, and their utilization is taken after
 the tree and repair. Run 09's row is the layout with both

@@ -18,8 +18,8 @@ synth = "build/synth/mayenne_crf.v"
 def = "$flow/6_final.def"
 gds = "$flow/6_final.gds"
 
-# The main rule deck runs on every pass; the extra rules, which run on one
-# core for over an hour on a die of this size, are left to the release run.
+# The main rule deck runs on every pass. The extra rules run on one core for
+# over an hour on a die of this size, so make drc-extra runs them on their own.
 [decks]
 extra_rules = false
 
