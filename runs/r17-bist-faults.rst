@@ -22,7 +22,7 @@ exited with 2. On the routed netlist, a stuck bit on port A of RB0 gave
 that port, and all 13 netlist cases passed.
 
 The lock check was not applicable in that clone, since no locked limits lie
-beside it. It passed in run 16, at the same limits, and in CI.
+beside it. It passed in run 16, at the same limits.
 
 Every figure equals run 16's, so ``runs/signoff.csv`` stayed as it was.
 
