@@ -92,3 +92,9 @@ max = 16
 [[goal]]
 figure = "bench_workload_hits"
 min = 20000
+
+# outline fixed at RTL freeze: 3048 x 2880.36 um bounding box, 53% utilization over the L-shaped core
+[[goal]]
+figure = "die_area_um2"
+min = 8770000
+max = 8790000
