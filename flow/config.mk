@@ -31,6 +31,16 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_f
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
 
+# Liberty and wires at sign-off's corners
+# Sign-off reads the platform's cell Liberty, so the flow names the same
+# files. Repair then works on the delays that sign-off measures, with the
+# wire capacitance at max RC for slow and min RC for fast, and the cuts'
+# resistance of the technology LEF.
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export SLOW_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Outline
 # The north-east quarter of the bounding box belongs to the link
 # serializer, so the block is an L. Every figure below is in microns.
@@ -115,3 +125,6 @@ export SKIP_ANTENNA_REPAIR = 1
 # Fill
 # Decap cells break rule M1.b, so only fill cells are used.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Final report at both corners of the routed design's own extraction
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

@@ -92,18 +92,17 @@ check-floorplan: $(PLACED_DEF)
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
-# Timing of each mode on the placed design, slow corner, estimated wires
+# Timing of each mode on the placed design, estimated wires, setup at the
+# slow corner and hold at the fast one
 MODES := func shift mbist
-SLOW_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach m,RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 
 .PHONY: mode-timing
 mode-timing: $(PLACED_DEF)
 	$(FLOW_TOOL_CHECK)
 	mkdir -p $(FLOW_WORK)/timing
 	for mode in $(MODES); do \
-	  DESIGN_ODB=$(FLOW_RESULTS)/3_place.odb SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  DESIGN_ODB=$(FLOW_RESULTS)/3_place.odb SLOW_LIBS="$(call corner_libs,slow_1p08V_125C)" \
+	  FAST_LIBS="$(call corner_libs,fast_1p32V_m40C)" LAYER_RC=$(FLOW_PROJECT)/flow/layer_rc.tcl \
 	  MODE=$$mode MODE_SDC=$(FLOW_PROJECT)/constraints/$$mode.sdc REPORT_DIR=$(FLOW_WORK)/timing \
 	  $(PNR_EXE) -no_init -exit $(FLOW_PROJECT)/scripts/mode_timing.tcl 2>&1 | tee $(FLOW_WORK)/timing/$$mode.log | grep -A1 "mode_timing:" \
 	  || exit 1; \
@@ -171,7 +170,7 @@ ROUTED_TIMING = LEF_FILES="$(PLATFORM_REF)/lef/sg13g2_tech.lef $(PLATFORM_REF)/l
 
 .PHONY: fill-sensitivity clock-skew
 
-# Estimate of the long buses with the wires that the chip's fill will give
+# Estimate of every path with the wires that the chip's fill will give
 fill-sensitivity:
 	$(ROUTED_TIMING) REPORT_DIR=$(FLOW_WORK)/fill \
 	  openroad -no_init -no_splash -threads 1 -exit $(FLOW_PROJECT)/scripts/fill_sensitivity.tcl

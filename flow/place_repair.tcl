@@ -1,5 +1,10 @@
 # Timing repair after placement
 
+# Take the wire values at sign-off's corners again
+# The stock detailed placement step reads the platform's nominal values
+# after the design is loaded.
+source $::env(LAYER_PARASITICS_FILE)
+
 # Repair on the functional paths. The shift paths are left to the repair
 # after the clock tree, where scan_en has its buffer tree.
 estimate_parasitics -placement
