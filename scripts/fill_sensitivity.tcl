@@ -1,4 +1,4 @@
-# Fill sensitivity of the long buses
+# Fill sensitivity of the routed design
 
 set script_name fill_sensitivity
 set script_dir [file dirname [file normalize [info script]]]
@@ -9,7 +9,12 @@ proc fail {reason} {
 }
 
 # Fill adds capacitance to the wires, and polishing thins them, which
-# raises their resistance. Both factors can be changed for a trial.
+# raises their resistance. The factors are those of "Design of
+# Integrated-Circuit Interconnects with Accurate Modeling of
+# Chemical-Mechanical Planarization" (He, Kahng, Tam and Xiong), sections
+# "Impact of fill insertion and fill patterns" (total capacitance about
+# +10%) and "Impact of dishing/erosion on RC parasitics" (resistance +28.7
+# to +31.7%). Both can be changed for a trial.
 set cap_scale 1.10
 set res_scale 1.30
 if {[info exists ::env(FILL_CAP_SCALE)]} {
@@ -23,7 +28,7 @@ puts "fill_sensitivity: estimate with wire capacitance x $cap_scale and wire res
 source [file join $script_dir routed_design.tcl]
 
 # Setup is timed at the slow corner and hold at the fast one, over every
-# path and over the two long buses.
+# path, and over the two long buses on their own.
 set accum [get_cells -quiet u_accum.*]
 set queue [get_cells -quiet u_queue.*]
 set feature [get_cells -quiet u_feature.*]
@@ -129,25 +134,19 @@ puts "fill_sensitivity: scaled bus paths in $paths"
 puts ""
 puts "fill_sensitivity: slack in ns, estimate with wire capacitance x $cap_scale and wire resistance x $res_scale"
 puts [format "  %-34s %9s %9s %9s" check before after change]
-# The specification holds the two long buses to the estimate. The worst
-# path over the whole design is reported beside them, without a verdict.
+# Every wire takes the scaled values, because the chip's fill lands on
+# the whole block. The two long buses are reported beside the worst path.
 set negative {}
-set overall {}
 foreach {label arguments} $checks {
   set before [lindex [dict get $results $label before] 0]
   set after [lindex [dict get $results $label after] 0]
   puts [format "  %-34s %9.3f %9.3f %+9.3f" $label $before $after [expr {$after - $before}]]
-  if {$after < 0.0 && [string match "* all paths" $label]} {
-    lappend overall "$label [format %.3f $after]"
-  } elseif {$after < 0.0} {
+  if {$after < 0.0} {
     lappend negative "$label [format %.3f $after]"
   }
 }
 puts ""
-if {[llength $overall]} {
-  puts "fill_sensitivity: note: outside the buses, negative slack with the scaled wires: [join $overall {, }]"
-}
 if {[llength $negative]} {
-  fail "estimate, negative slack on the long buses with the scaled wires: [join $negative {, }]"
+  fail "estimate, negative slack with the scaled wires: [join $negative {, }]"
 }
-puts "fill_sensitivity: PASS (estimate, both long buses keep positive slack with wire capacitance x $cap_scale and resistance x $res_scale)"
+puts "fill_sensitivity: PASS (estimate, every path keeps positive slack with wire capacitance x $cap_scale and resistance x $res_scale)"
