@@ -18,6 +18,7 @@
     "rtl/crf_hit_in.sv",
     "rtl/crf_labeler.sv",
     "rtl/crf_labeler_first.sv",
+    "rtl/crf_labeler_lowest.sv",
     "rtl/crf_mbist.sv",
     "rtl/crf_mbist_collar.sv",
     "rtl/crf_out.sv",

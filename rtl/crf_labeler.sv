@@ -797,18 +797,24 @@ module crf_labeler
   logic free_found;
   logic [LABEL_W-1:0] free_index;
   logic refill;
+  logic [511:0] free_lowest;
   logic [511:0] returned_mask;
   logic [511:0] taken_mask;
 
-  crf_labeler_first #(.WIDTH(512)) u_free_first (
+  crf_labeler_lowest #(.WIDTH(512), .GROUP_WIDTH(32)) u_free_lowest (
     .bits(free_map),
+    .lowest(free_lowest),
     .found(free_found),
     .index(free_index)
   );
 
   assign refill = prefetch_count != 2'd2 && free_found;
   assign returned_mask = free_valid ? 512'(1) << free_label : '0;
-  assign taken_mask = refill ? 512'(1) << free_index : '0;
+
+  // Clear the lowest free label by its one-hot mask and leave the index to
+  // the prefetch, because a search to an index and a decoder back into the
+  // map made this loop miss setup in run 11 and in the fill estimate.
+  assign taken_mask = prefetch_count != 2'd2 ? free_lowest : '0;
 
   // the pool changes on a release, a return or a refill
   logic free_clk;
