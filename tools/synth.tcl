@@ -47,6 +47,12 @@ set_thread_count 4
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# Build the label pool's free-map loop for 3.5 ns. Its wires in the layout
+# are far longer than synthesis estimates, and it missed setup in run 11 and
+# in the fill estimate. Without the limit, synthesis spends the loop's
+# apparent slack on area and keeps it as deep as before.
+set_max_delay 3.5 -from [get_cells {u_labeler.free_map*}] -to [get_cells {u_labeler.free_map*}]
+
 synthesize -stages $stages
 
 # report and write
