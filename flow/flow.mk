@@ -205,6 +205,60 @@ handoff_session = DESIGN_ODB=$(FINAL_ODB) CORNER=$(1) CORNER_LIBS="$(call corner
   || { tail -5 $(HANDOFF_WORK)/$(2).log; echo "handoff: $(2) failed, see $(HANDOFF_WORK)/$(2).log"; exit 1; }; \
   grep "^handoff:" $(HANDOFF_WORK)/$(2).log
 
+# Abstract
+# The block owns Metal1 to TopMetal1, and TopMetal2 belongs to the chip's
+# grid. The writer's obstructions are replaced by the die outline on these
+# layers, less a window at each pin, and the outline itself goes on the
+# overlap layer, so that the notch stays free for the chip.
+ABSTRACT ?= $(HANDOFF_DIR)/mayenne_crf.lef
+ABSTRACT_BOTTOM = Metal1
+ABSTRACT_TOP = TopMetal1
+TECH_LEF = $(PLATFORM_REF)/lef/sg13g2_tech.lef
+
+# The ECO variant keeps the grid of the base layout, whose results folder
+# holds the taps.
+SUPPLY_TAPS = $(firstword $(wildcard $(FLOW_RESULTS)/supply_taps.toml \
+  $(FLOW_WORK)/results/ihp-sg13g2/mayenne_crf/base/supply_taps.toml) $(FLOW_RESULTS)/supply_taps.toml)
+
+define write_abstract
+	@mkdir -p $(HANDOFF_WORK)/abstract $(dir $(1))
+	@echo "handoff: writing the abstract of $(FINAL_ODB)"
+	@DESIGN_ODB=$(FINAL_ODB) WRITTEN_LEF=$(HANDOFF_WORK)/abstract/written.lef \
+	  $(PNR_EXE) -no_init -threads 2 -exit $(FLOW_PROJECT)/scripts/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract/write.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/abstract/write.log; echo "handoff: the abstract was not written, see $(HANDOFF_WORK)/abstract/write.log"; exit 1; }
+	@rm -f $(1)
+	@tclsh $(FLOW_PROJECT)/scripts/handoff_outline.tcl $(HANDOFF_WORK)/abstract/written.lef $(FINAL_DEF) $(TECH_LEF) \
+	  $(ABSTRACT_BOTTOM) $(ABSTRACT_TOP) $(1)
+endef
+
+# Read the abstract back and hold it to the layout: its size, the empty
+# notch and TopMetal2, the outline and obstructions, and every pin.
+define check_abstract
+	@mkdir -p $(HANDOFF_WORK)/abstract
+	@echo "abstract-check: $(1) against $(FINAL_DEF) and $(SUPPLY_TAPS)"
+	@TECH_LEF=$(TECH_LEF) ABSTRACT_LEF=$(1) LAYOUT_DEF=$(FINAL_DEF) SUPPLY_TAPS=$(SUPPLY_TAPS) \
+	  BOTTOM_LAYER=$(ABSTRACT_BOTTOM) TOP_LAYER=$(ABSTRACT_TOP) \
+	  openroad -no_init -no_splash -threads 1 -exit $(FLOW_PROJECT)/scripts/handoff_abstract_check.tcl \
+	  > $(HANDOFF_WORK)/abstract/check.log 2>&1; status=$$?; \
+	  grep "^abstract-check:\|^ABSTRACT CHECK" $(HANDOFF_WORK)/abstract/check.log; \
+	  test $$status = 0 && grep -q "^ABSTRACT CHECK PASS" $(HANDOFF_WORK)/abstract/check.log \
+	  || { tail -3 $(HANDOFF_WORK)/abstract/check.log | grep -v "^abstract-check:\|^ABSTRACT CHECK"; \
+	  grep -q "^ABSTRACT CHECK FAIL" $(HANDOFF_WORK)/abstract/check.log || echo "ABSTRACT CHECK FAIL"; exit 1; }
+endef
+
+.PHONY: abstract abstract-check
+abstract:
+	$(FLOW_TOOL_CHECK)
+	$(call write_abstract,$(ABSTRACT))
+
+# The check writes the abstract first where there is none.
+$(ABSTRACT):
+	$(FLOW_TOOL_CHECK)
+	$(call write_abstract,$@)
+
+abstract-check: | $(ABSTRACT)
+	$(call check_abstract,$(ABSTRACT))
+
 .PHONY: handoff
 handoff:
 	$(FLOW_TOOL_CHECK)
@@ -215,7 +269,7 @@ handoff:
 	  test -s $(SIGNOFF_SPEF_DIR)/$$corner.spef \
 	    || { echo "handoff: sign-off left no extraction $(SIGNOFF_SPEF_DIR)/$$corner.spef, run make signoff"; exit 1; }; \
 	done
-	@rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	@rm -rf $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	@rm -rf $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/constraints
 
@@ -226,10 +280,12 @@ handoff:
 	  cp $(SIGNOFF_SPEF_DIR)/$$corner.spef $(HANDOFF_DIR)/mayenne_crf_$$corner.spef || exit 1; \
 	done
 
-	@echo "handoff: abstract and functional constraints at slow_1p08V_125C"
-	@ABSTRACT_LEF=$(HANDOFF_DIR)/mayenne_crf.lef SESSION_SDC=$(HANDOFF_DIR)/mayenne_crf.sdc \
-	  MODE_SDC=$(FLOW_PROJECT)/constraints/func.sdc \
-	  $(call handoff_session,slow_1p08V_125C,abstract)
+	$(call write_abstract,$(HANDOFF_DIR)/mayenne_crf.lef)
+	$(call check_abstract,$(HANDOFF_DIR)/mayenne_crf.lef)
+
+	@echo "handoff: functional constraints at slow_1p08V_125C"
+	@SESSION_SDC=$(HANDOFF_DIR)/mayenne_crf.sdc MODE_SDC=$(FLOW_PROJECT)/constraints/func.sdc \
+	  $(call handoff_session,slow_1p08V_125C,constraints)
 
 	cp $(FLOW_PROJECT)/constraints/*.sdc $(FLOW_PROJECT)/constraints/*.tcl $(HANDOFF_WORK)/constraints/
 	sed -i '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_WORK)/constraints/*
@@ -240,7 +296,7 @@ handoff:
 	  $(call handoff_session,$(corner),model_$(corner));)
 
 	@echo "handoff: reading the abstract and the models back"
-	@TECH_LEF=$(PLATFORM_REF)/lef/sg13g2_tech.lef ABSTRACT_LEF=$(HANDOFF_DIR)/mayenne_crf.lef \
+	@TECH_LEF=$(TECH_LEF) ABSTRACT_LEF=$(HANDOFF_DIR)/mayenne_crf.lef \
 	  TIMING_MODELS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mayenne_crf_$(corner).lib)" \
 	  DESIGN_PINS=$$(grep -m1 -o '^PINS [0-9]*' $(FINAL_DEF) | cut -d' ' -f2) \
 	  openroad -no_init -no_splash -threads 1 -exit $(FLOW_PROJECT)/scripts/handoff_check.tcl \

@@ -24,14 +24,6 @@ set corner $::env(CORNER)
 puts "handoff: $corner, reading $::env(DESIGN_ODB)"
 read_db $::env(DESIGN_ODB)
 
-# write the abstract
-# The supply pins are the TopMetal1 taps that the grid step kept, and every
-# other shape of the block becomes an obstruction.
-if {[info exists ::env(ABSTRACT_LEF)]} {
-  puts "handoff: writing $::env(ABSTRACT_LEF)"
-  write_abstract_lef $::env(ABSTRACT_LEF)
-}
-
 # read the corner
 foreach library $::env(CORNER_LIBS) {
   read_liberty $library

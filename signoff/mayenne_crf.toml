@@ -159,3 +159,10 @@ name = "bist_wt0_reads_lost"
 patch = "tests/cases/fault_wt0_reads.patch"
 command = "make -s mbist-fault"
 says = "MBIST FAULT FAIL"
+
+[[fault]]
+name = "abstract_in_notch"
+build = "bash tests/cases/damage_abstract.sh notch"
+command = "make -s abstract-check ABSTRACT=build/abstract_fault/mayenne_crf.lef"
+says = "ABSTRACT CHECK FAIL"
+needs = ["build/flow/results/ihp-sg13g2/mayenne_crf/base/6_final.odb", "build/flow/results/ihp-sg13g2/mayenne_crf/base/6_final.def"]
