@@ -191,9 +191,11 @@ clock-skew:
 HANDOFF_DIR ?= $(FLOW_PROJECT)/build/handoff
 HANDOFF_WORK ?= $(FLOW_WORK)/handoff
 HANDOFF_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_THREADS ?= 4
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 HANDOFF_VIEWS = mayenne_crf.gds mayenne_crf.lef mayenne_crf.v mayenne_crf.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),mayenne_crf_$(corner).spef mayenne_crf_$(corner).lib)
+HANDOFF_REPORTS = model_timing.txt
 
 # The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
 corner_libs = $(PLATFORM_REF)/lib/sg13g2_stdcell_$(1).lib \
@@ -259,6 +261,19 @@ $(ABSTRACT):
 abstract-check: | $(ABSTRACT)
 	$(call check_abstract,$(ABSTRACT))
 
+# Timing models against the flat block
+# One input and one output of each interface are timed on each corner's
+# model and on the routed netlist with sign-off's extraction, each in a
+# session of its own, with the hand-off constraints.
+MODEL_INPUTS = hit_valid roi_valid m_axis_tready ahb_hsel
+MODEL_OUTPUTS = hit_ready roi_ready m_axis_tvalid ahb_hreadyout
+port_session = VIEW=$(1) CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/mayenne_crf.sdc INPUTS="$(MODEL_INPUTS)" \
+  OUTPUTS="$(MODEL_OUTPUTS)" WORK_DIR=$(HANDOFF_WORK)/models RESULT=$(HANDOFF_WORK)/models/$(1)_$(2).tsv \
+  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(FLOW_PROJECT)/scripts/handoff_ports.tcl \
+  > $(HANDOFF_WORK)/models/$(1)_$(2).log 2>&1 \
+  || { grep "^handoff_ports:" $(HANDOFF_WORK)/models/$(1)_$(2).log | tail -3; \
+  echo "handoff: the $(1) session at $(2) failed, see $(HANDOFF_WORK)/models/$(1)_$(2).log"; exit 1; }
+
 .PHONY: handoff
 handoff:
 	$(FLOW_TOOL_CHECK)
@@ -269,9 +284,9 @@ handoff:
 	  test -s $(SIGNOFF_SPEF_DIR)/$$corner.spef \
 	    || { echo "handoff: sign-off left no extraction $(SIGNOFF_SPEF_DIR)/$$corner.spef, run make signoff"; exit 1; }; \
 	done
-	@rm -rf $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	@rm -rf $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS))
 	@rm -rf $(HANDOFF_WORK)
-	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/constraints
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/constraints $(HANDOFF_WORK)/models
 
 	@echo "handoff: copying the GDS, netlist and extraction into $(HANDOFF_DIR)"
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/mayenne_crf.gds
@@ -304,8 +319,17 @@ handoff:
 	  test $$status = 0 && grep -q "^handoff_check: PASS" $(HANDOFF_WORK)/check.log \
 	  || { echo "handoff: the views do not read back, see $(HANDOFF_WORK)/check.log"; exit 1; }
 
+	@$(foreach corner,$(HANDOFF_CORNERS), \
+	  echo "handoff: port paths at $(corner), model and flat"; \
+	  MODEL=$(HANDOFF_DIR)/mayenne_crf_$(corner).lib LIBERTY="$(PLATFORM_REF)/lib/sg13g2_stdcell_$(corner).lib" \
+	  $(call port_session,model,$(corner)); \
+	  NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_SPEF_DIR)/$(corner).spef LIBERTY="$(call corner_libs,$(corner))" \
+	  $(call port_session,flat,$(corner));)
+	@python3 $(FLOW_PROJECT)/scripts/handoff_model_table.py $(HANDOFF_WORK)/models $(HANDOFF_DIR)/model_timing.txt \
+	  --corners $(HANDOFF_CORNERS)
+
 	@printf "%-40s %14s\n" view bytes
-	@missing=0; for view in $(HANDOFF_VIEWS); do \
+	@missing=0; for view in $(HANDOFF_VIEWS) model_timing.txt; do \
 	  if [ -s $(HANDOFF_DIR)/$$view ]; then size=$$(stat -c %s $(HANDOFF_DIR)/$$view); else size=missing; missing=1; fi; \
 	  printf "%-40s %14s\n" $$view $$size; \
 	done; \
