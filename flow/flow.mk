@@ -195,7 +195,7 @@ HANDOFF_THREADS ?= 4
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 HANDOFF_VIEWS = mayenne_crf.gds mayenne_crf.lef mayenne_crf.v mayenne_crf.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),mayenne_crf_$(corner).spef mayenne_crf_$(corner).lib)
-HANDOFF_REPORTS = model_timing.txt
+HANDOFF_REPORTS = model_timing.txt timing power ir index.txt excerpt.txt
 
 # The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
 corner_libs = $(PLATFORM_REF)/lib/sg13g2_stdcell_$(1).lib \
@@ -274,6 +274,10 @@ port_session = VIEW=$(1) CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/mayenne_crf.sdc 
   || { grep "^handoff_ports:" $(HANDOFF_WORK)/models/$(1)_$(2).log | tail -3; \
   echo "handoff: the $(1) session at $(2) failed, see $(HANDOFF_WORK)/models/$(1)_$(2).log"; exit 1; }
 
+# Reports of the last whole sign-off run
+SIGNOFF_RUNS ?= $(FLOW_PROJECT)/build/signoff
+SUMMARY_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+
 .PHONY: handoff
 handoff:
 	$(FLOW_TOOL_CHECK)
@@ -328,13 +332,19 @@ handoff:
 	@python3 $(FLOW_PROJECT)/scripts/handoff_model_table.py $(HANDOFF_WORK)/models $(HANDOFF_DIR)/model_timing.txt \
 	  --corners $(HANDOFF_CORNERS)
 
+	@echo "handoff: gathering the reports of $(SIGNOFF_RUNS)"
+	@python3 $(FLOW_PROJECT)/scripts/handoff_reports.py --signoff $(SIGNOFF_RUNS)/mayenne_crf \
+	  --idle $(SIGNOFF_RUNS)/power_idle --partial $(SIGNOFF_RUNS)/power_partial --layout $(FINAL_DEF) \
+	  --config $(FLOW_PROJECT)/signoff/mayenne_crf.toml --corners $(SUMMARY_CORNERS) \
+	  --models $(HANDOFF_DIR)/model_timing.txt --output $(HANDOFF_DIR) --project $(FLOW_PROJECT)
+
 	@printf "%-40s %14s\n" view bytes
-	@missing=0; for view in $(HANDOFF_VIEWS) model_timing.txt; do \
+	@missing=0; for view in $(HANDOFF_VIEWS) model_timing.txt index.txt excerpt.txt; do \
 	  if [ -s $(HANDOFF_DIR)/$$view ]; then size=$$(stat -c %s $(HANDOFF_DIR)/$$view); else size=missing; missing=1; fi; \
 	  printf "%-40s %14s\n" $$view $$size; \
 	done; \
 	test $$missing = 0 || { echo "handoff: FAIL, a view is missing or empty"; exit 1; }
-	@echo "handoff: PASS, views in $(HANDOFF_DIR)"
+	@echo "handoff: PASS, views and reports in $(HANDOFF_DIR)"
 
 # Timing ECO on the routed database
 # It reads sign-off's extraction of the final layout, so it follows a whole

@@ -26,6 +26,7 @@ def main():
     parser.add_argument("voltages", help="NET.voltage.csv of sign-off's ir check")
     parser.add_argument("output", help="PNG to write")
     parser.add_argument("--supply", type=float, required=True, help="the rail's ideal voltage")
+    parser.add_argument("--nominal", type=float, default=1.2, help="the supply voltage that a drop is a share of")
     parser.add_argument("--net", required=True)
     parser.add_argument("--bin", type=float, default=10.0, help="bin size in um")
     parser.add_argument("--font", default="/usr/share/fonts/truetype/dejavu/DejaVuSans.ttf")
@@ -53,7 +54,7 @@ def main():
     rows = (data[:, 1] // arguments.bin).astype(int)
     numpy.maximum.at(worst, (rows, columns), data[:, 2])
     top = data[:, 2].max()
-    print(f"ir map: worst drop {1000 * top:.1f} mV ({100 * top / arguments.supply:.3f}% of 1.2 V)")
+    print(f"ir map: worst drop {1000 * top:.1f} mV ({100 * top / arguments.nominal:.3f}% of {arguments.nominal:g} V)")
 
     # Draw the map, north up, with empty bins in grey
     image = numpy.full((height, width, 3), 60, dtype=numpy.uint8)
@@ -74,7 +75,7 @@ def main():
             handle.write(f"P6 256 12 255\n".encode())
             handle.write(bar.tobytes())
         title = (f"{arguments.net} static drop, worst {1000 * top:.1f} mV "
-                 f"({100 * top / 1.2:.2f}%), {arguments.bin:g} um bins")
+                 f"({100 * top / arguments.nominal:.2f}%), {arguments.bin:g} um bins")
         if not os.path.exists(arguments.font):
             sys.exit(f"ir map: no font {arguments.font}")
         subprocess.run(["convert", raw, "-font", arguments.font, "-scale", "200%", "-background", "white", "-gravity", "north",
