@@ -1,6 +1,9 @@
 #!/usr/bin/env bash
 # Damaged abstract for the abstract check
 set -eu
+
+# Run it in a copy of the project only: the check writes a fresh abstract
+# where there is none, and a damaged one left here would fail it.
 abstract=build/abstract_fault/mayenne_crf.lef
 
 echo "damage_abstract: writing a fresh abstract to $abstract"
