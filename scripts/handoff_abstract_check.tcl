@@ -227,14 +227,14 @@ dict for {layer rects} $obstructions {
   }
 }
 set overlap_rects [expr {[dict exists $obstructions $overlap] ? [dict get $obstructions $overlap] : {}}]
-set overlap_area [union_area $overlap_rects]
+set overlap_area [union_area [clip_rects $overlap_rects $outline]]
 puts "abstract-check: $overlap covers [format %.4f [expr {100.0 * $overlap_area / $outline_area}]]% of the outline with [llength $overlap_rects] rectangles"
 if {abs($overlap_area - $outline_area) > 0.5} {
   fault "the outline on $overlap covers [format %.0f [expr {$overlap_area / $dbu / $dbu}]] um2, the layout's [format %.0f [expr {$outline_area / $dbu / $dbu}]] um2"
 }
 foreach layer $routing {
   set rects [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
-  set share [expr {100.0 * [union_area $rects] / $outline_area}]
+  set share [expr {100.0 * [union_area [clip_rects $rects $outline]] / $outline_area}]
   puts "abstract-check: $layer obstructed over [format %.4f $share]% of the outline with [llength $rects] rectangles"
   if {$share < 99.9} {
     fault "$layer is obstructed over [format %.2f $share]% of the outline only"

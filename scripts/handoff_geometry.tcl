@@ -189,3 +189,22 @@ proc area_outside {rect inside} {
   }
   return $outside
 }
+
+# Clip rectangles to a set of disjoint rectangles
+proc clip_rects {rects inside} {
+  set clipped {}
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    foreach other $inside {
+      lassign $other u1 v1 u2 v2
+      set left [expr {max($x1, $u1)}]
+      set bottom [expr {max($y1, $v1)}]
+      set right [expr {min($x2, $u2)}]
+      set top [expr {min($y2, $v2)}]
+      if {$right > $left && $top > $bottom} {
+        lappend clipped [list $left $bottom $right $top]
+      }
+    }
+  }
+  return $clipped
+}

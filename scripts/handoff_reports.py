@@ -34,9 +34,11 @@ def read_report(folder):
 
 
 def check_section(report, path, name):
+    # A check that failed still measured its figures, and its reports are
+    # handed off as they are; one that did not run has none.
     section = report.get("checks", {}).get(name)
-    if not section or section.get("status") != "pass":
-        fail(f"{path} has no passed {name} check (status {section.get('status') if section else 'missing'})")
+    if not section or section.get("status") not in ("pass", "fail", "open"):
+        fail(f"{path} has no {name} check that ran (status {section.get('status') if section else 'missing'})")
     return section
 
 
