@@ -190,9 +190,11 @@ clock-skew:
 HANDOFF_DIR ?= $(FLOW_PROJECT)/build/handoff
 HANDOFF_WORK ?= $(FLOW_WORK)/handoff
 HANDOFF_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_THREADS ?= 4
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 HANDOFF_VIEWS = mayenne_crf.gds mayenne_crf.lef mayenne_crf.v mayenne_crf.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),mayenne_crf_$(corner).spef mayenne_crf_$(corner).lib)
+HANDOFF_REPORTS = model_timing.txt timing power ir index.txt excerpt.txt
 
 # The SRAMs' fast view is characterized at -55 C, the cells' at -40 C.
 corner_libs = $(PLATFORM_REF)/lib/sg13g2_stdcell_$(1).lib \
@@ -204,6 +206,77 @@ handoff_session = DESIGN_ODB=$(FINAL_ODB) CORNER=$(1) CORNER_LIBS="$(call corner
   || { tail -5 $(HANDOFF_WORK)/$(2).log; echo "handoff: $(2) failed, see $(HANDOFF_WORK)/$(2).log"; exit 1; }; \
   grep "^handoff:" $(HANDOFF_WORK)/$(2).log
 
+# Abstract
+# The block owns Metal1 to TopMetal1, and TopMetal2 belongs to the chip's
+# grid. The writer's obstructions are replaced by the die outline on these
+# layers, less a window at each pin, and the outline itself goes on the
+# overlap layer, so that the notch stays free for the chip.
+ABSTRACT ?= $(HANDOFF_DIR)/mayenne_crf.lef
+ABSTRACT_BOTTOM = Metal1
+ABSTRACT_TOP = TopMetal1
+TECH_LEF = $(PLATFORM_REF)/lef/sg13g2_tech.lef
+
+# The ECO variant keeps the grid of the base layout, whose results folder
+# holds the taps.
+SUPPLY_TAPS = $(firstword $(wildcard $(FLOW_RESULTS)/supply_taps.toml \
+  $(FLOW_WORK)/results/ihp-sg13g2/mayenne_crf/base/supply_taps.toml) $(FLOW_RESULTS)/supply_taps.toml)
+
+define write_abstract
+	@mkdir -p $(HANDOFF_WORK)/abstract $(dir $(1))
+	@echo "handoff: writing the abstract of $(FINAL_ODB)"
+	@DESIGN_ODB=$(FINAL_ODB) WRITTEN_LEF=$(HANDOFF_WORK)/abstract/written.lef \
+	  $(PNR_EXE) -no_init -threads 2 -exit $(FLOW_PROJECT)/scripts/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract/write.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/abstract/write.log; echo "handoff: the abstract was not written, see $(HANDOFF_WORK)/abstract/write.log"; exit 1; }
+	@rm -f $(1)
+	@tclsh $(FLOW_PROJECT)/scripts/handoff_outline.tcl $(HANDOFF_WORK)/abstract/written.lef $(FINAL_DEF) $(TECH_LEF) \
+	  $(ABSTRACT_BOTTOM) $(ABSTRACT_TOP) $(1)
+endef
+
+# Read the abstract back and hold it to the layout: its size, the empty
+# notch and TopMetal2, the outline and obstructions, and every pin.
+define check_abstract
+	@mkdir -p $(HANDOFF_WORK)/abstract
+	@echo "abstract-check: $(1) against $(FINAL_DEF) and $(SUPPLY_TAPS)"
+	@TECH_LEF=$(TECH_LEF) ABSTRACT_LEF=$(1) LAYOUT_DEF=$(FINAL_DEF) SUPPLY_TAPS=$(SUPPLY_TAPS) \
+	  BOTTOM_LAYER=$(ABSTRACT_BOTTOM) TOP_LAYER=$(ABSTRACT_TOP) \
+	  openroad -no_init -no_splash -threads 1 -exit $(FLOW_PROJECT)/scripts/handoff_abstract_check.tcl \
+	  > $(HANDOFF_WORK)/abstract/check.log 2>&1; status=$$?; \
+	  grep "^abstract-check:\|^ABSTRACT CHECK" $(HANDOFF_WORK)/abstract/check.log; \
+	  test $$status = 0 && grep -q "^ABSTRACT CHECK PASS" $(HANDOFF_WORK)/abstract/check.log \
+	  || { tail -3 $(HANDOFF_WORK)/abstract/check.log | grep -v "^abstract-check:\|^ABSTRACT CHECK"; \
+	  grep -q "^ABSTRACT CHECK FAIL" $(HANDOFF_WORK)/abstract/check.log || echo "ABSTRACT CHECK FAIL"; exit 1; }
+endef
+
+.PHONY: abstract abstract-check
+abstract:
+	$(FLOW_TOOL_CHECK)
+	$(call write_abstract,$(ABSTRACT))
+
+# The check writes the abstract first where there is none.
+$(ABSTRACT):
+	$(FLOW_TOOL_CHECK)
+	$(call write_abstract,$@)
+
+abstract-check: | $(ABSTRACT)
+	$(call check_abstract,$(ABSTRACT))
+
+# Timing models against the flat block
+# One input and one output of each interface are timed on each corner's
+# model and on the routed netlist with sign-off's extraction, each in a
+# session of its own, with the hand-off constraints.
+MODEL_INPUTS = hit_valid roi_valid m_axis_tready ahb_hsel
+MODEL_OUTPUTS = hit_ready roi_ready m_axis_tvalid ahb_hreadyout
+port_session = VIEW=$(1) CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/mayenne_crf.sdc INPUTS="$(MODEL_INPUTS)" \
+  OUTPUTS="$(MODEL_OUTPUTS)" WORK_DIR=$(HANDOFF_WORK)/models RESULT=$(HANDOFF_WORK)/models/$(1)_$(2).tsv \
+  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(FLOW_PROJECT)/scripts/handoff_ports.tcl \
+  > $(HANDOFF_WORK)/models/$(1)_$(2).log 2>&1 \
+  || { grep "^handoff_ports:" $(HANDOFF_WORK)/models/$(1)_$(2).log | tail -3; \
+  echo "handoff: the $(1) session at $(2) failed, see $(HANDOFF_WORK)/models/$(1)_$(2).log"; exit 1; }
+
+# Reports of the last whole sign-off run
+SIGNOFF_RUNS ?= $(FLOW_PROJECT)/build/signoff
+SUMMARY_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+
 .PHONY: handoff
 handoff:
 	$(FLOW_TOOL_CHECK)
@@ -214,9 +287,9 @@ handoff:
 	  test -s $(SIGNOFF_SPEF_DIR)/$$corner.spef \
 	    || { echo "handoff: sign-off left no extraction $(SIGNOFF_SPEF_DIR)/$$corner.spef, run make signoff"; exit 1; }; \
 	done
-	@rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	@rm -rf $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS))
 	@rm -rf $(HANDOFF_WORK)
-	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/constraints
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/constraints $(HANDOFF_WORK)/models
 
 	@echo "handoff: copying the GDS, netlist and extraction into $(HANDOFF_DIR)"
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/mayenne_crf.gds
@@ -225,10 +298,12 @@ handoff:
 	  cp $(SIGNOFF_SPEF_DIR)/$$corner.spef $(HANDOFF_DIR)/mayenne_crf_$$corner.spef || exit 1; \
 	done
 
-	@echo "handoff: abstract and functional constraints at slow_1p08V_125C"
-	@ABSTRACT_LEF=$(HANDOFF_DIR)/mayenne_crf.lef SESSION_SDC=$(HANDOFF_DIR)/mayenne_crf.sdc \
-	  MODE_SDC=$(FLOW_PROJECT)/constraints/func.sdc \
-	  $(call handoff_session,slow_1p08V_125C,abstract)
+	$(call write_abstract,$(HANDOFF_DIR)/mayenne_crf.lef)
+	$(call check_abstract,$(HANDOFF_DIR)/mayenne_crf.lef)
+
+	@echo "handoff: functional constraints at slow_1p08V_125C"
+	@SESSION_SDC=$(HANDOFF_DIR)/mayenne_crf.sdc MODE_SDC=$(FLOW_PROJECT)/constraints/func.sdc \
+	  $(call handoff_session,slow_1p08V_125C,constraints)
 
 	cp $(FLOW_PROJECT)/constraints/*.sdc $(FLOW_PROJECT)/constraints/*.tcl $(HANDOFF_WORK)/constraints/
 	sed -i '/^[[:space:]]*set_driving_cell/d' $(HANDOFF_WORK)/constraints/*
@@ -239,7 +314,7 @@ handoff:
 	  $(call handoff_session,$(corner),model_$(corner));)
 
 	@echo "handoff: reading the abstract and the models back"
-	@TECH_LEF=$(PLATFORM_REF)/lef/sg13g2_tech.lef ABSTRACT_LEF=$(HANDOFF_DIR)/mayenne_crf.lef \
+	@TECH_LEF=$(TECH_LEF) ABSTRACT_LEF=$(HANDOFF_DIR)/mayenne_crf.lef \
 	  TIMING_MODELS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/mayenne_crf_$(corner).lib)" \
 	  DESIGN_PINS=$$(grep -m1 -o '^PINS [0-9]*' $(FINAL_DEF) | cut -d' ' -f2) \
 	  openroad -no_init -no_splash -threads 1 -exit $(FLOW_PROJECT)/scripts/handoff_check.tcl \
@@ -247,13 +322,28 @@ handoff:
 	  test $$status = 0 && grep -q "^handoff_check: PASS" $(HANDOFF_WORK)/check.log \
 	  || { echo "handoff: the views do not read back, see $(HANDOFF_WORK)/check.log"; exit 1; }
 
+	@$(foreach corner,$(HANDOFF_CORNERS), \
+	  echo "handoff: port paths at $(corner), model and flat"; \
+	  MODEL=$(HANDOFF_DIR)/mayenne_crf_$(corner).lib LIBERTY="$(PLATFORM_REF)/lib/sg13g2_stdcell_$(corner).lib" \
+	  $(call port_session,model,$(corner)); \
+	  NETLIST=$(FINAL_NETLIST) SPEF=$(SIGNOFF_SPEF_DIR)/$(corner).spef LIBERTY="$(call corner_libs,$(corner))" \
+	  $(call port_session,flat,$(corner));)
+	@python3 $(FLOW_PROJECT)/scripts/handoff_model_table.py $(HANDOFF_WORK)/models $(HANDOFF_DIR)/model_timing.txt \
+	  --corners $(HANDOFF_CORNERS)
+
+	@echo "handoff: gathering the reports of $(SIGNOFF_RUNS)"
+	@python3 $(FLOW_PROJECT)/scripts/handoff_reports.py --signoff $(SIGNOFF_RUNS)/mayenne_crf \
+	  --idle $(SIGNOFF_RUNS)/power_idle --partial $(SIGNOFF_RUNS)/power_partial --layout $(FINAL_DEF) \
+	  --config $(FLOW_PROJECT)/signoff/mayenne_crf.toml --corners $(SUMMARY_CORNERS) \
+	  --models $(HANDOFF_DIR)/model_timing.txt --output $(HANDOFF_DIR) --project $(FLOW_PROJECT)
+
 	@printf "%-40s %14s\n" view bytes
-	@missing=0; for view in $(HANDOFF_VIEWS); do \
+	@missing=0; for view in $(HANDOFF_VIEWS) model_timing.txt index.txt excerpt.txt; do \
 	  if [ -s $(HANDOFF_DIR)/$$view ]; then size=$$(stat -c %s $(HANDOFF_DIR)/$$view); else size=missing; missing=1; fi; \
 	  printf "%-40s %14s\n" $$view $$size; \
 	done; \
 	test $$missing = 0 || { echo "handoff: FAIL, a view is missing or empty"; exit 1; }
-	@echo "handoff: PASS, views in $(HANDOFF_DIR)"
+	@echo "handoff: PASS, views and reports in $(HANDOFF_DIR)"
 
 # Timing ECO on the routed database
 # It reads sign-off's extraction of the final layout, so it follows a whole
