@@ -2,12 +2,13 @@ Integration of mayenne-crf
 ==========================
 
 mayenne-crf is delivered as a hardened block for the data-reduction chip,
-which carries four of them. This guide tells you what the hand-off views
-contain and what the chip must provide around each instance. The ports,
-word formats, registers and resets are given in the interface description
-(Interface of mayenne-crf), and the outline, pins and taps in the floorplan
-description (Floorplan of mayenne-crf). Figures come from run 13 in the
-table of runs.
+which carries four of them, one per sensor module. This guide tells you what
+the hand-off views contain and what the chip must provide around each
+instance. The ports, word formats, registers and resets are given in the
+interface description (Interface of mayenne-crf), and the outline, pins and
+taps in the floorplan description (Floorplan of mayenne-crf). Every figure
+names the run that made it. Each figure of a whole run stands once, in a
+table, so that the next whole run updates it in one place.
 
 Hand-off views
 --------------
@@ -30,21 +31,43 @@ File                           Contents
 ``mayenne_crf_CORNER.lib``     a timing model at each corner
 ============================== ================================================
 
-The timing models are written one corner to a session, from constraints
-without a driving cell, so the fast model carries fast clock-to-output
-times.
+The timing models are written one corner to a session, with the clock tree
+propagated and from constraints without a driving cell, so their arcs
+include the block's own insertion delay and the fast model carries fast
+clock-to-output times. The models carry no exception between ``clk`` and
+``hclk``.
 
-Outline and abstract
---------------------
+Placing the four instances
+--------------------------
 
-The block's bounding box is 3048 x 2880.36 um, and it holds nothing in the
-north-east quarter (1524 x 1440.18 um), which the chip's link serializer
-takes. The DEF and GDS outlines are L-shaped. The LEF abstract gives the
-bounding box as its size and covers the notch with obstructions on the base
-layers, Metal2 and TopMetal2, as the abstract writer produces them, so a
-placer that reads only the LEF keeps the serializer out of the notch. You
-must either take the outline from the DEF or GDS, or remove those
-obstructions before the serializer is placed.
+The block is an L. Its bounding box is 3048 x 2880.36 um, and the chip's
+link serializer takes the north-east notch of 1524 x 1440.18 um. You place
+each instance, and the serializer in its notch, from the LEF abstract alone,
+with no change to it:
+
+=================== ==========================================================
+Item                In the abstract
+=================== ==========================================================
+Size                3048 x 2880.36 um, the bounding box
+Outline             the L, given as the LEF specification allows for a
+                    rectilinear block
+Notch               north-east, 1524 x 1440.18 um, with no shape on any layer
+Obstructions        over the L only, on Metal1 to TopMetal1
+TopMetal2           no shape
+Signal pins         where the layout has them, on the west, east and south
+                    edges
+Supply pins         the five TopMetal1 taps of each rail
+=================== ==========================================================
+
+A placer that reads the abstract keeps the chip's cells out of the L and
+is free to use the notch on every layer. Each instance has its
+own clocks, resets, links, AHB-Lite slave and test ports, and nothing is
+shared between instances inside the block. The four instances differ only in
+the module position that software writes into each of them (see Module
+position).
+
+The DEF and GDS outlines are L-shaped too. The pin windows on each edge are
+listed in the floorplan description.
 
 Power
 -----
@@ -52,77 +75,249 @@ Power
 The block has one supply, VDD and VSS. Its only supply pins are five
 TopMetal1 taps per rail, three on the south edge and two on the north edge
 of the north-west quarter, at the centres that the floorplan description
-lists. The chip grid on TopMetal2 must land a via stack on each tap. The
-block uses no TopMetal2, but its abstract obstructs TopMetal2 over the
-notch.
+lists. The block uses no TopMetal2, so you run the chip grid's TopMetal2
+over the whole block and land a via stack on each tap.
 
-=============================== ======================= ======================
-Figure                          Block (run 13)          Share of the limit
-=============================== ======================= ======================
-Full-load power                 92.08 mW                \-
-Idle standard-cell power        2.48 mW (2.69%)         at most 15%
-Partial-load power              32.51 mW (35.30%)       at most 40%
-Static drop at full load, VDD   0.725% (8.7 mV)         1.6% at full load
-Static drop at full load, VSS   0.710% (8.5 mV)         1.6% at full load
-=============================== ======================= ======================
+=============================== ======================= ====================== ========
+Figure                          Block                   Limit                  Run
+=============================== ======================= ====================== ========
+Full-load power                 92.08 mW                \-                     run 17
+Idle standard-cell power        2.48 mW (2.69%)         at most 15%            run 17
+Partial-load power              32.51 mW (35.30%)       at most 40%            run 17
+=============================== ======================= ====================== ========
 
-The drop was computed with the taps as ideal sources. The drop of the chip
-grid up to the taps adds to it, so at 1.25 times full-load power, where the
-block's own drop scales to about 0.91%, the chip grid may spend about 1.09%
-of the 2% limit on the way to each tap.
+At 1.2 V the full-load power draws 76.7 mA per rail, and 95.9 mA at 1.25
+times full load.
 
-Clocks, resets and timing
--------------------------
+IR drop budget
+~~~~~~~~~~~~~~
+
+The requirement is a static drop within 2% of the supply per rail at 1.25
+times full-load power, counted from the chip's supply to every cell. The
+chip grid's drop up to a tap and the block's drop from that tap add, so the
+2% is shared out between the two levels. The block's drop was computed by
+sign-off with the five taps of each rail as ideal sources, at the full-load
+workload's own power. Static drop is proportional to the current in a
+resistive grid, and the current to the power at a fixed supply, so the
+block's drop at 1.25 times full load is 1.25 times the measured one. What
+the block does not use of the 2% is left for the chip grid up to each tap:
+
+=================================== ================ ================ ========
+Figure                              VDD              VSS              Run
+=================================== ================ ================ ========
+Block drop at full load             0.725% (8.7 mV)  0.710% (8.5 mV)  run 17
+Block drop at 1.25 times full load  0.906% (10.9 mV) 0.887% (10.6 mV) run 17
+Limit at 1.25 times full load       2% (24 mV)       2% (24 mV)
+Left for the chip grid to each tap  1.094% (13.1 mV) 1.113% (13.4 mV) run 17
+=================================== ================ ================ ========
+
+You check the chip grid with all four instances at 1.25 times full load,
+and every tap must stay within the figure in the last row. Note that the
+block's sign-off limit of 1.6% at full load is the whole 2% at 1.25 times
+full load, taken with ideal taps. The chip grid's share is therefore what
+the block leaves of it, and it shrinks if a later run raises the block's
+drop.
+
+Clocks
+------
 
 ``clk`` (117.5 MHz) and ``hclk`` (62.5 MHz) are asynchronous to each other.
-The block's crossings are bounded inside it by one core period
-(``constraints/crossings.tcl``), and the timing models carry no such
-exception, so you declare the two clocks asynchronous at the chip level.
-Every port is registered next to its pin, and the ports' external delays
-below are the budgets the block was closed against:
+Each runs through a tree inside the block, and you balance the chip's tree
+to the mean insertion delay below, from the block's clock pin to its
+registers. The figures were measured by ``make clock-skew`` on the routed
+design with sign-off's extraction, midway between the early and the late
+arrival, that is without the 5% OCV derate:
 
-================ ========= ================================================
-Ports            Clock     Input and output delay
-================ ========= ================================================
-``hit_*``        ``clk``   3.4 ns
-``roi_*``        ``clk``   4.3 ns
-``m_axis_*``     ``clk``   3.8 ns
-``ahb_*``        ``hclk``  8.0 ns
-test ports       both      3.4 ns
-================ ========= ================================================
+======== ======== ============== ================= ============== ========
+Clock    Corner   Mean insertion Range over the    Register skew  Run
+                  delay          registers
+======== ======== ============== ================= ============== ========
+``clk``  slow     2.506 ns       2.327 to 2.846 ns 0.519 ns       run 17
+``clk``  fast     1.117 ns       1.014 to 1.264 ns 0.250 ns       run 17
+``hclk`` slow     0.409 ns       0.406 to 0.411 ns 0.006 ns       run 17
+``hclk`` fast     0.194 ns       0.190 to 0.196 ns 0.006 ns       run 17
+======== ======== ============== ================= ============== ========
 
-The port budgets count from the mean clock arrival at the block's
-registers, not from the clock pin. At the slow corner that arrival is
-2.506 ns after the ``clk`` pin (2.327 to 2.846 ns over 18,782 registers)
-and 0.409 ns after the ``hclk`` pin (``make clock-skew``). The timing models
-carry these insertion delays, so a chip-level tree balanced to the models
-meets the budgets.
+``clk`` reaches 18,782 registers and ``hclk`` 137. The slow corner is
+1.08 V and 125 C, the fast corner 1.32 V and -40 C. The timing models
+contain these delays in their arcs, so chip-level timing with the models
+accounts for them. The chip's tree sees each clock pin of an instance as a
+sink with the mean insertion delay behind it.
 
-Both resets assert asynchronously and release through a synchronizer of
-their own clock inside the block. Hold each reset low for its minimum
-length, 8 ``clk`` periods for ``rst_n`` and 4 ``hclk`` periods for
-``hresetn``.
+Constraints
+-----------
+
+The block's constraints are arranged by mode in ``constraints/``. At the
+chip level you declare the following for each instance.
+
+The two clocks are asynchronous. Inside the block every path between them
+passes a two-flop synchronizer beside held data, and is bounded by one core
+period (8.51 ns). The timing models carry no such exception, so you declare
+``clk`` and ``hclk`` as asynchronous clock groups.
+
+The resets ``rst_n`` and ``hresetn`` assert asynchronously and are released
+through a synchronizer inside the block. They carry no input delay. Bound
+the wire to each reset pin to one core period, and drop the removal and hold
+checks at the pin, as the block does.
+
+Every port is registered next to its pin. The budgets below are the external
+delays that the block was closed against, each on the input and on the
+output side. They count from the mean clock arrival at the block's
+registers, not from the clock pin. The inputs were timed with an
+``sg13g2_buf_2`` driving them, and every output with a load of 20 fF.
+
+=================================== ========= =============================
+Ports                               Clock     Input and output delay
+=================================== ========= =============================
+``hit_*``                           ``clk``   3.4 ns
+``roi_*``                           ``clk``   4.3 ns
+``m_axis_*``                        ``clk``   3.8 ns
+``ahb_*``                           ``hclk``  8.0 ns
+``scan_in[6:0]``, ``scan_out[6:0]`` ``clk``   5.0 ns
+``scan_in[7]``, ``scan_out[7]``     ``hclk``  5.0 ns
+``scan_en``, ``test_mode``          both      5.0 ns, inputs only
+=================================== ========= =============================
+
+The three modes hold the test controls as follows. The BIST enable is a
+register in each macro's BIST collar, not a port, so no mode sets it. It has
+no timing arc into the macros, and the ``func`` and ``mbist`` modes both time
+the BIST paths together with the functional ones.
+
+======== ============================ ============== ============ ==============
+Mode     Clocks                       ``test_mode``  ``scan_en``  BIST enable
+======== ============================ ============== ============ ==============
+func     ``clk`` 8.51, ``hclk`` 16.0  0              0            not set
+shift    both 50.0 ns (20 MHz)        1              1            not set
+mbist    ``clk`` 8.51, ``hclk`` 16.0  0              0            not set
+======== ============================ ============== ============ ==============
+
+Resets
+------
+
+Hold each reset low for at least its minimum length, with its clock
+running:
+
+=========== ====================== =============================================
+Reset       Minimum low time       Needs during the reset
+=========== ====================== =============================================
+``rst_n``   8 ``clk`` periods      3 ``clk`` edges, to clear the weight macros'
+            (68.1 ns)              enables
+``hresetn`` 4 ``hclk`` periods     no edge, every fabric register clears
+            (64.0 ns)              asynchronously
+=========== ====================== =============================================
+
+Every register with a reset clears at once when its reset pin falls. The
+flops that drive the weight macros have no asynchronous reset, so that the
+kept weights never see an input change inside the macro's hold window. A
+synchronized copy of ``rst_n`` clears their enables instead, which takes two
+edges of ``clk`` through the synchronizer and a third to clear them. Both
+minimum lengths leave margin over what the logic needs. The fabric's view of
+a core reset is set by ``rst_n`` itself and held until the core has left
+reset, so it does not depend on the length of the reset. The bench runs
+each reset at its minimum length, alone and together with the other
+(Verification of mayenne-crf).
+
+Each reset is released on the second rising edge of its clock after the pin
+rises. The first AHB-Lite transfer may start on the third rising edge of
+``hclk`` after ``hresetn`` rises. After a core reset the fabric replays
+CTRL, MODULE_POSITION and THRESHOLD to the core, and the links take words
+only once STATUS.CONFIGURED is 1 and CTRL.ENABLE is 1. In test mode both
+resets come straight from their pins, bypassing the synchronizers. What each
+reset does alone is described in the interface description (Interface of
+mayenne-crf, Resets).
+
+Module position
+---------------
+
+Each instance scores clusters with one of 16 weight sets, and the module
+position register selects it. Software writes each instance's own position
+after every fabric reset, because the register then returns to 0.
+
+======== ==================== ===================================================
+Offset   Register             Contents
+======== ==================== ===================================================
+0x008    MODULE_POSITION      [3:0] the weight set, 0 to 15, reset value 0
+0x1000   WEIGHTS              set s from 0x1000 + 256 s, 256 bytes each, to 0x1FFF
+======== ==================== ===================================================
+
+A write to MODULE_POSITION needs the core and ends with ERROR while the core
+is in reset. A read returns the copy held in the fabric. The classifier
+copies the new set's biases and shifts into flops, at most 16 ``clk`` cycles
+after the write's response. A cluster whose classification starts after that
+copy uses the new set, and no cluster is ever scored with parts of two sets.
+The fabric replays the position to the core after every core reset, so a core
+reset alone keeps it.
+
+Memory BIST
+-----------
+
+The memory BIST tests all 12 macros through their BIST ports, both ports of
+each two-port macro, and needs no test pin. It destroys the memories'
+contents, weights included, so you run it before the weights are loaded or
+reload them afterwards:
+
+==== ================================================================================
+Step Action
+==== ================================================================================
+1    Write 0 to CTRL.ENABLE (0x004), so the links stop after their current word.
+2    Read STATUS (0x010) until DRAINED (bit 2) is 1. The STATUS bits trail the core
+     by up to four ``hclk`` cycles.
+3    Write 1 to BIST_CONTROL (0x014). The write ends with ERROR and starts nothing
+     unless the core is drained and out of reset, no test is running and no finished
+     test's DONE is standing.
+4    Read BIST_RESULT (0x018) until DONE (bit 16) is 1. The test runs for about
+     10,240 ``clk`` cycles (87 us). BUSY is bit 17, and STATUS shows BIST_BUSY
+     (bit 3), BIST_DONE (bit 4) and BIST_FAIL (bit 5).
+5    Read the fail flags in BIST_RESULT[11:0], one for each macro (RB0, RB1, PT0,
+     PT1, AC0 to AC3, CQ0, CQ1, WT0, WT1 from bit 0). All zero means that every
+     macro passed.
+6    Pulse ``rst_n`` for its minimum length. This clears BIST_RESULT and the links,
+     which stay stopped after a test until a core reset. Wait for STATUS.CONFIGURED.
+7    Write the weights again (0x1000 to 0x1FFF), then write 1 to CTRL.ENABLE.
+==== ================================================================================
+
+During the test ``hit_ready`` and ``roi_ready`` stay low. A second test
+needs a core reset first.
 
 Test
 ----
 
-The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``:
-chains 0 to 6 in the core domain (2,678 to 2,684 flops) and chain 7 in the
-fabric domain (137 flops). With ``test_mode`` high every register takes its
+The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 6 are in the core domain and chain 7 in the fabric domain, and no
+chain crosses a domain. With ``test_mode`` high every register takes its
 reset from the pins, and ``scan_en`` selects shift. Shift runs at 20 MHz on
-both clocks, with both resets held still while shifting. The memory BIST is
-started from AHB-Lite (BIST_CONTROL) and needs no test pin.
+both clocks, with both resets held still while shifting.
+
+======== =============== ======== ========
+Chains   Flops           Clock    Run
+======== =============== ======== ========
+0 to 5   2,684 each      ``clk``  run 17
+6        2,678           ``clk``  run 17
+7        137             ``hclk`` run 17
+======== =============== ======== ========
 
 Fill and density
 ----------------
 
-The chip's metal fill will add capacitance to the block's wires. With the
-capacitance raised by 10% and the resistance by 30% on the two long buses
-(the weight fan-out and the path to the east output), both keep positive
-slack (+1.256 ns and +1.995 ns, an estimate from ``make fill-sensitivity``).
-With the same factors on every wire, the labeler's free-map path would miss
-by 0.43 ns. The chip's fill over the north-west quarter, where the labeler
-sits, must therefore add less than that, or the block must be timed again
+The chip's metal fill will add capacitance to the block's wires, and
+polishing will thin them. Design of Integrated-Circuit Interconnects with
+Accurate Modeling of Chemical-Mechanical Planarization gives about 10% more
+total wire capacitance from fill (section Impact of fill insertion and fill
+patterns) and about 29% to 32% more wire resistance from dishing and erosion
+(section Impact of dishing/erosion on RC parasitics). ``make
+fill-sensitivity`` therefore times the routed block with the capacitance of
+every wire raised by 10% and its resistance by 30%. The result is an
+estimate, because the chip's own fill has not been extracted:
+
+=================================== ======================================== ========
+Check, wire factors on every wire   Slack with the factors (estimate)        Run
+=================================== ======================================== ========
+Setup, every path, slow corner      to be filled from the next whole run
+Hold, every path, fast corner       to be filled from the next whole run
+=================================== ======================================== ========
+
+Where the estimate leaves a path short, the chip's fill over that part of the
+block must add less than the factors above, or the block must be timed again
 with the chip's fill.
 
 Sign-off runs the kit's main DRC deck on every whole run. The extra rules
