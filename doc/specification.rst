@@ -181,9 +181,25 @@ link made in the current and the previous row, the losing label and its
 present root, and is kept flat on each new link. Every label in a row buffer
 was a root when it was written, so the table is looked up by that label at the
 parent-data stage, corrected by the link of the same cycle, and registered.
-On a miss the parent read gives the root. Compare-and-select corrects the
+On a miss the label is still a root. Compare-and-select corrects the
 candidates by the link of the last cycle only, so every find ends after one
 read.
+
+A parent-table read never changes a find result. A label loses a union only
+while it is a root, and from that union until its link ages out, two row
+changes later, the link table holds it, so the lookup hits and the parent
+data is not used. A loser's label can be read as a neighbour only in that
+time, because the rows after the union write roots into the row buffers and
+the tails, and entries written before the previous row are never read. When
+its link ages out the label returns to the pool, and its next allocation
+writes ``parent[x] = x`` before the label is written anywhere. A label that
+misses the table is therefore a root, and the parent read returns the label
+itself, which the lookup already carries. The twelve bench runs in the
+simulator confirm this on the RTL of commit 7273942. The parent data
+equalled the label in each of the 130,809 finds that used it, while in
+2,146 of the 6,703 finds that hit the link table it was stale. With the
+parent data ignored, all twelve runs pass, and with the link table ignored
+instead, nine of them fail. Known weaknesses lists the cost.
 
 The link table is direct-mapped by label: 512 entries. A label can lose a
 union only while it is a root, and it stays out of the pool until its link
@@ -342,3 +358,16 @@ hits at its rate (or idles): from the figure ``power_from_ns`` to
 ``power_to_ns`` that the run prints. Configuration, weight loading and the
 checks that follow stay out of the window. The full load is the workload
 run, the partial load the partial run and the idle figure the idle run.
+
+Known weaknesses
+----------------
+
+The parent table changes no result. As the labeler section shows, every find
+that the link table misses returns the label that was looked up, so PT0 and
+PT1 only confirm what the lookup already holds. They cost two of the 12
+macros (0.177 mm2), their BIST collars and fail flags, the forwarding
+compare beside their write port and the parent-data stage of the pipeline.
+The link-table lookup is split over the parent-read and parent-data stages,
+so leaving the parent table out saves that stage only if the 512-way lookup
+is brought into one stage. Removing the table changes the architecture and
+the outline, so it takes the same review as the plan did.
