@@ -8,9 +8,10 @@ cluster, and forwards every cluster that touches a region of interest (ROI).
 A cluster outside every ROI is scored by a small fixed-point network and
 forwarded only when the score calls it low-momentum. The data-reduction chip
 carries four copies, one per sensor module. The block is hardened flat as one
-level, ``mayenne_crf``, with 12 SRAM macros. The plan's 32,000 standard
-cells proved too few for the labeler's structures; the frozen RTL gives
-84,873 cells without buffers and ties (run 10).
+level, ``mayenne_crf``, with 12 SRAM macros. Synthesis of the frozen RTL
+gives 90,601 standard cells, 84,873 without buffers and ties (run 17),
+against a first estimate of 32,000. The labeler's structures of 512 entries
+take most of the difference, as Sizes and margins derives.
 
 Everything that can be seen at the ports and registers, with the word
 formats, the cluster rules, the features, the network and the reset
@@ -34,10 +35,14 @@ Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns in every mode.
 ============ ============================ =============================================
 Mode         Clocks                       Held by case analysis
 ============ ============================ =============================================
-``func``     ``clk`` 8.51, ``hclk`` 16.0  ``test_mode`` 0, ``scan_en`` 0, BIST enable 0
+``func``     ``clk`` 8.51, ``hclk`` 16.0  ``test_mode`` 0, ``scan_en`` 0
 ``shift``    both 50.0 ns (20 MHz)        ``test_mode`` 1, ``scan_en`` 1
-``mbist``    ``clk`` 8.51, ``hclk`` 16.0  ``test_mode`` 0, ``scan_en`` 0, BIST enable 1
+``mbist``    ``clk`` 8.51, ``hclk`` 16.0  ``test_mode`` 0, ``scan_en`` 0
 ============ ============================ =============================================
+
+The BIST enable is a register in each macro's collar, not a port, and has no
+timing arc into the macro, so no mode holds it. The ``func`` and ``mbist``
+modes therefore time the functional and the BIST paths together.
 
 ``rst_n`` and ``hresetn`` assert asynchronously and release through a reset
 synchronizer of their own clock. In test mode each asynchronous reset comes
@@ -88,7 +93,7 @@ placement. On the routed and extracted design the register branches come out
 slower than that estimate. Against each port's own launch and capture
 registers, the 22 functional clock pins are then 0.26 to 1.01 ns early at
 the slow corner, 17 of them by more than 0.6 ns, and 0.08 to 0.44 ns early
-at the fast corner (``make clock-skew`` on the routed design of run 13).
+at the fast corner (``make clock-skew`` on the routed design of run 17).
 The extra lead is kept, because hold into the macro inputs at the fast
 corner is the binding figure (0.064 ns at worst), while every SRAM read
 path keeps at least 1.09 ns of setup slack at the slow corner. Taking the
@@ -314,20 +319,75 @@ Bounding box                4.03 / 0.75 = 5.37 mm2, about 2.32 mm square,
                             with the north-east quarter taken by the chip's
                             link serializer
 SRAM read path              6.56 ns clock to output at the slow corner against
-                            8.51 - 0.25 ns; the macro clock is taken 0.3 to
+                            8.51 - 0.25 ns. The macro clock is taken 0.3 to
                             0.6 ns early from the tree to give the read
                             path back part of the hold margin
 Labeler loop                left neighbour to compare-and-select in one cycle
-Classifier interval         144 / 16 = 9 cycles
+Classifier interval         144 / 8 = 18 cycles with the 8 lanes built, 9
+                            with 16
 Queue                       2 x 256 words of 64 bits / 2 words = 128 clusters
 IR drop                     2% at 1.25 times full-load power is 1.6% at the
-                            full-load workload's own power
+                            full-load workload's own power, with the taps
+                            as ideal sources. The chip grid's drop up to the
+                            taps takes what the block leaves
 =========================== ================================================
 
 The outline is fixed at RTL freeze from the cell area after repair and 53%
 utilization: a bounding box of 3048 x 2880.36 um with a notch of
 1524 x 1440.18 um. The floorplan description (Floorplan of mayenne-crf)
 derives it and gives the placement of the macros, pins and power taps.
+
+Cell count
+~~~~~~~~~~
+
+The first estimate was 32,000 standard cells. Run 17's synthesis of the
+frozen RTL gives 90,601, with 18,919 flops, 624 clock gates and 5,726
+buffers among them. Synthesis keeps every register of the RTL, so the flops
+below are those of the RTL. The cells were counted in that netlist by the
+unit prefix of each register, clock gate and macro. A cell without a name of
+its own is counted with the unit, or the labeler structure, whose registers,
+gates or macros it feeds through other unnamed cells, and a cell that feeds
+several of them is counted as shared.
+
+=================================== ======== ================ ==============
+Part                                Flops    Cells estimated  Cells in the
+                                             from the RTL     run 17 netlist
+=================================== ======== ================ ==============
+Labeler link table                  6,009    about 22,700     24,440
+Labeler label maps                  2,717    about 17,300     18,006
+Labeler row-buffer entry valid bits 1,026    about 4,700      5,114
+Logic shared by these three                                   4,000
+Labeler pipeline, tails and history 806                       3,449
+Classifier, 8 lanes                 2,262                     12,625
+Feature unit                        677                       6,182
+Accumulator                         2,134                     5,513
+ROI store and overlap test          1,005                     3,642
+Memory BIST                         948                       1,623
+Registers and crossing              402                       1,599
+Output stage                        150                       1,479
+Queue                               412                       1,051
+Hit link                            357                       924
+Unit gates, reset synchronizers     14                        29
+Logic between units                                           925
+Total                               18,919                    90,601
+=================================== ======== ================ ==============
+
+The link table holds 512 entries of a 9-bit root, a valid bit and a
+current-row bit (5,632 flops), each entry with its own clock gate and a 9-bit
+compare for flattening (about 13 cells), and it is read for both upper
+neighbours through 16-entry groups (320 flops and about 8,000 cells). The
+label maps are the free map, the open and touched maps and the two pending
+maps of closed roots. They hold 2,560 bits with about 3 cells of
+next-state logic each, six 9-to-512 decoders of about 560 cells and two
+512-bit first-one searches, and the prefetch, counts and closing registers
+beside them. The row buffers' entry valid bits are 1,024 flops with their
+set and clear logic and a 512-way read of two bits.
+
+These structures of 512 entries and the logic that they share take 51,560
+cells, 57% of the total. Everything else comes to 39,041 cells, 22% above
+the first estimate for the whole block. The first estimate therefore missed
+mainly the labeler's flat structures, whose size follows from the 512 labels
+and the 512 columns.
 
 RTL freeze
 ----------
@@ -351,6 +411,13 @@ most 40% of full load. Idle power rests on the unit clock gates and on every
 ``*_MEN`` being low while a unit has no work. Partial-load power rests on the
 register-group gates, since at 25% occupancy the unit gates are open in most
 cycles.
+
+Static IR drop must stay within 2% per rail at 1.25 times full-load power.
+The chip grid's drop up to a tap and the block's drop from it add, so the
+2% is shared out between the two levels. The block is signed off against
+1.6% at the full-load workload's own power, with its taps as ideal sources,
+and the chip grid gets what the block leaves. The integration guide gives
+that share (Integration of mayenne-crf, IR drop budget).
 
 Each figure is measured by sign-off's power analysis on the final netlist,
 with the activity of a bench run, over the window in which that run sends
