@@ -86,8 +86,8 @@ Idle standard-cell power        2.48 mW (2.69%)         at most 15%            r
 Partial-load power              32.51 mW (35.30%)       at most 40%            run 17
 =============================== ======================= ====================== ========
 
-At 1.2 V the full-load power draws 76.7 mA per rail, and 95.9 mA at 1.25
-times full load.
+At 1.2 V the full-load power of run 17 draws 76.7 mA per rail, and 95.9 mA
+at 1.25 times full load.
 
 IR drop budget
 ~~~~~~~~~~~~~~
@@ -138,8 +138,8 @@ Clock    Corner   Mean insertion Range over the    Register skew  Run
 ``hclk`` fast     0.194 ns       0.190 to 0.196 ns 0.006 ns       run 17
 ======== ======== ============== ================= ============== ========
 
-``clk`` reaches 18,782 registers and ``hclk`` 137. The slow corner is
-1.08 V and 125 C, the fast corner 1.32 V and -40 C. The timing models
+In run 17 ``clk`` reaches 18,782 registers and ``hclk`` 137. The slow
+corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The timing models
 contain these delays in their arcs, so chip-level timing with the models
 accounts for them. The chip's tree sees each clock pin of an instance as a
 sink with the mean insertion delay behind it.
