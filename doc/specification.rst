@@ -25,8 +25,8 @@ Clocks, resets and modes
 ========== ============ ========================================================
 Clock      Period       Notes
 ========== ============ ========================================================
-``clk``    8.51 ns      core, 117.5 MHz; slow corner 1.08 V, 125 C, 5% OCV;
-                        hold also at the fast corner
+``clk``    8.51 ns      core, 117.5 MHz, timed at the slow corner (1.08 V,
+                        125 C, 5% OCV) and for hold also at the fast corner
 ``hclk``   16.0 ns      fabric, 62.5 MHz, asynchronous to ``clk``
 ========== ============ ========================================================
 
