@@ -94,7 +94,11 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export CAP_MARGIN = 10
 
 # Placement
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement took sign-off's setup slack on the base layout
+# from +0.171 to +0.655 ns, with global routing still free of overflow.
+# Routability-driven placement stays off, because global routing ends
+# without overflow without it. It was not tried on this block.
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 # At 0.62 the labeler's logic packed against the notch's inner corner and
 # global routing overflowed there; 0.56 spreads it into the free core.
