@@ -170,3 +170,55 @@ before they were written.
      - The specification said that every gate's enable comes from a flop beside it, which the entry gates do not keep.
      - The rule is stated for unit gates, and the entry and group gates are described with their enables.
      - the specification
+
+Review of the signed-off layout
+-------------------------------
+
+The layout of run 17 was reviewed once more against the statement of work
+and sign-off's reports. Each fault below was shown on that layout or its
+hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F-1
+     - high
+     - The flow's own timing of run 11's routed base layout read +0.377 ns where sign-off read -0.102 ns, because the flow estimated and extracted with 2 ohm cuts and one nominal capacitance for both corners.
+     - The flow sets each corner's wires with sign-off's capacitance factors (1.12 slow, 0.88 fast) and the LEF's cut resistance, and reports its own extraction at both corners.
+     - run 18, correlation table of the 20 worst setup and 10 worst hold endpoints; run 19
+   * - F-2
+     - high
+     - The free-map loop (first-one search, index, 512-way decoder, map) failed sign-off by 0.102 ns in run 11 and by 0.43 ns in the fill estimate.
+     - The lowest free label is found as a one-hot mask by a two-level prefix OR and cleared with that mask. The index leaves the loop. Behaviour is unchanged in every cycle.
+     - run 18 (bench logs identical, equivalence, mutants and coverage unchanged); run 19
+   * - F-3
+     - medium
+     - Timing-driven and routability-driven global placement were both off with no written reason.
+     - Timing-driven placement is on, with the trial's +0.171 against +0.655 ns as the reason. Routability-driven placement stays off, with its reason.
+     - run 18, two trial layouts
+   * - F-4
+     - high
+     - The abstract obstructed the notch on the base layers, Metal2 and TopMetal2, and the guide asked the chip team to edit it.
+     - The abstract has the bounding box as its size, the L on the overlap layer, obstructions on Metal1 to TopMetal1 over the L only, and no TopMetal2 shape. ``make abstract-check`` fails on a shape in the notch or on TopMetal2.
+     - ``make handoff`` in run 19; planted fault ``abstract_in_notch``
+   * - F-5
+     - medium
+     - The hand-off lacked the timing and power reports of the three workloads and the IR maps that the statement of work lists.
+     - ``make handoff`` gathers the timing summaries of every mode and corner, the three power reports with their ratios and both rails' IR maps, with an index that names their run.
+     - ``make handoff`` in run 19
+   * - F-6
+     - high
+     - The fill estimate had been narrowed to the two long buses after the labeler failed it on every wire (-0.43 ns), although the chip's fill lands on every wire.
+     - The estimate is judged on every path again, with the buses reported beside it.
+     - ``make fill-sensitivity`` in run 18 and run 19
+   * - F-7
+     - low
+     - The core clock's register skew was 0.519 ns at the slow corner, from the accumulator and front-gate branches.
+     - None needed. After items F-1 to F-3 no worst path is limited by skew. The skew is now 0.746 ns, from the BIST collars' branch, which carries no failing path.
+     - ``make clock-skew`` in run 18 and run 19

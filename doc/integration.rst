@@ -49,10 +49,11 @@ with no change to it:
 Item                In the abstract
 =================== ==========================================================
 Size                3048 x 2880.36 um, the bounding box
-Outline             the L, given as the LEF specification allows for a
-                    rectilinear block
+Outline             the L, as a polygon on the technology's OVERLAP layer,
+                    which LEF provides for a rectilinear block
 Notch               north-east, 1524 x 1440.18 um, with no shape on any layer
-Obstructions        over the L only, on Metal1 to TopMetal1
+Obstructions        over the L only, on Metal1 to TopMetal1, with a window
+                    of the layer's minimum spacing around each pin
 TopMetal2           no shape
 Signal pins         where the layout has them, on the west, east and south
                     edges

@@ -219,7 +219,10 @@ only a later row change can empty it. A 256-entry table keyed by label costs
 about as many cells as the direct-mapped one, which needs no key compare.
 
 Labels (9 bits, 512) come from a free pool, a bitmap in flops with a short
-prefetch so that one label can be allotted in every cycle. A cluster closes
+prefetch so that one label can be allotted in every cycle. The lowest free
+label is found as a one-hot mask, by a prefix OR inside 32-bit groups and
+over the 16 group summaries, and that mask clears it in the bitmap. Its
+9-bit number is encoded from the mask outside the loop, for the prefetch. A cluster closes
 when a row passes without touching it, and every open cluster closes at the
 end of its event. A root returns to the pool once its record has been read
 out. A label that lost a union returns when its link ages out of the link
@@ -398,6 +401,14 @@ the register-group gates from the size check and the partial-load power
 ratio (run 09), and the outline from the freeze netlist's own layout
 (run 10). From here on, a change to the RTL needs a reason from a report, a
 review or a failing test, and the outline is derived again only with it.
+
+One change followed the freeze. The free-pool search went through a 9-bit
+index and a 512-way decoder back into the bitmap in one cycle. That loop
+failed sign-off by 0.102 ns on the base layout of run 11 and by 0.43 ns in
+the fill estimate on every wire, so it was rebuilt as the one-hot search
+above (run 18). It chooses the same label in every cycle. The bench results
+are identical, and the old and new labeler were proven equal once. The
+outline stands, because the cell count moved by 0.4%.
 
 Power
 -----
