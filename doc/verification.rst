@@ -82,7 +82,7 @@ Mutants
 The sign-off command draws 30 mutants over the whole RTL and 20 more in the
 control logic, and counts one as caught when a bench run fails or hangs.
 The bench catches 27 of the 30 and 16 of the 20, against bars of 26 and 14.
-The survivors below stand as listed misses. The reasons come from reading the
+The survivors below stand as listed misses, numbered as in run 19's draw. The reasons come from reading the
 RTL, not from a proof.
 
 === ===================================================== =====================================================
@@ -95,9 +95,9 @@ RTL, not from a proof.
                                                           and does not finish. FORWARD_COUNT is compared
                                                           with the model after the directed, merges, small
                                                           and random runs.
-21  ``crf_sram_2p``: PT0 ``A_BIST_WEN`` stuck at 1        The extra writes carry the value that the read
+22  ``crf_sram_2p``: PT0 ``A_BIST_WEN`` stuck at 1        The extra writes carry the value that the read
                                                           expects, so a fault-free memory hides them.
-23  ``crf_unit_gate``: the BIST gate's enable flop never  The flop loads ``wake`` on every edge of the
+24  ``crf_unit_gate``: the BIST gate's enable flop never  The flop loads ``wake`` on every edge of the
     reset                                                 running clock, and ``wake`` is low in reset, so
                                                           the first edge of the minimum reset clears it.
 93  ``crf_mbist_collar``: RB0 port A never selected       Port B still tests every word, and a fault-free
@@ -118,7 +118,7 @@ Five of the seven survivors, and the uncovered fail flag, need a memory
 fault to show. The main bench can't inject one, because it drives only the
 ports, so these mutants stay survivors in sign-off's count. The
 fault-injection bench below catches a planted fault of the same effect as
-mutants 93 and 106. Mutants 21 and 112 would need a fault that a write
+mutants 93 and 106. Mutants 22 and 112 would need a fault that a write
 masks or that depends on the address order, which it does not inject.
 
 Memory BIST against faulty memories

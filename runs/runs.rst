@@ -29,10 +29,16 @@ Run  Change                     Stage      WNS      TNS      WHS     Overflow  D
 15   content-based restarts     signed     +0.041   0.0      +0.059  0 (GRT)   0      90,601 / 53.1%
 16   planted faults, DR-7 case  signed     +0.041   0.0      +0.059  0 (GRT)   0      90,601 / 53.1%
 17   BIST fault cases           signed     +0.041   0.0      +0.059  0 (GRT)   0      90,601 / 53.1%
+18   correlated corners, trial  base       +0.655   0.0      +0.026  0 (GRT)   n/r    90,977 / n/r
+19   one-hot search, TD place   signed     +0.648   0.0      +0.077  0 (GRT)   0      90,965 / 53.4%
+20   release bars, same build   signed     +0.648   0.0      +0.077  0 (GRT)   0      90,965 / 53.4%
 ===  =========================  =========  =======  =======  ======  ========  =====  =================
 
-Runs 11 to 17 give sign-off's slack over every mode and corner; runs 12
-to 17 ended ``SIGNOFF PASS``. Runs 08 to 10 give the flow's own slack after routing, from its extraction
+Runs 11 to 20 give sign-off's slack over every mode and corner; runs 12
+to 17, 19 and 20 ended ``SIGNOFF PASS``. Run 18 is the timing-driven trial
+layout, judged by sign-off's slack check alone on its base layout before any
+ECO; its router count was not read. Run 19's base layout read +0.653 ns of
+setup and +0.026 ns of hold before its ECO. Runs 08 to 10 give the flow's own slack after routing, from its extraction
 with the kit's newer cell Liberty; their power and drop figures are
 sign-off's and stand in the records, and their utilization is taken after
 the tree and repair. Run 09's row is the layout with both
