@@ -28,11 +28,15 @@ module crf_classifier_order
   output logic empty
 );
 
-  item_t items [DEPTH];
-  logic [DEPTH-1:0] scored;
-  logic [DEPTH-1:0] ready;
-  logic [DEPTH-1:0] low;
-  logic [7:0] score [DEPTH];
+  // Size the read arrays to every index value, so that the two unused
+  // indices read zero and the read multiplexers are fully defined.
+  localparam int SLOTS = 2 ** INDEX_W;
+
+  item_t items [SLOTS];
+  logic [SLOTS-1:0] scored;
+  logic [SLOTS-1:0] ready;
+  logic [SLOTS-1:0] low;
+  logic [7:0] score [SLOTS];
   logic [INDEX_W-1:0] read_index;
   logic [INDEX_W:0] count;
 
@@ -93,6 +97,15 @@ module crf_classifier_order
     assign ready[entry] = item_ready;
     assign low[entry] = item_low;
     assign score[entry] = item_score;
+  end
+
+  // tie off the unused slots
+  for (genvar entry = DEPTH; entry < SLOTS; entry++) begin : g_unused
+    assign items[entry] = '0;
+    assign scored[entry] = 1'b0;
+    assign ready[entry] = 1'b0;
+    assign low[entry] = 1'b0;
+    assign score[entry] = '0;
   end
 
   assign head.item = items[read_index];
