@@ -75,6 +75,11 @@ equivalence-layout: $(BUILD)/synth/$(TOP).v
 # Place-and-route binary for the flow rules
 PNR_EXE ?= $(shell command -v $(LAYPNR))
 
+# Hold repair options for the ECO stage. By default laypnr's hold repair
+# also pads endpoints that meet the margin narrowly, and this option keeps
+# it to the endpoints under the margin.
+export ECO_HOLD_OPTIONS := -hold_missed_only
+
 # Fail at once when a tool of the flow is missing
 .PHONY: tools-check
 tools-check:
