@@ -80,7 +80,9 @@ proc misses {} {
       set ends {}
       foreach path [find_timing_paths -path_delay $check -scenes $scene -slack_max $margin \
                       -group_path_count 100000 -endpoint_path_count 1] {
-        dict set ends [get_full_name [get_property $path endpoint]] 1
+        set endpoint [get_full_name [get_property $path endpoint]]
+        dict set ends $endpoint 1
+        dict lappend ::endpoints $endpoint [list $mode $side [get_property $path slack]]
       }
       set count [dict size $ends]
       incr total $count
@@ -94,7 +96,9 @@ proc misses {} {
 
 puts "eco: timing of the routed database"
 set counts {}
+set endpoints {}
 set before [misses]
+set missed $endpoints
 set setup_before [dict get $counts setup]
 set hold_before [dict get $counts hold]
 if {$before == 0} {
@@ -130,8 +134,16 @@ set original [cells]
 if {$setup_before} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_cell_moves -match_cell_footprint
 }
+# Pad only the ends under the hold margin. The repair can also pad ends
+# that meet the margin narrowly, which in run 19 added 382 cells in front
+# of 248 endpoints to mend 5. ECO_HOLD_OPTIONS holds the tool's options
+# that prevent it, and the record below fails on any such edit.
+set hold_options {}
+if {[info exists ::env(ECO_HOLD_OPTIONS)]} {
+  set hold_options $::env(ECO_HOLD_OPTIONS)
+}
 if {$hold_before} {
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -match_cell_footprint
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options -skip_cell_moves -match_cell_footprint
 }
 
 # Legalize the new and resized cells alone
@@ -163,7 +175,18 @@ dict for {name entry} $placed {
     lappend touched {*}[lindex $entry 3]
   } elseif {[dict get $original $name] ne $entry} {
     incr changed
-    lappend touched {*}[lindex $entry 3] {*}[lindex [dict get $original $name] 3]
+    set was [dict get $original $name]
+    if {[lrange $was 0 2] eq [lrange $entry 0 2]} {
+      # A cell that kept its master and place keeps the wires of the nets
+      # that it kept, so that a macro's other pins are not routed again.
+      foreach net [concat [lindex $was 3] [lindex $entry 3]] {
+        if {[lsearch -exact [lindex $was 3] $net] < 0 || [lsearch -exact [lindex $entry 3] $net] < 0} {
+          lappend touched $net
+        }
+      }
+    } else {
+      lappend touched {*}[lindex $entry 3] {*}[lindex $was 3]
+    }
   }
 }
 set removed 0
@@ -181,7 +204,59 @@ foreach name [lsort -unique $touched] {
     incr rerouted
   }
 }
-puts "eco: $added cells added, $changed resized, moved or reconnected, $removed removed, $rerouted nets to route again"
+puts "eco: $added cells added, $changed resized, moved or reconnected, $removed removed, wires taken off $rerouted more nets"
+
+# Give each endpoint under the margins the edited cells in its fan-in
+set edited {}
+dict for {name entry} $placed {
+  if {![dict exists $original $name]} {
+    dict set edited $name "added [lindex $entry 0]"
+  } elseif {[dict get $original $name] ne $entry} {
+    set was [lindex [dict get $original $name] 0]
+    set now [lindex $entry 0]
+    if {$was ne $now} {
+      dict set edited $name "resized $was to $now"
+    } elseif {[lrange [dict get $original $name] 1 2] ne [lrange $entry 1 2]} {
+      dict set edited $name "moved $now"
+    } else {
+      dict set edited $name "reconnected $now"
+    }
+  }
+}
+set record [open [file join $::env(REPORT_DIR) eco_endpoints.rpt] w]
+puts $record "# endpoint, its misses before the ECO (mode check slack), and the cells edited in its fan-in"
+set attributed {}
+dict for {endpoint misses} $missed {
+  set pin [get_pins -quiet $endpoint]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $endpoint]
+  }
+  set cone {}
+  foreach inst [get_fanin -to $pin -only_cells] {
+    set name [get_full_name $inst]
+    if {[dict exists $edited $name]} {
+      lappend cone $name
+      dict set attributed $name 1
+    }
+  }
+  puts $record "endpoint $endpoint"
+  foreach miss $misses {
+    puts $record [format "  miss %s %s %.3f ns" {*}$miss]
+  }
+  foreach name [lsort $cone] {
+    puts $record "  cell $name [dict get $edited $name]"
+  }
+  puts "eco: [format %-60s $endpoint] [llength $cone] cells edited in its fan-in"
+}
+set stray {}
+dict for {name change} $edited {
+  if {![dict exists $attributed $name]} {
+    lappend stray $name
+    puts $record "outside every fan-in: $name $change"
+  }
+}
+close $record
+puts "eco: [dict size $edited] cells edited, [llength $stray] of them outside the fan-in of every endpoint under the margins"
 
 # Route the touched nets
 source [file join $::env(FLOW_DIR) route_layers.tcl]
@@ -217,5 +292,8 @@ if {$violations || $antennas || $opens} {
 }
 if {$after} {
   fail "$after endpoints are still under the margins"
+}
+if {[llength $stray]} {
+  fail "[llength $stray] edited cells lie outside the fan-in of every endpoint under the margins, such as [lindex $stray 0]"
 }
 puts "eco: PASS"
