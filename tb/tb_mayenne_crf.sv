@@ -2,6 +2,9 @@
 
 module tb_mayenne_crf;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import crf_model_pkg::*;
   import crf_stimulus_pkg::*;
 
@@ -185,6 +188,43 @@ module tb_mayenne_crf;
 
   always @(posedge hclk) hclk_count <= hclk_count + 1;
 
+  // Periods of the functional constraints, core_period and fabric_period.
+  // Every edge-to-edge period is held to them, whatever +period_ns asks.
+  localparam realtime CLK_PERIOD = 8.51ns;
+  localparam realtime HCLK_PERIOD = 16.0ns;
+  localparam realtime PERIOD_TOLERANCE = 1ps;
+
+  realtime clk_last_edge = -1.0;
+  realtime hclk_last_edge = -1.0;
+  realtime clk_period_seen = 0.0;
+  realtime hclk_period_seen = 0.0;
+  longint clk_periods_checked = 0;
+  longint hclk_periods_checked = 0;
+  bit hclk_period_free = 1'b0;
+
+  // check each clock period
+  always @(posedge clk) begin
+    if (clk_last_edge >= 0.0) begin
+      clk_period_seen = $realtime - clk_last_edge;
+      check_period("clk", clk_period_seen, CLK_PERIOD);
+      clk_periods_checked++;
+    end
+    clk_last_edge = $realtime;
+  end
+
+  always @(posedge hclk) begin
+    if (hclk_period_free) begin
+      hclk_last_edge = -1.0;
+    end else begin
+      if (hclk_last_edge >= 0.0) begin
+        hclk_period_seen = $realtime - hclk_last_edge;
+        check_period("hclk", hclk_period_seen, HCLK_PERIOD);
+        hclk_periods_checked++;
+      end
+      hclk_last_edge = $realtime;
+    end
+  end
+
   // power-on resets, both longer than their minimum
   initial begin
     #(1ns);
@@ -203,6 +243,30 @@ module tb_mayenne_crf;
     $display("BENCH FAIL %s (test %s, cycle %0d)", why, test_name, cycle);
     $fatal(1, "bench failed");
   endfunction
+
+  function automatic void check_period(string name, realtime period, realtime expected);
+    if (period > expected + PERIOD_TOLERANCE || period < expected - PERIOD_TOLERANCE)
+      fail($sformatf("%s period %0.4f ns at %0.3f ns, constraint %0.4f ns", name, period / 1ns, $realtime / 1ns,
+                     expected / 1ns));
+  endfunction
+
+  // Sign-off keeps the bench outside the design and netlists lose these
+  // names, so only RTL runs that define RTL_INTERNALS check the order buffer.
+`ifdef RTL_INTERNALS
+  // check order buffer indices
+  assert property (@(posedge dut.u_classifier.u_order.clk) disable iff (!dut.u_classifier.u_order.rst_n)
+                   dut.u_classifier.u_order.read_index < dut.u_classifier.u_order.DEPTH)
+    else fail($sformatf("order buffer read_index %0d", $sampled(dut.u_classifier.u_order.read_index)));
+
+  assert property (@(posedge dut.u_classifier.u_order.clk) disable iff (!dut.u_classifier.u_order.rst_n)
+                   dut.u_classifier.u_order.push |-> dut.u_classifier.u_order.push_index < dut.u_classifier.u_order.DEPTH)
+    else fail($sformatf("order buffer push_index %0d", $sampled(dut.u_classifier.u_order.push_index)));
+
+  assert property (@(posedge dut.u_classifier.u_order.clk) disable iff (!dut.u_classifier.u_order.rst_n)
+                   dut.u_classifier.u_order.result_valid
+                   |-> dut.u_classifier.u_order.result_index < dut.u_classifier.u_order.DEPTH)
+    else fail($sformatf("order buffer result_index %0d", $sampled(dut.u_classifier.u_order.result_index)));
+`endif
 
   // A throughput or reset-response miss is reported at the end, so that the
   // rest of the run still checks the data.
@@ -1919,6 +1983,8 @@ module tb_mayenne_crf;
     int middle;
     int runs;
 
+    // run hclk off its constraint, outside the period check
+    hclk_period_free = 1'b1;
     hclk_period_ns = 2 * clk_period_ns;
     repeat (4) hclk_edge();
     restart_bist(issued);
@@ -1947,6 +2013,8 @@ module tb_mayenne_crf;
     $display("mbist: BUSY until a read issued %0d and DONE from one issued %0d hclk cycles after the start, %0d tests",
              busy_delay, done_delay, runs);
     hclk_period_ns = 16.0;
+    repeat (2) @(posedge hclk);
+    hclk_period_free = 1'b0;
   endtask
 
   // test: memory BIST
@@ -2058,6 +2126,9 @@ module tb_mayenne_crf;
     if (expected.size() != 0 || beat_index != 0 || received.size() != 0) fail("output left unfinished");
     if (test_name inside {"directed", "merges", "small", "random"}) check_counters("at the end");
     if (first_problem != "") fail(first_problem);
+    if (clk_periods_checked == 0 || hclk_periods_checked == 0) fail("a clock period was never measured");
+    $display("clocks: clk %0.4f ns over %0d periods, hclk %0.4f ns over %0d periods", clk_period_seen / 1ns,
+             clk_periods_checked, hclk_period_seen / 1ns, hclk_periods_checked);
     $display("%s: %0d events, %0d beats checked in %0d cycles", test_name, trailers, beats, cycle);
     $display("BENCH PASS");
     $finish(0);
