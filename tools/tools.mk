@@ -96,7 +96,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 # SIM_NETLIST runs a netlist in place of the RTL, from unknown flop states
 # and without cell delays; the package stays for the bench's types.
 SIM_NETLIST ?=
-SIM_DESIGN = $(if $(SIM_NETLIST),-nospecify rtl/crf_pkg.sv $(SIM_NETLIST),-DFUNCTIONAL $(RTL_FILES))
+SIM_DESIGN = $(if $(SIM_NETLIST),-nospecify rtl/crf_pkg.sv $(SIM_NETLIST),-DFUNCTIONAL -DRTL_INTERNALS $(RTL_FILES))
 SIM_LOG = $(SIM_DIR)/$(TEST)$(if $(SIM_NETLIST),.netlist).log
 
 .PHONY: sim
