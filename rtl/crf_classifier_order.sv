@@ -108,6 +108,16 @@ module crf_classifier_order
     assign score[entry] = '0;
   end
 
+  // checks
+  always_ff @(posedge clk) begin
+    assert (!rst_n || read_index < INDEX_W'(DEPTH))
+      else $error("crf_classifier_order: read index %0d past the last entry", read_index);
+    assert (!push || push_index < INDEX_W'(DEPTH))
+      else $error("crf_classifier_order: push index %0d past the last entry", push_index);
+    assert (!result_valid || result_index < INDEX_W'(DEPTH))
+      else $error("crf_classifier_order: result index %0d past the last entry", result_index);
+  end
+
   assign head.item = items[read_index];
   assign head.scored = scored[read_index];
   assign head.low_momentum = low[read_index];
