@@ -73,6 +73,56 @@
     end \
   end
 
+// Address decoder fault on one port. The kit model's muxed address is forced,
+// so that ADDRESS reaches WORD in BIST mode and its own word is never reached
+// through that port. The force reads the macro's pins, which it leaves free.
+// PREFIX names the model's nets of the port: A_ or B_, none on a single-port
+// model.
+`define DECODE_SITE(BLOCK, NAME, MACRO, CORE, PORT, PREFIX, ADDR_W) \
+  if (1) begin : BLOCK \
+    int accesses = 0; \
+ \
+    initial begin \
+      wait (armed); \
+      if (decode_site == NAME) begin \
+        force CORE .PREFIX``ADDR_MUX = MACRO .PORT``_BIST_EN != 1'b1 ? MACRO .PORT``_ADDR \
+                                     : MACRO .PORT``_BIST_ADDR == ADDR_W'(decode_address) ? ADDR_W'(decode_word) \
+                                     : MACRO .PORT``_BIST_ADDR; \
+      end \
+    end \
+ \
+    always @(posedge CORE .PREFIX``CLK_MUX) begin \
+      if (armed && decode_site == NAME && MACRO .PORT``_BIST_EN === 1'b1 && CORE .PREFIX``MEN_MUX === 1'b1 \
+          && (CORE .PREFIX``WEN_MUX === 1'b1 || CORE .PREFIX``REN_MUX === 1'b1) \
+          && MACRO .PORT``_BIST_ADDR === ADDR_W'(decode_address)) accesses++; \
+    end \
+  end
+
+// Coupling fault seen from one port of the kit model. A write that takes the
+// chosen bit of an aggressor word up (down for set) changes the same bit of
+// the victim word on the write's own edge.
+`define COUPLING_PORT(INDEX, CORE, ARRAY, PREFIX) \
+  always @(posedge CORE .PREFIX``CLK_MUX) begin \
+    if (armed && coupling && fault_macro == INDEX && CORE .PREFIX``MEN_MUX === 1'b1 \
+        && CORE .PREFIX``WEN_MUX === 1'b1 && !$isunknown(CORE .PREFIX``ADDR_MUX) \
+        && couples(int'(CORE .PREFIX``ADDR_MUX), CORE .ARRAY[CORE .PREFIX``ADDR_MUX][fault_bit], \
+                   CORE .PREFIX``BM_MUX[fault_bit], CORE .PREFIX``DIN_MUX[fault_bit])) begin \
+      CORE .ARRAY[victim][fault_bit] <= fault_kind == SET ? fault_value : ~CORE .ARRAY[victim][fault_bit]; \
+      couplings++; \
+    end \
+  end
+
+`define COUPLING_2P(BLOCK, INDEX, MACRO) \
+  if (1) begin : BLOCK \
+    `COUPLING_PORT(INDEX, MACRO .i_SRAM_2P_behavioral_bm_bist, mem_arr, A_) \
+    `COUPLING_PORT(INDEX, MACRO .i_SRAM_2P_behavioral_bm_bist, mem_arr, B_) \
+  end
+
+`define COUPLING_1P(BLOCK, INDEX, MACRO) \
+  if (1) begin : BLOCK \
+    `COUPLING_PORT(INDEX, MACRO .i_SRAM_1P_behavioral_bm_bist, memory, ) \
+  end
+
 module tb_mbist_fault;
 
   // register map
@@ -102,8 +152,11 @@ module tb_mbist_fault;
   localparam int POLL_LIMIT = 400;
   localparam real WATCHDOG_US = 600.0;
 
-  // March C- reads every word in five of its six elements
+  // March C- reads every word in five of its six elements and accesses it
+  // ten times, and takes each bit up twice and down twice, in each pass
   localparam int MARCH_READS = 5;
+  localparam int MARCH_ACCESSES = 10;
+  localparam int MARCH_EDGES = 2;
 
   // macros in BIST_RESULT order
   localparam int MACROS = 12;
@@ -165,12 +218,24 @@ module tb_mbist_fault;
   );
 
   // fault selection
+  typedef enum {NONE, STUCK, DECODE, INVERT, SET, LINKED} fault_kind_t;
+
   string fault_text = "none";
+  fault_kind_t fault_kind = NONE;
   string fault_site = "";
   int fault_macro = -1;
   int fault_bit = -1;
   bit fault_value = 1'b0;
   int fault_word = -1;
+  string decode_site = "";
+  int decode_address = -1;
+  int decode_word = -1;
+  bit coupling = 1'b0;
+  int aggressor = -1;
+  int second_aggressor = -1;
+  int victim = -1;
+  int couplings = 0;
+  bit escape = 1'b0;
   bit armed = 1'b0;
 
   function automatic void fail(string why);
@@ -192,30 +257,107 @@ module tb_mbist_fault;
     end
   endfunction
 
-  // read +fault=MACRO.PORT.BIT.VALUE and +word=N
+  // a number field below a limit
+  function automatic int number(string text, int limit, string what);
+    int value = text.atoi();
+    if (text != $sformatf("%0d", value) || value < 0 || value >= limit)
+      fail($sformatf("%s has no %s %s", MACRO_NAMES[fault_macro], what, text));
+    return value;
+  endfunction
+
+  function automatic void parse_port(string port);
+    if (!(port inside {"A", "B"}) || (port == "B" && !MACRO_TWO_PORT[fault_macro]))
+      fail($sformatf("%s has no port %s", MACRO_NAMES[fault_macro], port));
+  endfunction
+
+  // MACRO.PORT.BIT.VALUE, with +word=N for one word
+  function automatic void parse_stuck(string fields[$]);
+    if (fields.size() != 4) fail("a stuck bit takes MACRO.PORT.BIT.VALUE");
+    parse_port(fields[1]);
+    fault_bit = number(fields[2], MACRO_WIDTH[fault_macro], "bit");
+    if (!(fields[3] inside {"0", "1"})) fail($sformatf("stuck value %s is neither 0 nor 1", fields[3]));
+    fault_value = fields[3] == "1";
+    if (fault_word >= MACRO_DEPTH[fault_macro]) fail($sformatf("%s has no word %0d", fields[0], fault_word));
+    fault_kind = STUCK;
+    fault_site = {fields[0], ".", fields[1]};
+  endfunction
+
+  // MACRO.PORT.decode.ADDRESS.WORD
+  function automatic void parse_decode(string fields[$]);
+    if (fields.size() != 5) fail("a decoder fault takes MACRO.PORT.decode.ADDRESS.WORD");
+    parse_port(fields[1]);
+    decode_address = number(fields[3], MACRO_DEPTH[fault_macro], "address");
+    decode_word = number(fields[4], MACRO_DEPTH[fault_macro], "word");
+    if (decode_word == decode_address) fail("a decoder fault needs two addresses");
+    fault_kind = DECODE;
+    decode_site = {fields[0], ".", fields[1]};
+  endfunction
+
+  // MACRO.invert.AGGRESSOR.VICTIM.BIT, MACRO.set.AGGRESSOR.VICTIM.BIT.VALUE
+  // and MACRO.linked.AGGRESSOR.AGGRESSOR.VICTIM.BIT
+  function automatic void parse_coupling(string fields[$]);
+    int index = 2;
+    fault_kind = fields[1] == "set" ? SET : fields[1] == "linked" ? LINKED : INVERT;
+    if (fields.size() != (fault_kind == INVERT ? 5 : 6))
+      fail($sformatf("%s takes another number of fields", fields[1]));
+    aggressor = number(fields[index++], MACRO_DEPTH[fault_macro], "word");
+    if (fault_kind == LINKED) second_aggressor = number(fields[index++], MACRO_DEPTH[fault_macro], "word");
+    victim = number(fields[index++], MACRO_DEPTH[fault_macro], "word");
+    fault_bit = number(fields[index++], MACRO_WIDTH[fault_macro], "bit");
+    if (fault_kind == SET) begin
+      if (!(fields[index] inside {"0", "1"})) fail($sformatf("set value %s is neither 0 nor 1", fields[index]));
+      fault_value = fields[index] == "1";
+    end
+    if (victim == aggressor || victim == second_aggressor || aggressor == second_aggressor)
+      fail("a coupling fault needs distinct words");
+    coupling = 1'b1;
+  endfunction
+
+  // read +fault, +word=N and +escape
   function automatic void parse_fault();
     string fields[$];
     void'($value$plusargs("fault=%s", fault_text));
     void'($value$plusargs("word=%d", fault_word));
+    escape = $test$plusargs("escape");
     if (fault_text == "none") begin
-      if (fault_word >= 0) fail("+word needs a fault");
+      if (fault_word >= 0 || escape) fail("+word and +escape need a fault");
       return;
     end
     split(fault_text, fields);
-    if (fields.size() != 4) fail("+fault takes MACRO.PORT.BIT.VALUE or none");
     foreach (MACRO_NAMES[m]) begin
       if (fields[0] == MACRO_NAMES[m]) fault_macro = m;
     end
     if (fault_macro < 0) fail($sformatf("no macro %s", fields[0]));
-    if (!(fields[1] inside {"A", "B"}) || (fields[1] == "B" && !MACRO_TWO_PORT[fault_macro]))
-      fail($sformatf("%s has no port %s", fields[0], fields[1]));
-    fault_bit = fields[2].atoi();
-    if (fields[2] != $sformatf("%0d", fault_bit) || fault_bit >= MACRO_WIDTH[fault_macro])
-      fail($sformatf("%s has no bit %s", fields[0], fields[2]));
-    if (!(fields[3] inside {"0", "1"})) fail($sformatf("stuck value %s is neither 0 nor 1", fields[3]));
-    fault_value = fields[3] == "1";
-    if (fault_word >= MACRO_DEPTH[fault_macro]) fail($sformatf("%s has no word %0d", fields[0], fault_word));
-    fault_site = {fields[0], ".", fields[1]};
+    if (fields.size() >= 2 && fields[1] inside {"invert", "set", "linked"}) parse_coupling(fields);
+    else if (fields.size() >= 3 && fields[2] == "decode") parse_decode(fields);
+    else parse_stuck(fields);
+    if (fault_kind != STUCK && fault_word >= 0) fail("+word goes with a stuck bit only");
+  endfunction
+
+  // whether a write through a port triggers the coupling fault
+  function automatic bit couples(int address, logic previous, logic mask, logic data);
+    logic written;
+    written = mask === 1'b1 ? data : previous;
+    if (address != aggressor && address != second_aggressor) return 1'b0;
+    if (fault_kind == SET) return previous === 1'b1 && written === 1'b0;
+    return previous === 1'b0 && written === 1'b1;
+  endfunction
+
+  function automatic string fault_description();
+    case (fault_kind)
+      STUCK: return $sformatf("%s port %s bit %0d stuck at %0d on %s", MACRO_NAMES[fault_macro], fault_site.substr(4, 4),
+                              fault_bit, fault_value,
+                              fault_word >= 0 ? $sformatf("reads of word %0d", fault_word) : "every read");
+      DECODE: return $sformatf("%s port %s address %0d selects word %0d", MACRO_NAMES[fault_macro],
+                               decode_site.substr(4, 4), decode_address, decode_word);
+      INVERT: return $sformatf("%s bit %0d of word %0d inverted when word %0d takes it up", MACRO_NAMES[fault_macro],
+                               fault_bit, victim, aggressor);
+      SET: return $sformatf("%s bit %0d of word %0d set to %0d when word %0d takes it down", MACRO_NAMES[fault_macro],
+                            fault_bit, victim, fault_value, aggressor);
+      LINKED: return $sformatf("%s bit %0d of word %0d inverted when word %0d or word %0d takes it up",
+                               MACRO_NAMES[fault_macro], fault_bit, victim, aggressor, second_aggressor);
+      default: return "no fault, every macro fault-free";
+    endcase
   endfunction
 
   // fault sites, every port of every macro
@@ -241,6 +383,73 @@ module tb_mbist_fault;
   `FAULT_SITE(g_cq1_b, "CQ1.B", `CQ1, B, 32)
   `FAULT_SITE(g_wt0_a, "WT0.A", `WT0, A, 64)
   `FAULT_SITE(g_wt1_a, "WT1.A", `WT1, A, 64)
+
+  // decoder fault sites, every port of every macro
+  `DECODE_SITE(g_rb0_a_decode, "RB0.A", `RB0, `RB0 .i_SRAM_2P_behavioral_bm_bist, A, A_, 9)
+  `DECODE_SITE(g_rb0_b_decode, "RB0.B", `RB0, `RB0 .i_SRAM_2P_behavioral_bm_bist, B, B_, 9)
+  `DECODE_SITE(g_rb1_a_decode, "RB1.A", `RB1, `RB1 .i_SRAM_2P_behavioral_bm_bist, A, A_, 9)
+  `DECODE_SITE(g_rb1_b_decode, "RB1.B", `RB1, `RB1 .i_SRAM_2P_behavioral_bm_bist, B, B_, 9)
+  `DECODE_SITE(g_pt0_a_decode, "PT0.A", `PT0, `PT0 .i_SRAM_2P_behavioral_bm_bist, A, A_, 9)
+  `DECODE_SITE(g_pt0_b_decode, "PT0.B", `PT0, `PT0 .i_SRAM_2P_behavioral_bm_bist, B, B_, 9)
+  `DECODE_SITE(g_pt1_a_decode, "PT1.A", `PT1, `PT1 .i_SRAM_2P_behavioral_bm_bist, A, A_, 9)
+  `DECODE_SITE(g_pt1_b_decode, "PT1.B", `PT1, `PT1 .i_SRAM_2P_behavioral_bm_bist, B, B_, 9)
+  `DECODE_SITE(g_ac0_a_decode, "AC0.A", `AC0, `AC0 .i_SRAM_2P_behavioral_bm_bist, A, A_, 9)
+  `DECODE_SITE(g_ac0_b_decode, "AC0.B", `AC0, `AC0 .i_SRAM_2P_behavioral_bm_bist, B, B_, 9)
+  `DECODE_SITE(g_ac1_a_decode, "AC1.A", `AC1, `AC1 .i_SRAM_2P_behavioral_bm_bist, A, A_, 9)
+  `DECODE_SITE(g_ac1_b_decode, "AC1.B", `AC1, `AC1 .i_SRAM_2P_behavioral_bm_bist, B, B_, 9)
+  `DECODE_SITE(g_ac2_a_decode, "AC2.A", `AC2, `AC2 .i_SRAM_2P_behavioral_bm_bist, A, A_, 9)
+  `DECODE_SITE(g_ac2_b_decode, "AC2.B", `AC2, `AC2 .i_SRAM_2P_behavioral_bm_bist, B, B_, 9)
+  `DECODE_SITE(g_ac3_a_decode, "AC3.A", `AC3, `AC3 .i_SRAM_2P_behavioral_bm_bist, A, A_, 9)
+  `DECODE_SITE(g_ac3_b_decode, "AC3.B", `AC3, `AC3 .i_SRAM_2P_behavioral_bm_bist, B, B_, 9)
+  `DECODE_SITE(g_cq0_a_decode, "CQ0.A", `CQ0, `CQ0 .i_SRAM_2P_behavioral_bm_bist, A, A_, 8)
+  `DECODE_SITE(g_cq0_b_decode, "CQ0.B", `CQ0, `CQ0 .i_SRAM_2P_behavioral_bm_bist, B, B_, 8)
+  `DECODE_SITE(g_cq1_a_decode, "CQ1.A", `CQ1, `CQ1 .i_SRAM_2P_behavioral_bm_bist, A, A_, 8)
+  `DECODE_SITE(g_cq1_b_decode, "CQ1.B", `CQ1, `CQ1 .i_SRAM_2P_behavioral_bm_bist, B, B_, 8)
+  `DECODE_SITE(g_wt0_a_decode, "WT0.A", `WT0, `WT0 .i_SRAM_1P_behavioral_bm_bist, A, , 8)
+  `DECODE_SITE(g_wt1_a_decode, "WT1.A", `WT1, `WT1 .i_SRAM_1P_behavioral_bm_bist, A, , 8)
+
+  // coupling fault sites, every macro
+  `COUPLING_2P(g_rb0_coupling, 0, `RB0)
+  `COUPLING_2P(g_rb1_coupling, 1, `RB1)
+  `COUPLING_2P(g_pt0_coupling, 2, `PT0)
+  `COUPLING_2P(g_pt1_coupling, 3, `PT1)
+  `COUPLING_2P(g_ac0_coupling, 4, `AC0)
+  `COUPLING_2P(g_ac1_coupling, 5, `AC1)
+  `COUPLING_2P(g_ac2_coupling, 6, `AC2)
+  `COUPLING_2P(g_ac3_coupling, 7, `AC3)
+  `COUPLING_2P(g_cq0_coupling, 8, `CQ0)
+  `COUPLING_2P(g_cq1_coupling, 9, `CQ1)
+  `COUPLING_1P(g_wt0_coupling, 10, `WT0)
+  `COUPLING_1P(g_wt1_coupling, 11, `WT1)
+
+  // BIST accesses of the faulted address
+  function automatic int decoded_accesses();
+    case (decode_site)
+      "RB0.A": return g_rb0_a_decode.accesses;
+      "RB0.B": return g_rb0_b_decode.accesses;
+      "RB1.A": return g_rb1_a_decode.accesses;
+      "RB1.B": return g_rb1_b_decode.accesses;
+      "PT0.A": return g_pt0_a_decode.accesses;
+      "PT0.B": return g_pt0_b_decode.accesses;
+      "PT1.A": return g_pt1_a_decode.accesses;
+      "PT1.B": return g_pt1_b_decode.accesses;
+      "AC0.A": return g_ac0_a_decode.accesses;
+      "AC0.B": return g_ac0_b_decode.accesses;
+      "AC1.A": return g_ac1_a_decode.accesses;
+      "AC1.B": return g_ac1_b_decode.accesses;
+      "AC2.A": return g_ac2_a_decode.accesses;
+      "AC2.B": return g_ac2_b_decode.accesses;
+      "AC3.A": return g_ac3_a_decode.accesses;
+      "AC3.B": return g_ac3_b_decode.accesses;
+      "CQ0.A": return g_cq0_a_decode.accesses;
+      "CQ0.B": return g_cq0_b_decode.accesses;
+      "CQ1.A": return g_cq1_a_decode.accesses;
+      "CQ1.B": return g_cq1_b_decode.accesses;
+      "WT0.A": return g_wt0_a_decode.accesses;
+      "WT1.A": return g_wt1_a_decode.accesses;
+      default: return 0;
+    endcase
+  endfunction
 
   // BIST reads of the faulted port or word
   function automatic int faulted_reads();
@@ -349,17 +558,19 @@ module tb_mbist_fault;
   bit [31:0] result;
   bit [31:0] expected;
   int expected_reads;
+  int expected_accesses;
+  int expected_couplings;
   realtime started_at;
 
   initial begin
     parse_fault();
-    if (fault_site == "")
-      $display("mbist fault: no fault, every macro fault-free");
-    else
-      $display("mbist fault: %s port %s bit %0d stuck at %0d on %s", MACRO_NAMES[fault_macro], fault_site.substr(4, 4),
-               fault_bit, fault_value, fault_word >= 0 ? $sformatf("reads of word %0d", fault_word) : "every read");
+    $display("mbist fault: %s", fault_description());
+
+    // A listed miss is a fault that March C- can't detect, so it expects
+    // every fail flag clear.
     expected = 32'(1) << RESULT_DONE;
-    if (fault_macro >= 0) expected[fault_macro] = 1'b1;
+    if (fault_macro >= 0 && !escape) expected[fault_macro] = 1'b1;
+    if (escape) $display("mbist fault: a listed miss, expected to escape the test");
 
     // assert both resets at once, each past its minimum
     #(1ns);
@@ -406,6 +617,15 @@ module tb_mbist_fault;
       $display("mbist fault: %0d BIST reads of the faulted %s, expected %0d", faulted_reads(),
                fault_word >= 0 ? $sformatf("word %0d", fault_word) : "port", expected_reads);
     end
+    if (decode_site != "") begin
+      expected_accesses = MARCH_ACCESSES;
+      $display("mbist fault: %0d BIST accesses of address %0d, expected %0d", decoded_accesses(), decode_address,
+               expected_accesses);
+    end
+    if (coupling) begin
+      expected_couplings = MARCH_EDGES * (fault_kind == LINKED ? 2 : 1) * (MACRO_TWO_PORT[fault_macro] ? 2 : 1);
+      $display("mbist fault: the coupling acted %0d times, expected %0d", couplings, expected_couplings);
+    end
 
     // check every fail flag and the read count
     reg_read(BIST_RESULT, result);
@@ -415,7 +635,7 @@ module tb_mbist_fault;
         $display("mbist fault: %s fail flag %0d, expected %0d", MACRO_NAMES[m], result[m], expected[m]);
     end
     if (result != expected) fail($sformatf("BIST_RESULT %h, expected %h", result, expected));
-    if (status[STATUS_BIST_FAIL] != (fault_macro >= 0) || status[STATUS_BIST_BUSY])
+    if (status[STATUS_BIST_FAIL] != (expected[MACROS-1:0] != 0) || status[STATUS_BIST_BUSY])
       fail($sformatf("STATUS %h after the test", status));
 
     // A stuck bit beside unknown read data shows as a fail flag even when
@@ -423,6 +643,14 @@ module tb_mbist_fault;
     if (fault_site != "" && faulted_reads() != expected_reads)
       fail($sformatf("%0d BIST reads of the faulted %s, expected %0d", faulted_reads(),
                      fault_word >= 0 ? "word" : "port", expected_reads));
+
+    // count what the fault did, so that a fault never applied can't pass
+    if (decode_site != "" && decoded_accesses() != expected_accesses)
+      fail($sformatf("%0d BIST accesses of address %0d, expected %0d", decoded_accesses(), decode_address,
+                     expected_accesses));
+    if (coupling && couplings != expected_couplings)
+      fail($sformatf("the coupling acted %0d times, expected %0d", couplings, expected_couplings));
+    if (escape) $display("mbist fault: the fault escaped, as listed");
     $display("MBIST FAULT PASS");
     $finish(0);
   end
