@@ -138,19 +138,34 @@ scan-shift:
 	  && test "$$(cat $(SCAN_DIR)/sim.rc)" = 0 && grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/scan_shift.log \
 	  && echo "scan-shift: PASS" || { echo "scan-shift: FAIL"; exit 1; }
 
-# Memory BIST against injected macro faults. The bench forces one read-data
-# bit of one macro port, on every read or only on the reads of one word, and
-# expects the fail flag of that macro alone. A case is MACRO.PORT.BIT.VALUE,
-# with :WORD for a single-word fault. On the RTL the list faults every port
-# once; NETLIST on the command line runs that netlist instead, from unknown
-# flop states and without cell delays, with a shorter list that faults every
-# macro once. One compile serves every case, two cases run at a time.
+# Memory BIST against injected macro faults. Each case is one fault, and
+# expects the fail flag of its macro alone:
+#   MACRO.PORT.BIT.VALUE            a read-data bit of one port stuck, with
+#                                   :WORD for the reads of one word only
+#   MACRO.PORT.decode.ADDRESS.WORD  on that port, ADDRESS reaches WORD
+#   MACRO.invert.AGGRESSOR.VICTIM.BIT     taking BIT of AGGRESSOR up inverts
+#                                         BIT of VICTIM
+#   MACRO.set.AGGRESSOR.VICTIM.BIT.VALUE  taking it down sets it to VALUE
+#   MACRO.linked.AGGRESSOR.AGGRESSOR.VICTIM.BIT  two inversion couplings
+# A case ending in /miss is a listed miss, which March C- can't detect, and
+# expects every fail flag clear. On the RTL the list has a stuck bit on every
+# port and a decoder and coupling fault of each kind on every macro type;
+# NETLIST on the command line runs that netlist instead, from unknown flop
+# states and without cell delays, with a shorter list that has a stuck bit on
+# every macro and one decoder and one coupling fault on every macro type. One
+# compile serves every case, two cases run at a time.
 MBIST_FAULT_NETLIST := $(if $(filter-out file,$(origin NETLIST)),$(NETLIST))
 MBIST_FAULT_RTL_CASES := none RB0.A.3.0 RB0.B.12.1:0 RB1.A.0.1:511 RB1.B.15.0 PT0.A.7.1 PT0.B.8.0:256 \
   PT1.A.15.0:100 PT1.B.1.1 AC0.A.31.1 AC0.B.0.0:511 AC1.A.16.0:37 AC1.B.9.1 AC2.A.20.0 AC2.B.30.1:255 \
-  AC3.A.5.1:300 AC3.B.27.0 CQ0.A.11.0 CQ0.B.31.1:128 CQ1.A.2.1:255 CQ1.B.19.0 WT0.A.40.0:7 WT1.A.63.1
+  AC3.A.5.1:300 AC3.B.27.0 CQ0.A.11.0 CQ0.B.31.1:128 CQ1.A.2.1:255 CQ1.B.19.0 WT0.A.40.0:7 WT1.A.63.1 \
+  PT0.A.decode.300.45 RB1.B.decode.7.400 RB0.invert.0.511.15 PT1.set.480.9.2.1 PT1.linked.10.40.200.3/miss \
+  AC1.A.decode.64.65 AC3.B.decode.511.0 AC2.invert.300.299.31 AC0.set.12.13.0.0 \
+  CQ0.A.decode.255.128 CQ1.B.decode.3.200 CQ0.invert.255.0.5 CQ1.set.200.17.12.1 \
+  WT0.A.decode.5.250 WT1.A.decode.255.0 WT0.invert.100.101.63 WT1.set.40.200.33.1 WT1.linked.3.9.128.40/miss
 MBIST_FAULT_NETLIST_CASES := none RB0.A.3.0 RB1.B.15.0:511 PT0.A.7.1:0 PT1.B.1.1 AC0.A.31.1:200 AC1.B.9.1 \
-  AC2.A.20.0 AC3.B.27.0:64 CQ0.A.11.0:255 CQ1.B.19.0 WT0.A.40.0:7 WT1.A.63.1
+  AC2.A.20.0 AC3.B.27.0:64 CQ0.A.11.0:255 CQ1.B.19.0 WT0.A.40.0:7 WT1.A.63.1 \
+  RB0.B.decode.100.3 PT1.invert.20.10.0 RB1.linked.300.400.50.9/miss AC2.A.decode.0.511 AC3.set.100.400.16.1 \
+  CQ1.A.decode.128.255 CQ0.invert.0.255.31 WT0.A.decode.200.1 WT1.set.255.0.7.0
 MBIST_FAULT_CASES = $(if $(MBIST_FAULT_NETLIST),$(MBIST_FAULT_NETLIST_CASES),$(MBIST_FAULT_RTL_CASES))
 MBIST_FAULT_DESIGN = $(if $(MBIST_FAULT_NETLIST),-nospecify -DNETLIST $(MBIST_FAULT_NETLIST),-DFUNCTIONAL $(RTL_FILES))
 MBIST_FAULT_DIR = $(BUILD)/mbist_fault/$(if $(MBIST_FAULT_NETLIST),netlist,rtl)
@@ -161,8 +176,9 @@ mbist-fault:
 	  || { echo "mbist-fault: $(MBIST_FAULT_NETLIST) is missing"; echo "mbist-fault: FAIL"; exit 1; }
 	@rm -rf $(MBIST_FAULT_DIR) && mkdir -p $(MBIST_FAULT_DIR)
 	@for case in $(MBIST_FAULT_CASES); do \
-	  fault=$${case%%:*}; word=$${case#$$fault}; word=$${word#:}; \
-	  echo "+fault=$$fault$${word:+ +word=$$word}"; \
+	  base=$${case%/miss}; miss=$${case#$$base}; \
+	  fault=$${base%%:*}; word=$${base#$$fault}; word=$${word#:}; \
+	  echo "+fault=$$fault$${word:+ +word=$$word}$${miss:+ +escape}"; \
 	done > $(MBIST_FAULT_DIR)/cases.txt
 	@echo "mbist-fault: $(words $(MBIST_FAULT_CASES)) cases on $(or $(MBIST_FAULT_NETLIST),the RTL), in four states"
 	@start=$$(date +%s); \
@@ -171,16 +187,21 @@ mbist-fault:
 	  $(MBIST_FAULT_DESIGN) $(SRAM_MODELS) $(CELL_MODELS) tb/mbist_fault/tb_mbist_fault.sv 2>&1; \
 	  echo $$? > $(MBIST_FAULT_DIR)/batch.rc; } > $(MBIST_FAULT_DIR)/batch.log; \
 	echo "mbist-fault: cases ran in $$(( $$(date +%s) - start )) s"
-	@index=0; passed=0; \
+	@index=0; passed=0; escaped=0; \
 	while read -r case; do \
 	  log=$(MBIST_FAULT_DIR)/cases/rows/$$index/stdout; \
 	  if test -f $$log && tail -1 $$log | grep -qx "MBIST FAULT PASS"; then \
-	    passed=$$((passed + 1)); echo "mbist-fault: $$case: pass"; \
+	    passed=$$((passed + 1)); \
+	    case "$$case" in \
+	      *+escape) escaped=$$((escaped + 1)); echo "mbist-fault: $$case: pass, escaped as listed";; \
+	      *) echo "mbist-fault: $$case: pass";; \
+	    esac; \
 	  else \
 	    echo "mbist-fault: $$case: $$(tail -1 $$log 2>/dev/null || echo no log)"; \
 	  fi; \
 	  index=$$((index + 1)); \
 	done < $(MBIST_FAULT_DIR)/cases.txt > $(MBIST_FAULT_DIR)/mbist_fault.log; \
+	echo "mbist-fault: $$escaped listed misses escaped the test as expected" >> $(MBIST_FAULT_DIR)/mbist_fault.log; \
 	echo "mbist-fault: $$passed of $$index cases passed" >> $(MBIST_FAULT_DIR)/mbist_fault.log; \
 	cat $(MBIST_FAULT_DIR)/mbist_fault.log
 	@test "$$(cat $(MBIST_FAULT_DIR)/batch.rc)" = 0 \
