@@ -82,73 +82,190 @@ Mutants
 The sign-off command draws 30 mutants over the whole RTL and 20 more in the
 control logic, and counts one as caught when a bench run fails or hangs.
 The bench catches 27 of the 30 and 16 of the 20, against bars of 26 and 14.
-The survivors below stand as listed misses, numbered as in run 19's draw. The reasons come from reading the
-RTL, not from a proof.
+The seven survivors below are numbered as in run 19's draw. For each one,
+the table says why no run of the main bench can catch it. Mutants 9, 111
+and 112 change no output at all, and mutant 24 changes only clock edges that
+no later state depends on. Mutants 22, 93 and 106 need a faulty memory, which
+the main bench can't inject, because it drives only the ports and runs the
+kit's fault-free models. The fault-injection bench below catches those three.
 
 === ===================================================== =====================================================
 #   Mutant                                                Why it survives
 === ===================================================== =====================================================
-9   ``crf_out``: ``!is_marker`` stuck at 1 in ``forward`` A marker enters the classifier's order buffer with
-                                                          its low-momentum bit cleared, and the ROI store
-                                                          clears ``in_roi`` for markers, so ``forward`` keeps
-                                                          its value. The proof needs the classifier's state
-                                                          and does not finish. FORWARD_COUNT is compared
-                                                          with the model after the directed, merges, small
-                                                          and random runs.
-22  ``crf_sram_2p``: PT0 ``A_BIST_WEN`` stuck at 1        The extra writes carry the value that the read
-                                                          expects, so a fault-free memory hides them.
-24  ``crf_unit_gate``: the BIST gate's enable flop never  The flop loads ``wake`` on every edge of the
-    reset                                                 running clock, and ``wake`` is low in reset, so
-                                                          the first edge of the minimum reset clears it.
+9   ``crf_out``: ``!is_marker`` stuck at 1 in ``forward`` No output can change. The ROI store clears
+                                                          ``in_roi`` for every marker, and a marker enters the
+                                                          classifier's order buffer with its low-momentum bit
+                                                          clear. Only a returning score sets that bit, and
+                                                          only entries pushed as scored get one, which a
+                                                          marker (pixel count 0) never is. The proof needs
+                                                          the classifier's state and does not finish.
+22  ``crf_sram_2p``: PT0 ``A_BIST_WEN`` stuck at 1        Every BIST read on port A of PT0 also writes the
+                                                          value that the read expects, and the kit's model
+                                                          returns the written data. A fault-free memory
+                                                          passes. Caught by the fault-injection case
+                                                          ``PT0.A.decode.300.45``, which then ends with PT0's
+                                                          flag clear.
+24  ``crf_unit_gate``: the BIST gate's enable flop never  In reset the flop follows ``wake``, which is low,
+    reset                                                 so the BIST controller and collars miss the clock
+                                                          edges during the reset and in the first cycle after
+                                                          it. Every flop that those edges reach is held in
+                                                          reset, or is loaded again before it is used.
 93  ``crf_mbist_collar``: RB0 port A never selected       Port B still tests every word, and a fault-free
-                                                          memory passes either way.
-106 ``crf_mbist_collar``: WT0 read enable taken on        The reads are lost, so the test checks nothing, and
-    writes                                                a fault-free memory passes.
-111 ``crf_accum``: ``busy`` stuck at 0                    The accumulator's writes in flight end within a
-                                                          few cycles of the last hit. A BIST start or a
-                                                          STATUS read crosses from the fabric in more cycles
-                                                          than that. No run starts the BIST or reads STATUS
-                                                          within those cycles; the refused start of the
-                                                          mbist run comes 200 cycles into an open event.
-112 ``crf_mbist``: address bit 1 inverted in RUN          The March test then walks the words in another
-                                                          order, which a fault-free memory passes.
+                                                          memory passes either way. Caught by the
+                                                          fault-injection case ``RB0.A.3.0``, which then
+                                                          ends with RB0's flag clear.
+106 ``crf_mbist_collar``: WT0 read enable taken on        The collar then reads on WT0's write cycles, where
+    writes                                                the model returns the written data, so a stuck
+                                                          read bit is still found but no fault in the array
+                                                          is. Caught by the fault-injection cases
+                                                          ``WT0.A.decode.5.250`` and
+                                                          ``WT0.invert.100.101.63``.
+111 ``crf_accum``: the term ``pending_count != 0`` of     The term is redundant, so no output can change.
+    ``busy`` stuck at 0                                   Updates wait in the FIFO only after the loser read
+                                                          of a merge or a pop, so in every such cycle
+                                                          ``loser_read_done`` or ``fetch_write`` also holds
+                                                          ``busy`` high. A probe of the RTL found no cycle
+                                                          with the count as the only term in the workload,
+                                                          random, directed and merges runs. The proof from a
+                                                          start of zeros does not finish.
+112 ``crf_mbist``: address bit 1 inverted in RUN          The inverted input is the address held outside
+                                                          RUN, so it acts only on the controller's clock
+                                                          edges in IDLE, LEAVE and DRAIN. Its gated clock
+                                                          reaches it in IDLE exactly twice before a test (the
+                                                          first edge after the reset, and the edge that
+                                                          takes the start), so every test still starts at
+                                                          address 0. On the mutant's netlist, ports A and B
+                                                          of RB0 saw the same 5,120 accesses in the same
+                                                          order as without it.
 === ===================================================== =====================================================
 
-Five of the seven survivors, and the uncovered fail flag, need a memory
-fault to show. The main bench can't inject one, because it drives only the
-ports, so these mutants stay survivors in sign-off's count. The
-fault-injection bench below catches a planted fault of the same effect as
-mutants 93 and 106. Mutants 22 and 112 would need a fault that a write
-masks or that depends on the address order, which it does not inject.
+Mutants 24 and 112 together would start the test at address 2, but the
+command inserts one mutant at a time. The reasons for 9, 24, 111 and 112 come
+from reading the RTL and from the probes named, not from a proof. The cases
+that catch 22, 93 and 106 were run on the command's own mutant netlist, each
+with its mutant switched on, and each ended with ``MBIST FAULT FAIL`` and the
+flag of its macro clear. The fault-injection bench does not count in the
+command's figures, because it reaches inside the design.
 
 Memory BIST against faulty memories
 -----------------------------------
 
 A second bench (``tb/mbist_fault/tb_mbist_fault.sv``) shows that the BIST
-finds faulty memories. It forces one read-data bit of one macro port to a
-stuck value, on every read or only on the reads of one word, starts the
-test over AHB-Lite with the links idle, and expects DONE with the fail flag
-of that macro alone in BIST_RESULT. It also counts the BIST reads of the
-faulted port or word against March C-'s five reads per word, so a port that
-is never read can't pass on unknown data. It reaches inside the design,
-which the sign-off bench may not do, so ``make mbist-fault`` runs it in the
-four-state simulator, and every ``make signoff`` runs it on the RTL and on
-the routed netlist.
+finds faulty memories. It injects one fault in one macro, starts the test
+over AHB-Lite with the links idle, and expects DONE with the fail flag of
+that macro alone in BIST_RESULT. It reaches inside the design, which the
+sign-off bench may not do, so ``make mbist-fault`` runs it in the four-state
+simulator, and every ``make signoff`` runs it on the RTL and on the routed
+netlist. Each fault is applied around the kit's model of the macro, which
+stays as the kit gives it.
 
-======================= ===================================================
+======================= =====================================================
+Fault                   How it is injected
+======================= =====================================================
+Stuck read bit          one read-data bit of one port is forced, on every
+                        read or on the reads of one word
+Address decoder         the model's address of one port is forced in BIST
+                        mode, so that one address reaches another word and
+                        its own word is never reached through that port
+Inversion coupling      a write through either port that takes one bit of
+                        the aggressor word from 0 to 1 inverts the same bit
+                        of the victim word
+Idempotent coupling     a write that takes that bit of the aggressor from 1
+                        to 0 sets the victim's bit to a given value
+Linked coupling         two inversion couplings from two aggressors into one
+                        victim bit
+======================= =====================================================
+
+The bench also counts what the fault did, so that a fault that is never
+applied can't pass on unknown data. A stuck port or word must be read five
+times per word, a decoded address accessed ten times, and a coupling must act
+twice per aggressor in each pass (four times in all on a two-port macro).
+
+Which faults March C- detects
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller writes and reads solid words, all zeros or all ones, in six
+elements: w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0 up. It runs
+them once through port A and, on a two-port macro, once more through port B.
+The down order is exactly the reverse of the up order, and a 256-word macro
+takes the first 256 addresses of the walk. Each case below was worked through
+this sequence, with a for the aggressor or faulty address and v for the
+victim or the word that it reaches.
+
+=========================== ================================================
+Fault                       Element that detects it
+=========================== ================================================
+Decoder, a below v          r0 w1 up: the w1 at a writes v, which then
+                            reads 1
+Decoder, a above v          r0 w1 up: v was written 1 first, so the r0 at a
+                            reads 1
+Inversion, a below v        r0 w1 up: the w1 at a sets v before v is read
+Inversion, a above v        r1 w0 up: v was written 1, the w1 at a cleared
+                            it, and v reads 0
+Set to 0 on a fall, a < v   r1 w0 up: the w0 at a clears v before v is read
+Set to 0 on a fall, a > v   r1 w0 down, in the same way
+Set to 1 on a fall, a < v   the last r0 up: the w0 at a in r1 w0 down sets v
+                            after v was cleared
+Set to 1 on a fall, a > v   r0 w1 down: the w0 at a in r1 w0 up sets v
+                            after v was cleared
+=========================== ================================================
+
+A decoder fault sits in one port's decoder, so only that port's pass
+detects it. That is the pass whose fault mutants 22 and 93 hide.
+
+Two inversion couplings into one victim bit, with both aggressors on the
+same side of the victim, are not detected. Every element that writes 1
+passes both aggressors on the same side of the victim, so the victim is
+inverted twice and always reads the value expected. This linked fault is a
+known limit of March C-, and the two cases of it stand as listed misses
+(``/miss`` in the list). They expect every fail flag clear, and the couplings
+must still act eight times on PT1 and four times on WT1. With one aggressor
+on each side, the same fault is detected in r0 w1 up.
+
+The bench does not inject coupling between two bits of one word, which the
+solid data words can't show, nor faults that need a pause or an access on
+both ports at once, which the test never makes.
+
+Cases and results
+~~~~~~~~~~~~~~~~~
+
+A case is written as in the case list of ``make mbist-fault``: ``RB0.A.3.0`` is bit 3 of RB0's
+port A stuck at 0, ``PT0.A.decode.300.45`` makes address 300 of PT0's port A
+reach word 45, ``AC2.invert.300.299.31`` inverts bit 31 of word 299 when
+word 300 takes it up, ``CQ1.set.200.17.12.1`` sets bit 12 of word 17 when
+word 200 takes it down, and ``PT1.linked.10.40.200.3`` inverts bit 3 of word
+200 when word 10 or word 40 takes it up.
+
+======================= ====================================================
 Design                  Cases
-======================= ===================================================
-RTL                     every port of every macro once (22), half of them
-                        on one word only, and a fault-free case
-routed netlist          every macro once (12) and a fault-free case, with
-                        ``NETLIST=file``
-======================= ===================================================
+======================= ====================================================
+RTL                     a fault-free case; a stuck bit on every port of
+                        every macro (22), half of them on one word; on every
+                        macro type, two decoder faults (one on each side of
+                        the word that they reach, on both ports of a
+                        two-port type), an inversion and an idempotent
+                        coupling (16); two linked couplings as listed misses,
+                        on PT1 and WT1; 41 in all
+routed netlist          a fault-free case; a stuck bit on every macro (12);
+                        on every macro type one decoder fault and one
+                        coupling (8); the linked coupling on RB1 as a listed
+                        miss; 22 in all, with ``NETLIST=file``
+======================= ====================================================
 
-On the routed netlist of run 16 all 13 cases passed in 57 s, and on the RTL
-all 23 in 5 s. A stuck bit on port A of RB0, for example, gave
-``BIST_RESULT 00010001`` (DONE and the RB0 flag) after 2,560 BIST reads of
-that port. The bench injects stuck-at faults on the read data only, not
-coupling, transition or address decoder faults in the array.
+``make mbist-fault`` passed all 41 cases on the RTL in 18 s, the two listed
+misses among them escaping as expected. A decoder fault on port A of PT0, for
+example, gave ``BIST_RESULT 00010004`` (DONE and the PT0 flag) after ten BIST
+accesses of address 300, and the linked coupling on PT1 gave
+``BIST_RESULT 00010000`` after eight inversions. Each of the 18 new cases was
+also seen to fail on a bad input. With its expectation inverted, every
+detected case failed on its fail flag and both misses failed on theirs. With
+the faults left unapplied, every detected case failed on its flag and both
+misses on their count (``the coupling acted 0 times, expected 8``).
+
+The 22 netlist cases passed on the flattened netlist that the sign-off
+command's mutants check writes from the RTL, with no mutant on. They have not
+yet run on a routed netlist. Run 19 is the last run that passed the earlier 13
+netlist cases on its routed netlist.
 
 Planted faults
 --------------
