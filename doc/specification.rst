@@ -414,12 +414,14 @@ A second change followed for the classifier's in-order result buffer. Its
 six entries were read through a 3-bit index, and synthesis warned that the
 two index values past the last entry could read any value and that another
 synthesis might choose another one. The read arrays now have eight slots,
-and the two unused slots read zero. The testbench asserts that every index
-stays below six. The bench logs of all twelve runs are identical before and
-after the change on one testbench, coverage and the mutants with their
-survivors are unchanged, and equivalence of the new netlist with the RTL was
-proven. The netlist grew by 36 standard cells to 91,001, and two syntheses
-of one commit from empty build folders give the same netlist text.
+and the two unused slots read zero. An assertion in the buffer, which every
+simulation of the RTL runs, checks that every index stays below six, and the
+testbench checks the same in the simulator's runs. The bench logs of all
+twelve runs are identical before and after the change on one testbench,
+coverage and the mutants with their survivors are unchanged, and equivalence
+of the new netlist with the RTL was proven. The netlist grew by 36 standard
+cells to 91,001, and two syntheses of one commit from empty build folders
+give the same netlist text.
 
 Power
 -----
