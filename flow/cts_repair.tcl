@@ -9,25 +9,28 @@ source $::env(TREE_SDC_FILE)
 estimate_parasitics -placement
 
 # Walk a clock net down through the tree buffers
-# Returns {net depth} pairs and the register clock pins below the net.
+# Returns {net depth inverted} triples and the register clock pins below the
+# net.
 proc tree_below { root_net } {
   set nets {}
   set sinks {}
-  set level [list $root_net]
+  set level [list [list $root_net 0]]
   set depth 0
   while { [llength $level] > 0 } {
     set next {}
-    foreach net $level {
-      lappend nets [list $net $depth]
+    foreach entry $level {
+      lassign $entry net inverted
+      lappend nets [list $net $depth $inverted]
       foreach iterm [$net getITerms] {
         if { [$iterm isOutputSignal] } {
           continue
         }
         set inst [$iterm getInst]
         if { [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] } {
-          set output [$inst findITerm [expr { [string match *inv* [[$inst getMaster] getName]] ? "Y" : "X" }]]
+          set inverter [string match *inv* [[$inst getMaster] getName]]
+          set output [$inst findITerm [expr { $inverter ? "Y" : "X" }]]
           if { [$output getNet] ne "NULL" } {
-            lappend next [$output getNet]
+            lappend next [list [$output getNet] [expr { $inverted ^ $inverter }]]
           }
         } else {
           lappend sinks $iterm
@@ -55,6 +58,194 @@ proc clock_arrival { iterm } {
 # off, because every mode holds them constant, and a reset tree behind
 # test_mode can't meet it.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
+
+# Rebuild the branch behind the BIST clock gate
+# The tree builder puts the one gate of the BIST collars near the middle of
+# the die and drives the collars, which stand beside their macros in three
+# corners, through a branch ten levels deep and 2,800 um wide. It
+# underestimates that branch, whose registers came up to 0.6 ns after the
+# mean at the slow corner. The branch is therefore built again here, with a
+# small tree for each collar, a trunk of repeaters to it from the gate and
+# padding to the latest trunk. The gate then takes its clock where its
+# registers land in the middle of the range of all the others. The rest of
+# the tree stays as the builder made it: copies of the gate beside the
+# collars, given to the builder, moved its whole tree 0.1 ns later.
+set bist_gate [$block findInst u_mbist_gate.u_gate.u_gate]
+if { $bist_gate eq "NULL" } {
+  error "no BIST clock gate u_mbist_gate.u_gate.u_gate"
+}
+set micron [expr { double([$block getDbUnitsPerMicron]) }]
+
+proc centroid { iterms } {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr { $x + $pin_x }]
+    set y [expr { $y + $pin_y }]
+  }
+  return [list [expr { $x / [llength $iterms] }] [expr { $y / [llength $iterms] }]]
+}
+
+proc mean_arrival { iterms } {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr { $total + [clock_arrival $iterm] }]
+  }
+  return [expr { $total / [llength $iterms] }]
+}
+
+# Cut pins across their longer side into the fewest parts of at most limit
+# pins each
+proc bisect { iterms limit } {
+  set parts [expr { ([llength $iterms] + $limit - 1) / $limit }]
+  if { $parts <= 1 } {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set sorted [lmap point [lsort -integer -index $index $points] { lindex $point 0 }]
+  set cut [expr { round(double([llength $sorted]) * ($parts / 2) / $parts) }]
+  return [concat [bisect [lrange $sorted 0 [expr { $cut - 1 }]] $limit] \
+            [bisect [lrange $sorted $cut end] $limit]]
+}
+
+# Add a clock buffer at x y that drives the given input pins
+# Returns the buffer's input pin.
+proc add_buffer { name master x y loads } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master "bist_clkbuf_$name"]
+  set net [odb::dbNet_create $block "bist_clknet_$name"]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+  $buffer setPlacementStatus PLACED
+  lappend ::bist_cells $buffer
+  return [$buffer findITerm A]
+}
+
+# Take the middle of the range that the registers outside the branch span
+# as the target
+set bist_net [[$bist_gate findITerm GCLK] getNet]
+lassign [tree_below $bist_net] branch_nets branch_sinks
+set branch_pins {}
+foreach iterm $branch_sinks {
+  dict set branch_pins [get_full_name [pin_of $iterm]] 1
+}
+set times {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  if { [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]
+       || [dict exists $branch_pins [get_full_name $pin]] } {
+    continue
+  }
+  lappend times [get_property $pin arrival_max_rise]
+}
+set target_arrival [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 }]
+
+# Give every register of the branch to the nearest collar
+# A collar's centre is the median of its own registers. The controller's
+# registers, and the few of a collar that stand far from it, then share a
+# tree with their neighbours, since all are clocked alike.
+set members {}
+foreach iterm $branch_sinks {
+  if { [regexp {g_collar\\?\[(\d+)\\?\]\.u_collar\.} [[$iterm getInst] getName] -> collar] } {
+    dict lappend members $collar $iterm
+  }
+}
+set collar_centers [dict map {collar iterms} $members {
+  set xs [lsort -integer [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]]
+  set ys [lsort -integer [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]]
+  set middle [expr { [llength $iterms] / 2 }]
+  list [lindex $xs $middle] [lindex $ys $middle]
+}]
+set collars {}
+foreach iterm $branch_sinks {
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set nearest_distance 1e30
+  dict for {collar center} $collar_centers {
+    set distance [expr { abs($x - [lindex $center 0]) + abs($y - [lindex $center 1]) }]
+    if { $distance < $nearest_distance } {
+      set nearest $collar
+      set nearest_distance $distance
+    }
+  }
+  dict lappend collars $nearest $iterm
+}
+
+# Remove the builder's branch below the gate
+foreach iterm $branch_sinks {
+  $iterm disconnect
+}
+set removed [lmap entry [lrange $branch_nets 1 end] { [[lindex $entry 0] getFirstOutput] getInst }]
+foreach inst $removed {
+  odb::dbInst_destroy $inst
+}
+foreach entry [lrange $branch_nets 1 end] {
+  odb::dbNet_destroy [lindex $entry 0]
+}
+puts [format "BIST branch: %d registers, %d tree cells removed, target arrival %.3f ns" \
+  [llength $branch_sinks] [llength $removed] $target_arrival]
+
+# Build each collar's tree: leaf buffers of up to 8 registers, upper
+# buffers of up to 6 loads, which leaves room for a macro's BIST clock,
+# and one buffer at the top
+set ::bist_cells {}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set collar_tops {}
+dict for {collar iterms} $collars {
+  set loads $iterms
+  set limit 8
+  set stage 0
+  while { [llength $loads] > 1 || $stage == 0 } {
+    set next {}
+    foreach part [bisect $loads $limit] {
+      lappend next [add_buffer "collar_${collar}_tree_${stage}_[llength $next]" \
+        $buffer_master {*}[centroid $part] $part]
+    }
+    set loads $next
+    set limit 6
+    incr stage
+  }
+  dict set collar_tops $collar [lindex $loads 0]
+}
+
+# Run a trunk of repeaters from the gate to each collar, one every 400 um
+# on the straight line between them, and fan the trunks out from buffers
+# beside the gate, at most 6 each
+lassign [$bist_gate getLocation] gate_x gate_y
+set spacing [expr { 400 * $micron }]
+set trunk_starts {}
+dict for {collar top} $collar_tops {
+  lassign [[$top getInst] getLocation] top_x top_y
+  set length [expr { abs($top_x - $gate_x) + abs($top_y - $gate_y) }]
+  set repeaters [expr { int(ceil($length / $spacing)) - 1 }]
+  set load $top
+  for {set index $repeaters} {$index > 0} {incr index -1} {
+    set share [expr { double($index) / ($repeaters + 1) }]
+    set load [add_buffer "collar_${collar}_trunk_$index" $trunk_master \
+      [expr { $gate_x + ($top_x - $gate_x) * $share }] [expr { $gate_y + ($top_y - $gate_y) * $share }] [list $load]]
+  }
+  dict set trunk_starts $collar $load
+}
+set fan_loads {}
+foreach part [bisect [dict values $trunk_starts] 6] {
+  lappend fan_loads [add_buffer "fan_[llength $fan_loads]" $trunk_master $gate_x $gate_y $part]
+}
+foreach iterm $fan_loads {
+  $iterm connect $bist_net
+}
+$bist_net setSigType CLOCK
+global_connect
+estimate_parasitics -placement
+
 
 # Group the SRAM clock pins by SRAM and clock net
 set groups {}
@@ -103,11 +294,12 @@ dict for {key pin_names} $groups {
   }
 
   # Rank the tree nets by distance and estimated lead
+  # Nets behind an odd number of inverters carry the inverted clock.
   set ranked {}
   foreach entry [lindex $tree($net_name) 0] {
-    lassign $entry net depth
+    lassign $entry net depth inverted
     set driver [$net getFirstOutput]
-    if { $depth == 0 || $driver eq "NULL" || [llength [$net getITerms]] > $fanout_limit } {
+    if { $depth == 0 || $inverted || $driver eq "NULL" || [llength [$net getITerms]] > $fanout_limit } {
       continue
     }
     set lead [expr { $register_mean($net_name) - [clock_arrival $driver] - $buffer_delay }]
@@ -181,6 +373,119 @@ foreach entry $sram_buffers {
       [$inst getName] $pin_name [expr { $register_mean($net_name) - $arrival }]]
   }
 }
+
+# Pad each collar's trunk until its registers come within 20 ps of the
+# latest collar's
+# The SRAMs' buffers on the trunks are in place by now.
+set pad_master $buffer_master
+set latest 0.0
+dict for {collar iterms} $collars {
+  set latest [expr { max($latest, [mean_arrival $iterms]) }]
+}
+dict for {collar iterms} $collars {
+  set pads 0
+  while { [mean_arrival $iterms] < $latest - 0.02 && $pads < 20 } {
+    set top [dict get $collar_tops $collar]
+    set feed [$top getNet]
+    $top disconnect
+    set pad [add_buffer "collar_${collar}_pad_$pads" $pad_master \
+      {*}[lrange [$top getAvgXY] 1 2] [list $top]]
+    $pad connect $feed
+    dict set collar_tops $collar $pad
+    estimate_parasitics -placement
+    incr pads
+  }
+}
+
+# Hang the BIST gate on the ungated net that brings its registers nearest
+# the target, trying the nets whose estimated arrival fits best first
+# The SRAMs' BIST clock pins move with the registers, so their leads stay.
+set branch_registers [concat {*}[dict values $collars]]
+set clock_pin [$bist_gate findITerm CLK]
+set delay [expr { [mean_arrival $branch_registers] - [clock_arrival $clock_pin] }]
+set fanout_limit 8
+set ranked {}
+foreach entry [lindex [tree_below [[$block findBTerm clk] getNet]] 0] {
+  lassign $entry net depth inverted
+  set driver [$net getFirstOutput]
+  if { $depth == 0 || $inverted || $driver eq "NULL" || [llength [$net getITerms]] > $fanout_limit } {
+    continue
+  }
+  set miss [expr { abs([clock_arrival $driver] + $delay - $target_arrival) }]
+  lassign [$driver getAvgXY] found x y
+  set distance [expr { (abs($x - $gate_x) + abs($y - $gate_y)) / $micron }]
+  # Miss the target by 0.1 ns at the cost of 200 um of wire
+  lappend ranked [list [expr { $miss * 2000.0 + $distance }] $net]
+}
+set best_net [$clock_pin getNet]
+set best_miss [expr { abs([mean_arrival $branch_registers] - $target_arrival) }]
+foreach choice [lrange [lsort -real -index 0 $ranked] 0 11] {
+  $clock_pin disconnect
+  $clock_pin connect [lindex $choice 1]
+  estimate_parasitics -placement
+  set miss [expr { abs([mean_arrival $branch_registers] - $target_arrival) }]
+  if { $miss < $best_miss } {
+    set best_net [lindex $choice 1]
+    set best_miss $miss
+  }
+}
+$clock_pin disconnect
+$clock_pin connect $best_net
+estimate_parasitics -placement
+
+# Pad behind the gate with the buffer size that brings the registers
+# nearest the target, while one does
+proc gate_pad { name master } {
+  set gate_net [[$::bist_gate findITerm GCLK] getNet]
+  set loads [lsearch -all -inline -not -exact [$gate_net getITerms] [$::bist_gate findITerm GCLK]]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  lassign [$::bist_gate getLocation] x y
+  [add_buffer $name $master $x $y $loads] connect $gate_net
+  estimate_parasitics -placement
+}
+
+proc remove_gate_pad {} {
+  set pad [lindex $::bist_cells end]
+  set ::bist_cells [lrange $::bist_cells 0 end-1]
+  set gate_net [[$::bist_gate findITerm GCLK] getNet]
+  set pad_net [[$pad findITerm X] getNet]
+  set loads [lsearch -all -inline -not -exact [$pad_net getITerms] [$pad findITerm X]]
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+  foreach iterm $loads {
+    $iterm connect $gate_net
+  }
+  estimate_parasitics -placement
+}
+
+set ::bist_gate $bist_gate
+set pad_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+for {set pads 0} {$pads < 10} {incr pads} {
+  set best_master ""
+  set best_miss [expr { abs([mean_arrival $branch_registers] - $target_arrival) }]
+  foreach size $pad_sizes {
+    gate_pad "gate_pad_$pads" [[ord::get_db] findMaster $size]
+    set miss [expr { abs([mean_arrival $branch_registers] - $target_arrival) }]
+    if { $miss < $best_miss } {
+      set best_master $size
+      set best_miss $miss
+    }
+    remove_gate_pad
+  }
+  if { $best_master eq "" } {
+    break
+  }
+  gate_pad "gate_pad_$pads" [[ord::get_db] findMaster $best_master]
+}
+dict for {collar iterms} $collars {
+  set times [lmap iterm $iterms { clock_arrival $iterm }]
+  puts [format "BIST branch: collar %2d, %3d registers at %.3f to %.3f ns" $collar [llength $iterms] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+puts [format "BIST branch: %d cells, gate clock on %s, registers at %.3f ns mean" [llength $::bist_cells] \
+  [$best_net getName] [mean_arrival $branch_registers]]
 
 # Report the unit clock gates against the registers they feed
 foreach inst [$block getInsts] {
