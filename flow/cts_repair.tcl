@@ -52,6 +52,38 @@ proc clock_arrival { iterm } {
   return [get_property [pin_of $iterm] arrival_max_rise]
 }
 
+# Strengthen the trunk of the core clock
+# Every register's clock passes the drivers between the clock port and the
+# first net with more than one tree load, so their delay adds to the whole
+# insertion delay and none of it to skew. The builder can leave that trunk
+# on mid-sized inverters with slews of 0.12 ns, 0.2 ns slower than the
+# strongest, so each trunk driver takes the strongest cell of its kind.
+set trunk_net [[$block findBTerm clk] getNet]
+set trunk_cells {}
+while { 1 } {
+  set loads [lsearch -all -inline -not -exact [lmap iterm [$trunk_net getITerms] {
+    expr { [$iterm isInputSignal] ? $iterm : "" } }] ""]
+  if { [llength $loads] != 1 } {
+    break
+  }
+  set inst [[lindex $loads 0] getInst]
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind] } {
+    break
+  }
+  set strongest [[ord::get_db] findMaster sg13g2_${kind}_16]
+  if { $master ne "sg13g2_${kind}_16" } {
+    $inst swapMaster $strongest
+    lappend trunk_cells "[$inst getName] $master"
+  }
+  set trunk_net [[$inst findITerm [expr { $kind eq "inv" ? "Y" : "X" }]] getNet]
+  if { $trunk_net eq "NULL" } {
+    break
+  }
+}
+puts "Clock trunk: [llength $trunk_cells] drivers upsized, [join $trunk_cells {, }]"
+estimate_parasitics -placement
+
 # Time the test controls for hold alone
 # scan_en and test_mode are free in the flow's constraints so that the shift
 # paths get hold repair. Their own setup at the core period is never signed
