@@ -63,7 +63,7 @@ First review
      - medium
      - Starting memory BIST during traffic overwrites live records, parent entries and weights.
      - A start is taken only while the core is drained, the links stay stopped until a core reset, and every MEN is low for one cycle around each BIST enable change.
-     - ``+test=mbist`` on RTL and on the synthesized and routed netlists; ``make mbist-fault`` with a stuck bit on each macro port, on RTL and on the routed netlist
+     - ``+test=mbist`` on RTL and on the synthesized and routed netlists; ``make mbist-fault`` with stuck bits, address-decoder and coupling faults on every macro kind, on RTL and on the routed netlist
    * - DR-10
      - medium
      - With 16 lanes, 2x2 clusters outside every ROI fill the queue and stall the hit link with no merge.
@@ -222,3 +222,44 @@ hand-off views.
      - The core clock's register skew was 0.519 ns at the slow corner, from the accumulator and front-gate branches.
      - None needed. After items F-1 to F-3 no worst path is limited by skew. The skew is now 0.746 ns, from the BIST collars' branch, which carries no failing path.
      - ``make clock-skew`` in run 18 and run 19
+
+Review of release 1.0
+---------------------
+
+Release 1.0 (run 19) was read again as the chip team receives it. Each row
+below was shown on that release, and release 1.1 carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G-1
+     - medium
+     - The testbench set no time precision, so the four-state simulator rounded the half period and ran ``clk`` at 8.0 ns instead of 8.51 ns. Sign-off's simulator builds with a 1 ps precision, so its bench, netlist and power runs were at 8.51 ns already.
+     - The bench sets a 1 ps precision, measures the period of ``clk`` and ``hclk`` on every run and fails when either differs from the constraints' period by more than 1 ps.
+     - every bench run (its ``clocks:`` line); a run with ``+period_ns=8.0`` fails; power and IR drop measured again in run 23
+   * - G-2
+     - medium
+     - Synthesis warned that the result buffer's reads past entry 5 could take any value and that another synthesis might choose another one.
+     - The read arrays have eight slots, the two unused ones read zero, and an assertion in the buffer checks that no index reaches them.
+     - run 21: bench logs, coverage and mutants unchanged on one testbench, equivalence, four syntheses with one netlist text, the assertion seen to fail on a planted wrap; run 23
+   * - G-3
+     - medium
+     - The BIST collars' clock branch, one trunk ten levels deep over the whole die, put the latest registers 0.6 ns after the mean, so the register skew of ``clk`` was 0.749 ns.
+     - The tree hook builds the branch again, a small tree per collar with a repeated trunk from the gate, padded to the latest collar, and takes the gate's clock where the branch lands mid-range. The common trunk of ``clk`` gets the strongest inverters.
+     - run 22 trials; ``make clock-skew`` in run 23
+   * - G-4
+     - low
+     - The ECO added 382 cells in front of 248 endpoints to mend 5 hold endpoints that were under its 0.03 ns margin.
+     - The hold repair keeps to the endpoints under the margin, only changed nets are routed again, and the ECO records each endpoint with the cells edited in its fan-in and fails on an edit outside them.
+     - run 21: 6 cells on the same base layout, 593 stray edits caught without the option; the ECO stage of run 23
+   * - G-5
+     - medium
+     - The BIST fault bench injected only stuck read-data bits, although March C- is chosen for address-decoder and coupling faults too.
+     - Decoder and coupling faults on every macro kind, with the March C- element that detects each, and two linked couplings that March C- can't detect kept as listed misses. Each of the seven surviving mutants has the reason why the bench can't reach it from the ports, and three of them are caught by fault cases.
+     - ``make mbist-fault`` on RTL (41 cases) and on the routed netlist in run 23; each new case seen to fail with its expectation inverted
