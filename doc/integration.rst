@@ -41,12 +41,12 @@ The port budgets in ``mayenne_crf.sdc`` count from a register inside the
 block, near the mean clock arrival, which a model cannot name. When you time
 a model against those budgets, add that register's clock arrival to each
 input delay and take it from each output delay. Without it the model shows
-input hold violations of up to 1.96 ns that the block does not have. Keep
+input hold violations of up to 1.81 ns that the block does not have. Keep
 your on-chip variation derate on the model's cells too, because its
 clock-to-output arcs carry none. ``make handoff`` compares one input and one
 output of each interface on each model with the flat routed block and
 sign-off's extraction (``model_timing.txt``). Once the arrival below is
-allowed for, the two agree within 42 ps, and the model is the pessimistic
+allowed for, the two agree within 43 ps, and the model is the pessimistic
 side on the largest differences (input hold of ``ahb_hsel`` and
 ``hit_valid``):
 
@@ -54,10 +54,10 @@ side on the largest differences (input hold of ``ahb_hsel`` and
 Clock    Corner   Reference register's arrival Run
                   (hold to setup)
 ======== ======== ============================ ========
-``clk``  slow     2.463 to 2.722 ns            run 19
-``clk``  fast     1.051 to 1.162 ns            run 19
-``hclk`` slow     0.353 to 0.390 ns            run 19
-``hclk`` fast     0.158 to 0.175 ns            run 19
+``clk``  slow     2.424 to 2.679 ns            run 23
+``clk``  fast     1.071 to 1.183 ns            run 23
+``hclk`` slow     0.382 to 0.422 ns            run 23
+``hclk`` fast     0.164 to 0.181 ns            run 23
 ======== ======== ============================ ========
 
 Placing the four instances
@@ -105,12 +105,12 @@ over the whole block and land a via stack on each tap.
 =============================== ======================= ====================== ========
 Figure                          Block                   Limit                  Run
 =============================== ======================= ====================== ========
-Full-load power                 92.84 mW                \-                     run 19
-Idle standard-cell power        2.81 mW (3.02%)         at most 15%            run 19
-Partial-load power              33.17 mW (35.73%)       at most 40%            run 19
+Full-load power                 92.26 mW                \-                     run 23
+Idle standard-cell power        2.48 mW (2.69%)         at most 15%            run 23
+Partial-load power              32.52 mW (35.25%)       at most 40%            run 23
 =============================== ======================= ====================== ========
 
-At 1.2 V the full-load power of run 19 draws 77.4 mA per rail, and 96.7 mA
+At 1.2 V the full-load power of run 23 draws 76.9 mA per rail, and 96.1 mA
 at 1.25 times full load.
 
 IR drop budget
@@ -129,10 +129,10 @@ the block does not use of the 2% is left for the chip grid up to each tap:
 =================================== ================ ================ ========
 Figure                              VDD              VSS              Run
 =================================== ================ ================ ========
-Block drop at full load             0.732% (8.8 mV)  0.718% (8.6 mV)  run 19
-Block drop at 1.25 times full load  0.915% (11.0 mV) 0.898% (10.8 mV) run 19
+Block drop at full load             0.723% (8.7 mV)  0.711% (8.5 mV)  run 23
+Block drop at 1.25 times full load  0.904% (10.8 mV) 0.889% (10.7 mV) run 23
 Limit at 1.25 times full load       2% (24 mV)       2% (24 mV)
-Left for the chip grid to each tap  1.085% (13.0 mV) 1.102% (13.2 mV) run 19
+Left for the chip grid to each tap  1.096% (13.2 mV) 1.111% (13.3 mV) run 23
 =================================== ================ ================ ========
 
 You check the chip grid with all four instances at 1.25 times full load,
@@ -156,15 +156,19 @@ arrival, that is without the 5% OCV derate:
 Clock    Corner   Mean insertion Range over the    Register skew  Run
                   delay          registers
 ======== ======== ============== ================= ============== ========
-``clk``  slow     2.593 ns       2.449 to 3.198 ns 0.749 ns       run 19
-``clk``  fast     1.118 ns       1.056 to 1.308 ns 0.252 ns       run 19
-``hclk`` slow     0.372 ns       0.366 to 0.377 ns 0.011 ns       run 19
-``hclk`` fast     0.166 ns       0.161 to 0.170 ns 0.009 ns       run 19
+``clk``  slow     2.553 ns       2.406 to 2.777 ns 0.371 ns       run 23
+``clk``  fast     1.136 ns       1.049 to 1.258 ns 0.209 ns       run 23
+``hclk`` slow     0.402 ns       0.394 to 0.406 ns 0.012 ns       run 23
+``hclk`` fast     0.174 ns       0.168 to 0.177 ns 0.009 ns       run 23
 ======== ======== ============== ================= ============== ========
 
-In run 19 ``clk`` reaches 18,782 registers and ``hclk`` 137. The latest
-``clk`` registers are the BIST collars' (up to 3.198 ns at slow), and every
-other unit lies within 2.449 to 2.798 ns. The slow
+In run 23 ``clk`` reaches 18,782 registers and ``hclk`` 137. The BIST
+collars' branch is built by the tree step and lies at 2.477 to 2.777 ns at
+slow, inside the rest of the tree. The earliest ``clk`` registers are the
+register block's ungated ones and the reset synchronizers (2.406 ns), and
+the latest outside the BIST branch are the accumulators' read-data
+registers (2.760 ns). Release 1.0 (run 19) had a mean of 2.593 ns and a
+skew of 0.749 ns at slow, from that branch. The slow
 corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The timing models
 contain these delays in their arcs, so chip-level timing with the models
 accounts for them. The chip's tree sees each clock pin of an instance as a
@@ -317,9 +321,9 @@ both clocks, with both resets held still while shifting.
 ======== =============== ======== ========
 Chains   Flops           Clock    Run
 ======== =============== ======== ========
-0 to 5   2,684 each      ``clk``  run 19
-6        2,678           ``clk``  run 19
-7        137             ``hclk`` run 19
+0 to 5   2,684 each      ``clk``  run 23
+6        2,678           ``clk``  run 23
+7        137             ``hclk`` run 23
 ======== =============== ======== ========
 
 Fill and density
@@ -338,10 +342,10 @@ estimate, because the chip's own fill has not been extracted:
 =================================== ======================================== ========
 Check, wire factors on every wire   Slack with the factors (estimate)        Run
 =================================== ======================================== ========
-Setup, every path, slow corner      +0.598 ns (+0.648 ns without)            run 19
-Hold, every path, fast corner       +0.087 ns (+0.077 ns without)            run 19
-Setup, accumulators to queue        +1.244 ns (+1.594 ns without)            run 19
-Setup, feature unit to classifier   +1.976 ns (+2.155 ns without)            run 19
+Setup, every path, slow corner      +0.528 ns (+0.632 ns without)            run 23
+Hold, every path, fast corner       +0.029 ns (+0.053 ns without)            run 23
+Setup, accumulators to queue        +1.817 ns (+2.186 ns without)            run 23
+Setup, feature unit to classifier   +2.404 ns (+2.587 ns without)            run 23
 =================================== ======================================== ========
 
 Where the estimate leaves a path short, the chip's fill over that part of the
@@ -349,6 +353,5 @@ block must add less than the factors above, or the block must be timed again
 with the chip's fill.
 
 Sign-off runs the kit's main DRC deck on every whole run. The extra rules
-ran on the routed layout of run 19 with ``make drc-extra`` and found no
-violation. The density checks were not run, because the block
+ran on the routed layout of run 23 with ``make drc-extra`` and DRCX_INTEG The density checks were not run, because the block
 carries no metal fill of its own.

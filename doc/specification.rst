@@ -8,9 +8,9 @@ cluster, and forwards every cluster that touches a region of interest (ROI).
 A cluster outside every ROI is scored by a small fixed-point network and
 forwarded only when the score calls it low-momentum. The data-reduction chip
 carries four copies, one per sensor module. The block is hardened flat as one
-level, ``mayenne_crf``, with 12 SRAM macros. Synthesis of the frozen RTL
-gives 90,601 standard cells, 84,873 without buffers and ties (run 17),
-against a first estimate of 32,000. The labeler's structures of 512 entries
+level, ``mayenne_crf``, with 12 SRAM macros. Synthesis of the RTL gives
+91,001 standard cells, 85,190 without buffers and ties (run 23), against a
+first estimate of 32,000. The labeler's structures of 512 entries
 take most of the difference, as Sizes and margins derives.
 
 Everything that can be seen at the ports and registers, with the word
@@ -85,20 +85,31 @@ Gate                    Units                          Macros
 The hit link's skid buffer, the ROI link's port registers, the register block
 and the reset synchronizers run on the ungated clocks.
 
+The BIST gate's registers and BIST clock pins stand beside the twelve macros
+in three corners of the die, so the tree step builds that branch itself. It
+gives each collar a small tree and a trunk of repeaters from the gate, pads
+the trunks to the latest one, and takes the gate's clock from the point of
+the tree where the branch lands in the middle of the other registers' range.
+The drivers that every register of ``clk`` shares, from the clock port to
+the first split, are set to the strongest inverter, because their delay adds
+to every insertion delay and to no skew.
+
 The SRAM clock pins are taken off the tree before it is built and hung
 afterwards on an earlier point of their own gate's branch, each through a
 buffer beside the macro. The tree step places each pin 0.3 to 0.6 ns ahead
 of the registers below the same gate, as the wires are estimated from the
 placement. On the routed and extracted design the register branches come out
-slower than that estimate. Against each port's own launch and capture
-registers, the 22 functional clock pins are then 0.26 to 1.01 ns early at
-the slow corner, 17 of them by more than 0.6 ns, and 0.08 to 0.44 ns early
-at the fast corner (``make clock-skew`` on the routed design of run 17).
-The extra lead is kept, because hold into the macro inputs at the fast
-corner is the binding figure (0.064 ns at worst), while every SRAM read
-path keeps at least 1.09 ns of setup slack at the slow corner. Taking the
-lead back to 0.6 ns would cost hold margin at the fast corner and gain
-nothing.
+slower than that estimate. In run 23 (``make clock-skew`` on the routed
+design), 17 of the 22 functional clock pins are more than 0.6 ns early at
+the slow corner against each port's own launch and capture registers, where
+run 21, the rebuild of release 1.0, had 20. Against the mean register
+arrival the 22 pins are 0.317 to 0.710 ns early at the slow corner, 16 of
+them by more than 0.6 ns (14 in run 21), and 0.114 to 0.313 ns early at the
+fast corner. The extra lead is kept, because hold into the macro inputs at
+the fast corner binds, while the lead adds setup slack to every SRAM read.
+The worst setup path of run 23, +0.632 ns at the slow corner, is a read of
+the accumulator macro ``u_ac2`` into its read register, and a later macro
+clock would reduce that slack.
 
 Below the labeler's unit gate, each of the 512 link-table entries has a gate
 of its own (``u_labeler.g_link[*].u_gate``). An entry's gate opens only in a

@@ -18,6 +18,14 @@ random start states and from all ones. You run one of them in the four-state
 simulator with ``make sim TEST=name``, on the RTL or with
 ``SIM_NETLIST=file`` on a netlist.
 
+The bench runs at a 1 ps time precision. It drives ``clk`` at 8.51 ns and
+``hclk`` at 16 ns, measures both periods from their edges on every run and
+fails the run when either differs from the constraints' period by more than
+1 ps, or when a clock was never measured. The mbist run slows ``hclk`` on
+purpose while it waits for the test to end, and the check pauses there. In
+the four-state simulator's RTL runs the bench also checks that the
+classifier's result buffer never uses an index past its last entry.
+
 ============== ============================================================
 Run            What it checks
 ============== ============================================================
@@ -80,14 +88,15 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over the whole RTL and 20 more in the
-control logic, and counts one as caught when a bench run fails or hangs.
-The bench catches 27 of the 30 and 16 of the 20, against bars of 26 and 14.
-The seven survivors below are numbered as in run 19's draw. For each one,
-the table says why no run of the main bench can catch it. Mutants 9, 111
-and 112 change no output at all, and mutant 24 changes only clock edges that
-no later state depends on. Mutants 22, 93 and 106 need a faulty memory, which
-the main bench can't inject, because it drives only the ports and runs the
-kit's fault-free models. The fault-injection bench below catches those three.
+control logic, and counts one as caught when a bench run fails or hangs. The
+bench catches 27 of the 30 and 16 of the 20, against bars of 26 and 14. The
+seven survivors below are numbered as in the draws of runs 19 and 23, which
+left the same seven. For each one, the table says why no run of the main
+bench can catch it. Mutants 9, 111 and 112 change no output at all, and
+mutant 24 changes only clock edges that no later state depends on. Mutants
+22, 93 and 106 need a faulty memory, which the main bench can't inject,
+because it drives only the ports and runs the kit's fault-free models. The
+fault-injection bench below catches those three.
 
 === ===================================================== =====================================================
 #   Mutant                                                Why it survives
