@@ -353,5 +353,6 @@ block must add less than the factors above, or the block must be timed again
 with the chip's fill.
 
 Sign-off runs the kit's main DRC deck on every whole run. The extra rules
-ran on the routed layout of run 23 with ``make drc-extra`` and DRCX_INTEG The density checks were not run, because the block
+ran on the routed layout of run 23 with ``make drc-extra`` and found no
+violation. The density checks were not run, because the block
 carries no metal fill of its own.

@@ -32,10 +32,16 @@ Run  Change                     Stage      WNS      TNS      WHS     Overflow  D
 18   correlated corners, trial  base       +0.655   0.0      +0.026  0 (GRT)   n/r    90,977 / n/r
 19   one-hot search, TD place   signed     +0.648   0.0      +0.077  0 (GRT)   0      90,965 / 53.4%
 20   release bars, same build   signed     +0.648   0.0      +0.077  0 (GRT)   0      90,965 / 53.4%
+21   1.0 rebuilt, ECO read      signed     +0.648   0.0      +0.077  0 (GRT)   0      90,965 / 53.4%
+22   BIST branch, clock trunk   base       +0.630   0.0      +0.053  0 (GRT)   0      91,001 / n/r
+23   release 1.1 whole run      signed     +0.632   0.0      +0.053  0 (GRT)   0      91,001 / 53.4%
+24   release bars, same build   signed     +0.632   0.0      +0.053  0 (GRT)   0      91,001 / 53.4%
 ===  =========================  =========  =======  =======  ======  ========  =====  =================
 
-Runs 11 to 20 give sign-off's slack over every mode and corner; runs 12
-to 17, 19 and 20 ended ``SIGNOFF PASS``. Run 18 is the timing-driven trial
+Runs 11 to 24 give sign-off's slack over every mode and corner; runs 12
+to 17, 19 to 21, 23 and 24 ended ``SIGNOFF PASS``. Run 22's row is its
+third trial layout, timed by the ECO stage on sign-off's extraction of the
+base layout, and its router count is the flow's. Run 18 is the timing-driven trial
 layout, judged by sign-off's slack check alone on its base layout before any
 ECO; its router count was not read. Run 19's base layout read +0.653 ns of
 setup and +0.026 ns of hold before its ECO. Runs 08 to 10 give the flow's own slack after routing, from its extraction
