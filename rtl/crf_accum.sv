@@ -222,10 +222,18 @@ module crf_accum
     end
   end
 
-  // skip a read that meets the write of the same label, forwarding serves it
+  // Skip a read of a label that an update in any stage from fetch to write
+  // will write. Forwarding then serves the read from the newest of those
+  // updates and never takes the macro's data, and a read on the edge of
+  // that label's write would not be resolved by the macro.
+  logic read_forwarded;
+
   assign read_address = head_reads ? (loser_phase ? head.loser : head.label) : closed.label;
-  assign read_enable = (head_reads || (take && !closed.marker))
-                       && !(write_valid && write_address == read_address);
+  assign read_forwarded = (fetch_write && fetch_label == read_address)
+                          || (select_write && select_label == read_address)
+                          || (merge_write && merge_label == read_address)
+                          || (write_valid && write_address == read_address);
+  assign read_enable = (head_reads || (take && !closed.marker)) && !read_forwarded;
 
   // Mark each stage that holds a pass, the loser read of a merge included,
   // because that pass carries the loser's record to the write register with
@@ -425,6 +433,16 @@ module crf_accum
     write_record <= result;
   end
 
+  // Skip a write when the update behind it, in the merge stage, is to the
+  // same label and not its first pixel. That update adds onto this record
+  // and writes in the next cycle, and until then every read of the label
+  // is forwarded from the newer copy.
+  logic write_superseded;
+  logic write_enable;
+
+  assign write_superseded = merge_write && !merge_first && merge_label == write_address;
+  assign write_enable = write_valid && !write_superseded;
+
   // keep the older writes only while a valid write moves down
   record_t recent_newer;
   record_t recent_older;
@@ -518,13 +536,14 @@ module crf_accum
   crf_sram_2p #(.DEPTH(LABELS), .WIDTH(32)) u_ac0 (
     .clk(clk),
     .bist_clk(bist_clk),
+    .scan_en(scan_en),
     .a_men(read_enable),
     .a_wen(1'b0),
     .a_ren(1'b1),
     .a_addr(read_address),
     .a_din('0),
     .a_rdata(stored[31:0]),
-    .b_men(write_valid),
+    .b_men(write_enable),
     .b_wen(1'b1),
     .b_ren(1'b0),
     .b_addr(write_address),
@@ -537,13 +556,14 @@ module crf_accum
   crf_sram_2p #(.DEPTH(LABELS), .WIDTH(32)) u_ac1 (
     .clk(clk),
     .bist_clk(bist_clk),
+    .scan_en(scan_en),
     .a_men(read_enable),
     .a_wen(1'b0),
     .a_ren(1'b1),
     .a_addr(read_address),
     .a_din('0),
     .a_rdata(stored[63:32]),
-    .b_men(write_valid),
+    .b_men(write_enable),
     .b_wen(1'b1),
     .b_ren(1'b0),
     .b_addr(write_address),
@@ -556,13 +576,14 @@ module crf_accum
   crf_sram_2p #(.DEPTH(LABELS), .WIDTH(32)) u_ac2 (
     .clk(clk),
     .bist_clk(bist_clk),
+    .scan_en(scan_en),
     .a_men(read_enable),
     .a_wen(1'b0),
     .a_ren(1'b1),
     .a_addr(read_address),
     .a_din('0),
     .a_rdata(stored[95:64]),
-    .b_men(write_valid),
+    .b_men(write_enable),
     .b_wen(1'b1),
     .b_ren(1'b0),
     .b_addr(write_address),
@@ -575,13 +596,14 @@ module crf_accum
   crf_sram_2p #(.DEPTH(LABELS), .WIDTH(32)) u_ac3 (
     .clk(clk),
     .bist_clk(bist_clk),
+    .scan_en(scan_en),
     .a_men(read_enable),
     .a_wen(1'b0),
     .a_ren(1'b1),
     .a_addr(read_address),
     .a_din('0),
     .a_rdata(stored[127:96]),
-    .b_men(write_valid),
+    .b_men(write_enable),
     .b_wen(1'b1),
     .b_ren(1'b0),
     .b_addr(write_address),

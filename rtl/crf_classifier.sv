@@ -323,6 +323,7 @@ module crf_classifier
   crf_sram_1p u_wt0 (
     .clk(clk),
     .bist_clk(bist_clk),
+    .scan_en(scan_en),
     .men(wt0_men),
     .wen(wt0_wen),
     .ren(wt0_ren),
@@ -337,6 +338,7 @@ module crf_classifier
   crf_sram_1p u_wt1 (
     .clk(clk),
     .bist_clk(bist_clk),
+    .scan_en(scan_en),
     .men(wt1_men),
     .wen(wt1_wen),
     .ren(wt1_ren),

@@ -746,11 +746,23 @@ module crf_labeler
     end
   end
 
+  // Put the entry gates below one gate that opens only on a merge, so that
+  // the other cycles clock one gate instead of 512. Every entry's enable
+  // implies the merge.
+  logic link_clk;
+
+  crf_clock_gate u_link_gate (
+    .clk(clk),
+    .enable(last_merge),
+    .test_enable(scan_en),
+    .gated_clk(link_clk)
+  );
+
   for (genvar entry = 0; entry < 512; entry++) begin : g_link
     logic entry_clk;
 
     crf_clock_gate u_gate (
-      .clk(clk),
+      .clk(link_clk),
       .enable(link_write[entry]),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
@@ -1068,6 +1080,7 @@ module crf_labeler
   crf_sram_2p #(.DEPTH(512), .WIDTH(16)) u_rb0 (
     .clk(clk),
     .bist_clk(bist_clk),
+    .scan_en(scan_en),
     .a_men(rb_read[0] || rb_write_here[0]),
     .a_wen(rb_write_here[0]),
     .a_ren(rb_read[0]),
@@ -1087,6 +1100,7 @@ module crf_labeler
   crf_sram_2p #(.DEPTH(512), .WIDTH(16)) u_rb1 (
     .clk(clk),
     .bist_clk(bist_clk),
+    .scan_en(scan_en),
     .a_men(rb_read[1] || rb_write_here[1]),
     .a_wen(rb_write_here[1]),
     .a_ren(rb_read[1]),
@@ -1106,6 +1120,7 @@ module crf_labeler
   crf_sram_2p #(.DEPTH(512), .WIDTH(16)) u_pt0 (
     .clk(clk),
     .bist_clk(bist_clk),
+    .scan_en(scan_en),
     .a_men(parent_read[0]),
     .a_wen(1'b0),
     .a_ren(parent_read[0]),
@@ -1125,6 +1140,7 @@ module crf_labeler
   crf_sram_2p #(.DEPTH(512), .WIDTH(16)) u_pt1 (
     .clk(clk),
     .bist_clk(bist_clk),
+    .scan_en(scan_en),
     .a_men(parent_read[1]),
     .a_wen(1'b0),
     .a_ren(parent_read[1]),

@@ -175,6 +175,7 @@ module crf_queue
   crf_sram_2p #(.DEPTH(2 * ENTRIES), .WIDTH(32)) u_cq0 (
     .clk(clk),
     .bist_clk(bist_clk),
+    .scan_en(scan_en),
     .a_men(read_enable),
     .a_wen(1'b0),
     .a_ren(1'b1),
@@ -194,6 +195,7 @@ module crf_queue
   crf_sram_2p #(.DEPTH(2 * ENTRIES), .WIDTH(32)) u_cq1 (
     .clk(clk),
     .bist_clk(bist_clk),
+    .scan_en(scan_en),
     .a_men(read_enable),
     .a_wen(1'b0),
     .a_ren(1'b1),

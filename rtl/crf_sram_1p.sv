@@ -5,6 +5,7 @@ module crf_sram_1p
 (
   input  logic clk,
   input  logic bist_clk,
+  input  logic scan_en,
 
   input  logic men,
   input  logic wen,
@@ -23,8 +24,24 @@ module crf_sram_1p
 
   assign full_mask = '1;
 
-  // register read data with no logic in front
+  // Clock the read data register only in the cycle after an access,
+  // because the macro's output changes on no other edge.
+  logic accessed;
+  logic data_clk;
+
   always_ff @(posedge clk) begin
+    accessed <= men && (ren || wen);
+  end
+
+  crf_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(accessed),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  // register read data with no logic in front
+  always_ff @(posedge data_clk) begin
     rdata <= dout;
   end
 

@@ -9,6 +9,7 @@ module crf_sram_2p
 ) (
   input  logic clk,
   input  logic bist_clk,
+  input  logic scan_en,
 
   input  logic a_men,
   input  logic a_wen,
@@ -34,9 +35,38 @@ module crf_sram_2p
 
   assign full_mask = '1;
 
-  // register read data with no logic in front
+  // Clock each port's read data register only in the cycle after an access
+  // on that port, because the macro's output changes on no other edge.
+  logic a_accessed;
+  logic b_accessed;
+  logic a_data_clk;
+  logic b_data_clk;
+
   always_ff @(posedge clk) begin
+    a_accessed <= a_men && (a_ren || a_wen);
+    b_accessed <= b_men && (b_ren || b_wen);
+  end
+
+  crf_clock_gate u_a_data_gate (
+    .clk(clk),
+    .enable(a_accessed),
+    .test_enable(scan_en),
+    .gated_clk(a_data_clk)
+  );
+
+  crf_clock_gate u_b_data_gate (
+    .clk(clk),
+    .enable(b_accessed),
+    .test_enable(scan_en),
+    .gated_clk(b_data_clk)
+  );
+
+  // register read data with no logic in front
+  always_ff @(posedge a_data_clk) begin
     a_rdata <= a_dout;
+  end
+
+  always_ff @(posedge b_data_clk) begin
     b_rdata <= b_dout;
   end
 
