@@ -101,11 +101,19 @@ set before [misses]
 set missed $endpoints
 set setup_before [dict get $counts setup]
 set hold_before [dict get $counts hold]
+file mkdir $::env(REPORT_DIR)
+
+# Write the endpoint report also when nothing is under the margins, so
+# that a missing report always means a stage that did not finish
 if {$before == 0} {
-  puts "eco: nothing to mend, no database written"
+  set record [open [file join $::env(REPORT_DIR) eco_endpoints.rpt] w]
+  puts $record "# endpoint, its misses before the ECO (mode check slack), and the cells edited in its fan-in"
+  puts $record [format "no endpoint under the margins (setup %.3f ns at slow, hold %.3f ns at fast) in modes %s, nothing edited" \
+    $::setup_margin $::hold_margin $::env(MODES)]
+  close $record
+  puts "eco: nothing to mend, no database written, endpoint report says so"
   exit 0
 }
-file mkdir $::env(REPORT_DIR)
 
 # Record each cell with its master, place and nets
 proc cells {} {
