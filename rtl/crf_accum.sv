@@ -613,6 +613,24 @@ module crf_accum
     .bist_rsp(bist_rsp_ac3)
   );
 
+  // check that a read left out of the macro is served by an update in flight
+  logic [1:0] read_skipped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_skipped <= '0;
+    end else begin
+      read_skipped <= {read_skipped[0], (head_reads || (take && !closed.marker)) && read_forwarded};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_skipped[1]) begin
+      assert (select_from_write || select_from_recent != '0 || (merge_write && merge_label == select_read_address))
+        else $error("crf_accum: read of label %0d left out of the macro and not forwarded", select_read_address);
+    end
+  end
+
   // check the labeler's side of the interface
   always_ff @(posedge clk) begin
     if (update_valid) begin

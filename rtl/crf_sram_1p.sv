@@ -24,18 +24,19 @@ module crf_sram_1p
 
   assign full_mask = '1;
 
-  // Clock the read data register only in the cycle after an access,
-  // because the macro's output changes on no other edge.
-  logic accessed;
+  // Clock the read data register only in the cycle after a read, because
+  // the macro's output changes on no other edge outside memory BIST, and
+  // BIST reads the output itself.
+  logic was_read;
   logic data_clk;
 
   always_ff @(posedge clk) begin
-    accessed <= men && (ren || wen);
+    was_read <= men && ren;
   end
 
   crf_clock_gate u_data_gate (
     .clk(clk),
-    .enable(accessed),
+    .enable(was_read),
     .test_enable(scan_en),
     .gated_clk(data_clk)
   );

@@ -35,28 +35,29 @@ module crf_sram_2p
 
   assign full_mask = '1;
 
-  // Clock each port's read data register only in the cycle after an access
-  // on that port, because the macro's output changes on no other edge.
-  logic a_accessed;
-  logic b_accessed;
+  // Clock each port's read data register only in the cycle after a read on
+  // that port, because the macro's output changes on no other edge outside
+  // memory BIST, and BIST reads the output itself.
+  logic a_was_read;
+  logic b_was_read;
   logic a_data_clk;
   logic b_data_clk;
 
   always_ff @(posedge clk) begin
-    a_accessed <= a_men && (a_ren || a_wen);
-    b_accessed <= b_men && (b_ren || b_wen);
+    a_was_read <= a_men && a_ren;
+    b_was_read <= b_men && b_ren;
   end
 
   crf_clock_gate u_a_data_gate (
     .clk(clk),
-    .enable(a_accessed),
+    .enable(a_was_read),
     .test_enable(scan_en),
     .gated_clk(a_data_clk)
   );
 
   crf_clock_gate u_b_data_gate (
     .clk(clk),
-    .enable(b_accessed),
+    .enable(b_was_read),
     .test_enable(scan_en),
     .gated_clk(b_data_clk)
   );
