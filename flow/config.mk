@@ -103,7 +103,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # At 0.62 the labeler's logic packed against the notch's inner corner and
 # global routing overflowed there; 0.56 spreads it into the free core.
 export PLACE_DENSITY = 0.56
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS = 8
 export SCAN_FABRIC_CHAIN = 7
