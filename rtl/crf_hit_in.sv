@@ -49,10 +49,18 @@ module crf_hit_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hit_valid && hit_ready) begin
-      link_data <= hit_data;
-    end
+  // clock the pin register's data only on a transfer
+  logic link_clk;
+
+  crf_clock_gate u_link_gate (
+    .clk(clk),
+    .enable(hit_valid && hit_ready),
+    .test_enable(scan_en),
+    .gated_clk(link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
+    link_data <= hit_data;
   end
 
   // skid buffer

@@ -64,7 +64,17 @@ module crf_roi
   assign held_next = held + 2'(push) - 2'(pop);
   assign link_pending = take;
 
-  always_ff @(posedge clk) begin
+  // clock the pin register's word only on a transfer
+  logic pin_clk;
+
+  crf_clock_gate u_pin_gate (
+    .clk(clk),
+    .enable(roi_valid && roi_ready),
+    .test_enable(scan_en),
+    .gated_clk(pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     pin_word <= roi_t'(roi_data);
   end
 
