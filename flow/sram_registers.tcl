@@ -5,17 +5,38 @@
 # compare register with no logic between. Global placement can pull both
 # far from the macro, towards the logic behind the registers, so every
 # register whose D input sits on an SRAM output, and any buffer between,
-# is moved to that pin, just outside the macro's halo. Detailed placement
-# legalizes the moved cells.
+# is moved to that pin, onto the nearest row outside the macro's halo.
+# Detailed placement legalizes the moved cells.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set halo [expr { round(([lindex $::env(MACRO_PLACE_HALO) 1] + 1.0) * $dbu) }]
-set core [$block getCoreArea]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
 set near [expr { 60 * $dbu }]
+set rows [$block getRows]
+if { [llength $rows] == 0 } {
+  error "sram_registers: the design has no rows"
+}
 
-# Collect the macros and their keep-out boxes
+# Find the nearest row that covers x on the given side of a macro
+proc row_beside { box x side } {
+  set best ""
+  foreach row $::rows {
+    set row_box [$row getBBox]
+    if { $x < [$row_box xMin] || $x > [$row_box xMax] - 10 * $::dbu } {
+      continue
+    }
+    if { $side eq "north" && [$row_box yMin] >= [$box yMax] } {
+      if { $best eq "" || [$row_box yMin] < $best } {
+        set best [$row_box yMin]
+      }
+    } elseif { $side eq "south" && [$row_box yMax] <= [$box yMin] } {
+      if { $best eq "" || [$row_box yMin] > $best } {
+        set best [$row_box yMin]
+      }
+    }
+  }
+  return $best
+}
+
+# Collect the macros
 set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -24,17 +45,6 @@ foreach inst [$block getInsts] {
 }
 if { [llength $macros] == 0 } {
   error "sram_registers: no macro in the design"
-}
-
-proc inside_keepout { x y } {
-  foreach macro $::macros {
-    set box [$macro getBBox]
-    if { $x > [$box xMin] - $::halo && $x < [$box xMax] + $::halo
-         && $y > [$box yMin] - $::halo - $::row_height && $y < [$box yMax] + $::halo } {
-      return 1
-    }
-  }
-  return 0
 }
 
 # Move each register on an SRAM output next to the pin
@@ -56,15 +66,9 @@ foreach macro $macros {
       error "sram_registers: [$macro getName]/[[$iterm getMTerm] getName] has no pin shape"
     }
 
-    # Step out of the nearest macro edge past the halo
-    set to_south [expr { $pin_y - [$box yMin] }]
-    set to_north [expr { [$box yMax] - $pin_y }]
-    if { $to_south <= $to_north } {
-      set target_y [expr { [$box yMin] - $halo - $row_height }]
-    } else {
-      set target_y [expr { [$box yMax] + $halo }]
-    }
-    set target_x [expr { min(max($pin_x, [$core xMin]), [$core xMax] - 10 * $dbu) }]
+    # Take the row outside the macro edge nearest the pin
+    set side [expr { $pin_y - [$box yMin] <= [$box yMax] - $pin_y ? "south" : "north" }]
+    set target_y [row_beside $box $pin_x $side]
 
     # Follow buffers that placement has already put on the output
     set cells {}
@@ -87,23 +91,22 @@ foreach macro $macros {
 
     foreach cell $cells {
       lassign [$cell getLocation] x y
-      if { abs($x - $target_x) + abs($y - $target_y) < $near } {
+      if { $target_y ne "" && abs($x - $pin_x) + abs($y - $target_y) < $near } {
         incr kept
         continue
       }
-      if { $target_y < [$core yMin] || $target_y > [$core yMax] - $row_height
-           || [inside_keepout $target_x $target_y] } {
+      if { $target_y eq "" } {
         incr blocked
-        puts "sram_registers: no room beside [$macro getName]/[[$iterm getMTerm] getName] for [$cell getName]"
+        puts "sram_registers: no row $side of [$macro getName] at its pin [[$iterm getMTerm] getName] for [$cell getName]"
         continue
       }
-      $cell setLocation $target_x $target_y
+      $cell setLocation $pin_x $target_y
       $cell setPlacementStatus PLACED
       incr moved
     }
   }
 }
-puts "sram_registers: $moved cells moved beside their SRAM outputs, $kept already there, $blocked without room"
+puts "sram_registers: $moved cells moved beside their SRAM outputs, $kept already there, $blocked without a row"
 if { $moved + $kept == 0 } {
   error "sram_registers: no register takes an SRAM output"
 }
