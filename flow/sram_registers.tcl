@@ -16,11 +16,13 @@ if { [llength $rows] == 0 } {
 }
 
 # Find the nearest row that covers x on the given side of a macro
-proc row_beside { box x side } {
+# The flow sources this file inside a procedure, so the rows come in as an
+# argument.
+proc row_beside { rows box x side margin } {
   set best ""
-  foreach row $::rows {
+  foreach row $rows {
     set row_box [$row getBBox]
-    if { $x < [$row_box xMin] || $x > [$row_box xMax] - 10 * $::dbu } {
+    if { $x < [$row_box xMin] || $x > [$row_box xMax] - $margin } {
       continue
     }
     if { $side eq "north" && [$row_box yMin] >= [$box yMax] } {
@@ -68,7 +70,7 @@ foreach macro $macros {
 
     # Take the row outside the macro edge nearest the pin
     set side [expr { $pin_y - [$box yMin] <= [$box yMax] - $pin_y ? "south" : "north" }]
-    set target_y [row_beside $box $pin_x $side]
+    set target_y [row_beside $rows $box $pin_x $side [expr { 10 * $dbu }]]
 
     # Follow buffers that placement has already put on the output
     set cells {}
