@@ -212,3 +212,37 @@ mbist-fault:
 	@test "$$(cat $(MBIST_FAULT_DIR)/batch.rc)" = 0 \
 	  && tail -1 $(MBIST_FAULT_DIR)/mbist_fault.log | grep -qx "mbist-fault: \([0-9]*\) of \1 cases passed" \
 	  && echo "mbist-fault: PASS" || { echo "mbist-fault: FAIL, see $(MBIST_FAULT_DIR)"; exit 1; }
+
+# Accumulator unit bench: every record taken by a read, a loser read or a
+# read-out is checked against a reference model while writes are skipped
+# and reads are served by forwarding. Each planted fault of ACCUM_FAULTS is
+# applied to a copy of the RTL and must make the bench fail.
+ACCUM_SEEDS ?= 1 2 3 4
+ACCUM_FAULTS := fault_accum_write_skip fault_accum_token_skip fault_accum_read_skip fault_sram_data_gate
+ACCUM_DIR := $(BUILD)/accum
+ACCUM_RTL := crf_pkg.sv crf_clock_gate.sv crf_sram_2p.sv crf_accum_merge.sv crf_accum.sv
+ACCUM_SIM = $(POPPY) sim --top tb_accum_forwarding --threads 2 --build-threads 2 -DFUNCTIONAL \
+  $(addprefix $(1)/,$(ACCUM_RTL)) $(SRAM_MODELS) $(CELL_MODELS) tb/accum/tb_accum_forwarding.sv
+
+.PHONY: accum-forwarding
+accum-forwarding:
+	@rm -rf $(ACCUM_DIR) && mkdir -p $(ACCUM_DIR)
+	@for seed in $(ACCUM_SEEDS); do \
+	  echo "accum-forwarding: seed $$seed on the RTL"; \
+	  $(call ACCUM_SIM,rtl) +seed=$$seed > $(ACCUM_DIR)/seed_$$seed.log 2>&1; \
+	  grep -qx "ACCUM FORWARDING PASS" $(ACCUM_DIR)/seed_$$seed.log \
+	    || { tail -5 $(ACCUM_DIR)/seed_$$seed.log; echo "accum-forwarding: FAIL on seed $$seed"; exit 1; }; \
+	done
+	@for fault in $(ACCUM_FAULTS); do \
+	  mkdir -p $(ACCUM_DIR)/$$fault/rtl; \
+	  cp rtl/*.sv $(ACCUM_DIR)/$$fault/rtl/; \
+	  patch -s -p1 -d $(ACCUM_DIR)/$$fault < tests/cases/$$fault.patch \
+	    || { echo "accum-forwarding: $$fault does not apply"; echo "accum-forwarding: FAIL"; exit 1; }; \
+	  $(call ACCUM_SIM,$(ACCUM_DIR)/$$fault/rtl) +seed=1 > $(ACCUM_DIR)/$$fault.log 2>&1; \
+	  if grep -q "^ACCUM FORWARDING FAIL" $(ACCUM_DIR)/$$fault.log; then \
+	    echo "accum-forwarding: planted $$fault caught"; \
+	  else \
+	    tail -5 $(ACCUM_DIR)/$$fault.log; echo "accum-forwarding: FAIL, planted $$fault not caught"; exit 1; \
+	  fi; \
+	done
+	@echo "accum-forwarding: PASS"
