@@ -83,6 +83,12 @@ step four_state make -s sim TEST=regs SIM_NETLIST="$RESULTS/6_final.v"
 step mbist_fault_rtl make -s mbist-fault
 step mbist_fault_netlist make -s mbist-fault NETLIST="$RESULTS/6_final.v"
 
+# Check the accumulator's skipped SRAM accesses against a reference model
+# The unit bench drives the accumulator alone, with few labels, so that
+# forwarding, write skips and label reuse meet far more often than in the
+# top-level bench. Each planted fault must make it fail.
+step accum_forwarding make -s accum-forwarding
+
 # Time the long buses with the fill's wires, and measure the clock tree
 # Both read the extraction of the whole run above.
 step fill_sensitivity make -s fill-sensitivity FLOW_RESULTS="$RESULTS"
