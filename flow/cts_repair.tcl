@@ -553,6 +553,32 @@ repair_timing -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 detailed_placement
 check_placement -verbose
 
+# Set back an SRAM clock buffer that legalization took far from its macro
+# One pass legalizes the tree, the hold buffers and the SRAM clock buffers
+# together. In run 26 it moved a queue macro's buffer 466 um from the
+# clock pins, behind the next macro, and the pins saw a slew of 0.72 ns. A
+# buffer more than 100 um from its first pin is set on that pin and
+# legalized again, with every other cell already in place.
+set far_buffers 0
+foreach entry $sram_buffers {
+  lassign $entry inst pin_names net_name ranked buffer_input
+  set buffer [$buffer_input getInst]
+  lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+  lassign [$buffer getLocation] x y
+  if { (abs($x - $pin_x) + abs($y - $pin_y)) / $micron > 100 } {
+    puts [format "SRAM clock: %s for %s %s set back from %.0f %.0f um" [$buffer getName] [$inst getName] \
+      [join $pin_names ,] [expr { $x / $micron }] [expr { $y / $micron }]]
+    $buffer setLocation [expr { round($pin_x) }] [expr { round($pin_y) }]
+    $buffer setPlacementStatus PLACED
+    incr far_buffers
+  }
+}
+if { $far_buffers } {
+  detailed_placement
+  check_placement -verbose
+}
+puts "SRAM clock: $far_buffers buffers set back beside their macros"
+
 puts "Clock tree after repair"
 estimate_parasitics -placement
 report_clock_skew
