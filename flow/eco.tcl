@@ -1,4 +1,4 @@
-# Timing ECO on the routed block
+# Timing and electrical ECO on the routed block
 
 proc fail {reason} {
   puts "eco: FAIL ($reason)"
@@ -94,6 +94,34 @@ proc misses {} {
   return $total
 }
 
+# List the drivers of pins over their slew or capacitance limit
+# The limits are the libraries' own, at the slow corner, where slew and
+# load are largest. A pin over its slew limit counts against the driver of
+# its net.
+proc electrical {} {
+  set drivers {}
+  foreach mode $::env(MODES) {
+    with_output_to_variable text {
+      report_check_types -max_slew -max_capacitance -violators -scene ${mode}_slow
+    }
+    foreach line [split $text \n] {
+      if {![regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit value slack]} {
+        continue
+      }
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+        fail "pin $pin is over its limit and has no driver in the database"
+      }
+      set driver [[[$iterm getNet] getFirstOutput] getInst]
+      dict set drivers [$driver getName] "$pin at $value against $limit"
+    }
+  }
+  dict for {name reason} $drivers {
+    puts "eco: electrical: $name drives $reason"
+  }
+  return $drivers
+}
+
 puts "eco: timing of the routed database"
 set counts {}
 set endpoints {}
@@ -101,11 +129,13 @@ set before [misses]
 set missed $endpoints
 set setup_before [dict get $counts setup]
 set hold_before [dict get $counts hold]
+set overloaded [electrical]
+puts "eco: [dict size $overloaded] drivers over a slew or capacitance limit"
 file mkdir $::env(REPORT_DIR)
 
 # Write the endpoint report also when nothing is under the margins, so
 # that a missing report always means a stage that did not finish
-if {$before == 0} {
+if {$before == 0 && [dict size $overloaded] == 0} {
   set record [open [file join $::env(REPORT_DIR) eco_endpoints.rpt] w]
   puts $record "# endpoint, its misses before the ECO (mode check slack), and the cells edited in its fan-in"
   puts $record [format "no endpoint under the margins (setup %.3f ns at slow, hold %.3f ns at fast) in modes %s, nothing edited" \
@@ -152,6 +182,16 @@ if {[info exists ::env(ECO_HOLD_OPTIONS)]} {
 }
 if {$hold_before} {
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options -skip_cell_moves -match_cell_footprint
+}
+
+# Give each overloaded buffer or inverter the next stronger size
+dict for {name reason} $overloaded {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> family size] || $size >= 16} {
+    fail "$name ($master) drives $reason and has no stronger size of its kind"
+  }
+  replace_cell $name ${family}_[expr {$size * 2}]
 }
 
 # Legalize the new and resized cells alone
@@ -257,6 +297,10 @@ dict for {endpoint misses} $missed {
   puts "eco: [format %-60s $endpoint] [llength $cone] cells edited in its fan-in"
 }
 set stray {}
+dict for {name reason} $overloaded {
+  puts $record "electrical: $name drives $reason, [dict get $edited $name]"
+  dict set attributed $name 1
+}
 dict for {name change} $edited {
   if {![dict exists $attributed $name]} {
     lappend stray $name
@@ -288,6 +332,7 @@ puts "eco: router violations $violations, antenna violations $antennas, wiring f
 puts "eco: timing after the ECO"
 set counts {}
 set after [misses]
+set overloaded_after [dict size [electrical]]
 report_design_area
 
 file mkdir [file dirname $::env(ECO_OUTPUT)]
@@ -300,6 +345,9 @@ if {$violations || $antennas || $opens} {
 }
 if {$after} {
   fail "$after endpoints are still under the margins"
+}
+if {$overloaded_after} {
+  fail "$overloaded_after drivers are still over a slew or capacitance limit"
 }
 if {[llength $stray]} {
   fail "[llength $stray] edited cells lie outside the fan-in of every endpoint under the margins, such as [lindex $stray 0]"
