@@ -263,3 +263,84 @@ below was shown on that release, and release 1.1 carries the fix.
      - The BIST fault bench injected only stuck read-data bits, although March C- is chosen for address-decoder and coupling faults too.
      - Decoder and coupling faults on every macro kind, with the March C- element that detects each, and two linked couplings that March C- can't detect kept as listed misses. Each of the seven surviving mutants has the reason why the bench can't reach it from the ports, and three of them are caught by fault cases.
      - ``make mbist-fault`` on RTL (41 cases) and on the routed netlist in run 23; each new case seen to fail with its expectation inverted
+
+Review of the power recovery
+----------------------------
+
+Release 1.2 lowers full-load power with the function unchanged. The plan of
+fixes, written from the power breakdown of release 1.1 (the record of that
+breakdown in ``runs/``), and its RTL were reviewed for functional hazards
+only: a gate enable that misses a load, an SRAM access left out whose data
+is used, a read-data register that keeps a stale value that is used, a
+changed reset, scan or BIST path, and a new crossing. Each change was worked
+through the accumulator pipeline cycle by cycle, the twelve bench runs were
+repeated in four states with monitors added to a copy of the RTL, and a unit
+testbench of the accumulator was written with four planted faults. One
+finding was shown (P-1). The rows R-1 to R-4 give each part of the job with
+the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P-1
+     - low
+     - The SRAM read-data gates opened after a write too. The row buffers write on port A for every pixel, so their port-A read registers, which no unit reads, were clocked on every pixel.
+     - The gate opens in the cycle after a read only. A write with ``REN`` low leaves the macro output as it was, by the kit's SRAM model.
+     - every gated register equalled an ungated copy on every edge outside BIST, in all twelve bench runs; ``make accum-forwarding`` with the planted fault ``fault_sram_data_gate``
+   * - R-1
+     - high
+     - Release 1.1 drew 92.26 mW at full load. The four accumulator macros took 27.97 mW, and the clock branch below the front gate 4.99 mW at full load and 4.90 mW at partial load.
+     - The breakdown by group, unit, labeler structure and clock gate, with the clock-pin share of register power and the cause of the three largest consumers.
+     - the breakdown record of run 23 in ``runs/``, made by ``scripts/power_breakdown.py`` and ``scripts/power_clock_pins.tcl``
+   * - R-2
+     - high
+     - A write left out of a macro could lose a record that is later read from it, and a read left out could drop a record that is used.
+     - A write is left out only behind a newer update of its label that is not its first pixel, and a read only when an update in flight will write its label. The review found no failing case, listed below.
+     - the unit bench ``tb/accum/tb_accum_forwarding.sv`` in ``make accum-forwarding`` (four seeds, four planted faults that each fail), the assertion in ``crf_accum`` that every read left out is forwarded, in every simulation; the twelve bench runs
+   * - R-3
+     - high
+     - In run 25 the accumulators' read-data and collar registers were placed up to 1,400 um from their SRAM outputs, and setup fell to +0.243 ns at the slow corner, under the +0.43 ns kept for this release. One repair buffer also drove 318 fF against 300.
+     - After global placement, every register on an SRAM data output and the buffers before it go to the row beside the pin.
+     - run 26 and the release run (setup, hold, electrical, power, IR drop, scan shift, BIST faults)
+   * - R-4
+     - medium
+     - Release 1.1's worst setup path, the read of ``u_ac2`` at +0.632 ns, was blamed on the clock trunk, and the ECO wrote no endpoint report when nothing was under its margins.
+     - The trace found the trunk moving the macro and register clocks alike. The loss was in the data path, where the repair after global routing sized the repeaters of a 1.5 mm read down. Registers beside the pins remove that read. The ECO now writes its report in every case.
+     - the trace in the record of runs 25 and 26; the ECO stage's ``eco_endpoints.rpt`` in runs 25 and 26
+
+Checked, no fault found:
+
+* A write is left out only when the merge stage holds a later pixel of the
+  same label that is not its first. That pixel takes the record through
+  ``merge_from_write`` and writes one cycle later, and a read issued in
+  either cycle meets it in flight and is forwarded. A chain of left-out
+  writes therefore always ends in a write.
+* A loser read or a read-out behind a write never leaves it out, because
+  neither sets ``merge_write``.
+* The ``!merge_first`` term never decides. Between the last write of a
+  label and its reuse lies its read-out or its loser read.
+* A read issued in cycle t is left out when an update issued in cycles t-1
+  to t-4 writes its label. These are exactly the updates that
+  ``merge_from_write``, ``select_from_write``, ``select_from_recent[0]`` and
+  ``select_from_recent[1]`` match, in that order, so the newest copy is
+  taken for pixel reads, loser reads and read-outs alike. An update issued
+  at t-5 or earlier that is the newest of its label was not left out, so it
+  reached the macro before the read.
+* Every link-entry enable contains ``last_merge``, and ``link_root`` loads
+  on nothing else. Releases and row changes act on ``link_valid`` and
+  ``link_current``, which stay on their own gate.
+* The kit's SRAM model changes a port's output only on that port's clock
+  edge with ``MEN`` and ``REN`` high, or on a BIST access. Outside memory
+  BIST every gated read-data register equalled an ungated copy on every
+  edge, on all 12 macros in all twelve runs. After a BIST test the
+  registers keep their old values until their port's next read, and no
+  unit uses them in that time. The collars read the macro output itself.
+* The new read flops have no reset and are known from the first edge in
+  reset. Every new gate takes ``scan_en``, so nested gates open together
+  while shifting. No new flop or gate crosses a clock domain.

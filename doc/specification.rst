@@ -83,7 +83,8 @@ Gate                    Units                          Macros
 ======================= ============================== ===================
 
 The hit link's skid buffer, the ROI link's port registers, the register block
-and the reset synchronizers run on the ungated clocks.
+and the reset synchronizers run on the ungated clocks. The port registers'
+data flops load only on a transfer, through a gate each.
 
 The BIST gate's registers and BIST clock pins stand beside the twelve macros
 in three corners of the die, so the tree step builds that branch itself. It
@@ -98,28 +99,34 @@ The SRAM clock pins are taken off the tree before it is built and hung
 afterwards on an earlier point of their own gate's branch, each through a
 buffer beside the macro. The tree step places each pin 0.3 to 0.6 ns ahead
 of the registers below the same gate, as the wires are estimated from the
-placement. On the routed and extracted design the register branches come out
-slower than that estimate. In run 23 (``make clock-skew`` on the routed
+placement, and sets a buffer that legalization took more than 100 um from
+its pins back beside them. On the routed and extracted design the register branches come out
+slower than that estimate. In run 28 (``make clock-skew`` on the routed
 design), 17 of the 22 functional clock pins are more than 0.6 ns early at
-the slow corner against each port's own launch and capture registers, where
-run 21, the rebuild of release 1.0, had 20. Against the mean register
-arrival the 22 pins are 0.317 to 0.710 ns early at the slow corner, 16 of
-them by more than 0.6 ns (14 in run 21), and 0.114 to 0.313 ns early at the
-fast corner. The extra lead is kept, because hold into the macro inputs at
-the fast corner binds, while the lead adds setup slack to every SRAM read.
-The worst setup path of run 23, +0.632 ns at the slow corner, is a read of
-the accumulator macro ``u_ac2`` into its read register, and a later macro
-clock would reduce that slack.
+the slow corner against each port's own launch and capture registers, as
+in run 23 of release 1.1. Against the mean register arrival the 22 pins are
+0.341 to 0.634 ns early at the slow corner, 8 of them by more than 0.6 ns
+(16 in run 23), and 0.111 to 0.272 ns early at the fast corner. The extra
+lead is kept, because hold into the macro inputs at the fast corner binds,
+while the lead adds setup slack to every SRAM read. Every register on an
+SRAM data output stands beside the output pin (see Units and pipeline), so
+the reads no longer set the worst setup path, which is +0.761 ns at the
+slow corner in run 28.
 
-Below the labeler's unit gate, each of the 512 link-table entries has a gate
-of its own (``u_labeler.g_link[*].u_gate``). An entry's gate opens only in a
-cycle that links its label or the root that it points at, so the table's
-4,608 bits need no multiplexer. Its enable is the link table's own flatten
-compare, taken from the write-stage registers through a 9-bit comparison,
-not from a flop beside the gate. That path has more than 1 ns of slack at
-the slow corner, because each entry gate drives only nine flops and sits
-close to them in the tree. ``scan_en`` opens these gates while shifting, as
-it does the unit gates.
+Each of the 512 link-table entries has a gate of its own
+(``u_labeler.g_link[*].u_gate``). An entry's gate opens only in a cycle that
+links its label or the root that it points at, so the table's 4,608 bits
+need no multiplexer. Its enable is the link table's own flatten compare,
+taken from the write-stage registers through a 9-bit comparison, not from a
+flop beside the gate. That path has more than 1 ns of slack at the slow
+corner, because each entry gate drives only nine flops and sits close to
+them in the tree. The 512 entry gates sit below one gate,
+``u_labeler.u_link_gate``, which opens only when a merge reaches the write
+stage, and every entry's enable implies that merge. Without it the front
+gate's branch clocked the 512 gate pins in every cycle of traffic, about
+3.8 mW at full load and the same at partial load in release 1.1, while the
+table changes in about 2.5% of cycles. ``scan_en`` opens these gates while
+shifting, as it does the unit gates.
 
 Inside the units, every group of 16 flops or more that loads only on some
 cycles has a register-group gate below its unit gate: the labeler's maps,
@@ -131,7 +138,13 @@ group's enable is its own load condition, formed from flops and event flags,
 never from a wide mask, and a flop behind such a gate loads its input with no
 multiplexer where the enable equals the old load condition. A merge's loser
 read in the accumulator carries no valid flag, so each stage also carries a
-flag that keeps its gate open for that read. Synthesis gives 624 clock gates
+flag that keeps its gate open for that read. The read-data register of every
+SRAM port that reads has a gate of its own, opened in the cycle after a read
+by a flop that holds the port's ``MEN`` and ``REN`` of the cycle before,
+because the macro's output changes on no other edge outside memory BIST,
+and the BIST collars take the output itself. The pin registers of the hit
+and ROI links load only on a transfer, each through its own gate, so that
+neither is clocked while the block idles. Synthesis gives 641 clock gates
 in all. These gates keep the flops that do not change out of the clock power,
 so that power follows the hit rate (see Power).
 
@@ -157,7 +170,9 @@ Every SRAM, clock gate and synchronizer is instantiated through a wrapper
 (``crf_sram_2p``, ``crf_sram_1p``, ``crf_clock_gate``, ``crf_sync``,
 ``crf_reset_sync``). The SRAM wrappers register the read data in a flop with
 no logic in front of it, so read data is available two edges after the
-request. Each macro's ``A_DLY`` and ``B_DLY`` pins are tied to 1.
+request. After global placement the layout flow moves every register on an
+SRAM data output, and any buffer before it, to the row beside the output
+pin, because the output settles late in the cycle at the slow corner. Each macro's ``A_DLY`` and ``B_DLY`` pins are tied to 1.
 
 Labeler
 ~~~~~~~
@@ -256,8 +271,18 @@ sum saturates, and a saturated record is marked by a count of 8191.
 Every read, including a union's loser read and a closed-record read-out, is
 compared with every update still in flight up to its port-B write, and takes
 the newest match, because the macros do not resolve a read and a write to one
-address on the same edge. A new label's first pixel writes its record without
-a read. The port-A cycle that this saves reads out one closed record, so
+address on the same edge. A read whose address matches an update in the
+fetch, select, merge or write stage leaves ``MEN`` low on port A, since
+forwarding will serve it and the macro's data would never be used. A write
+leaves ``MEN`` low on port B when the update right behind it, in the merge
+stage, is to the same label and not its first pixel, because that update
+has taken this record through forwarding and writes the sum one cycle
+later. Until then every read of the label is forwarded from the newer copy,
+so a chain of such writes always ends in one that reaches the macro. In the
+workload run 77.6% of the writes and 69.5% of the reads are left out this
+way, and the four macros' power falls from 27.97 to 6.52 mW (run 28).
+
+A new label's first pixel writes its record without a read. The port-A cycle that this saves reads out one closed record, so
 reads equal pixels plus merges. A union merges the losing record into the
 winner, which takes one more read. This extra read is the one stall that a
 label merge may cost. It is absorbed by the accumulator's input FIFO when
@@ -433,6 +458,22 @@ coverage and the mutants with their survivors are unchanged, and equivalence
 of the new netlist with the RTL was proven. The netlist grew by 36 standard
 cells to 91,001, and two syntheses of one commit from empty build folders
 give the same netlist text.
+
+A third change, for release 1.2, lowers the power at full load with the
+function unchanged, and each part of it has its reason in the power
+breakdown of release 1.1 (run 23). The four accumulator macros took
+27.97 mW of 92.26 mW, although 77.6% of their writes were superseded by the
+next update of the same label and 69.5% of their reads were served by
+forwarding, so those accesses are now left out. The front gate's branch
+spent 4.99 mW at full load and 4.90 mW at partial load, mostly on the
+clock pins of the 512 link-table gates, which now sit below one gate opened
+by a merge. The SRAM read-data registers load only after a read, and the
+link pin registers only on a transfer, which takes them out of the idle
+power. The bench logs of all twelve runs give the same figures, the
+netlist is equivalent to the RTL, coverage and the mutants stay at their
+figures with the same survivors, and an accumulator unit bench checks every
+record taken from the macros or from forwarding against a reference model.
+The outline stands, because the cell count fell by 0.2%.
 
 Power
 -----
