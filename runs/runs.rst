@@ -36,10 +36,19 @@ Run  Change                     Stage      WNS      TNS      WHS     Overflow  D
 22   BIST branch, clock trunk   base       +0.630   0.0      +0.053  0 (GRT)   0      91,001 / n/r
 23   release 1.1 whole run      signed     +0.632   0.0      +0.053  0 (GRT)   0      91,001 / 53.4%
 24   release bars, same build   signed     +0.632   0.0      +0.053  0 (GRT)   0      91,001 / 53.4%
+25   SRAM accesses, link gate   signed     +0.243   0.0      +0.047  0 (GRT)   0      90,885 / 53.4%
+26   SRAM registers, pin gates  signed     +0.853   0.0      +0.041  0 (GRT)   0      90,824 / 53.4%
+27   SRAM clock buffer set back base       +0.761   0.0      +0.045  1 (GRT)   n/r    90,824 / n/r
+28   release 1.2 whole run      signed     +0.761   0.0      +0.045  1 (GRT)   0      90,824 / 53.4%
+29   late gates hung earlier    tree       n/r      n/r      n/r     n/r       n/r    90,824 / n/r
+30   release bars, same build   signed     +0.761   0.0      +0.045  1 (GRT)   0      90,824 / 53.4%
 ===  =========================  =========  =======  =======  ======  ========  =====  =================
 
-Runs 11 to 24 give sign-off's slack over every mode and corner; runs 12
-to 17, 19 to 21, 23 and 24 ended ``SIGNOFF PASS``. Run 22's row is its
+Runs 11 to 28 give sign-off's slack over every mode and corner; runs 12
+to 17, 19 to 21, 23, 24, 28 and 30 ended ``SIGNOFF PASS``. Runs 25 and 26
+failed sign-off's electrical check on one net each. Run 27's row is its
+ECO stage's timing on sign-off's extraction, and it was stopped in
+sign-off. Run 29 stopped at the clock tree. Run 22's row is its
 third trial layout, timed by the ECO stage on sign-off's extraction of the
 base layout, and its router count is the flow's. Run 18 is the timing-driven trial
 layout, judged by sign-off's slack check alone on its base layout before any
