@@ -46,7 +46,7 @@ your on-chip variation derate on the model's cells too, because its
 clock-to-output arcs carry none. ``make handoff`` compares one input and one
 output of each interface on each model with the flat routed block and
 sign-off's extraction (``model_timing.txt``). Once the arrival below is
-allowed for, the two agree within 43 ps, and the model is the pessimistic
+allowed for, the two agree within 34 ps (run 28), and the model is the pessimistic
 side on the largest differences (input hold of ``ahb_hsel`` and
 ``hit_valid``):
 
@@ -54,10 +54,10 @@ side on the largest differences (input hold of ``ahb_hsel`` and
 Clock    Corner   Reference register's arrival Run
                   (hold to setup)
 ======== ======== ============================ ========
-``clk``  slow     2.424 to 2.679 ns            run 23
-``clk``  fast     1.071 to 1.183 ns            run 23
-``hclk`` slow     0.382 to 0.422 ns            run 23
-``hclk`` fast     0.164 to 0.181 ns            run 23
+``clk``  slow     2.540 to 2.807 ns            run 28
+``clk``  fast     1.098 to 1.213 ns            run 28
+``hclk`` slow     0.365 to 0.404 ns            run 28
+``hclk`` fast     0.159 to 0.176 ns            run 28
 ======== ======== ============================ ========
 
 Placing the four instances
@@ -105,13 +105,13 @@ over the whole block and land a via stack on each tap.
 =============================== ======================= ====================== ========
 Figure                          Block                   Limit                  Run
 =============================== ======================= ====================== ========
-Full-load power                 92.26 mW                \-                     run 23
-Idle standard-cell power        2.48 mW (2.69%)         at most 15%            run 23
-Partial-load power              32.52 mW (35.25%)       at most 40%            run 23
+Full-load power                 66.24 mW                \-                     run 28
+Idle standard-cell power        2.21 mW (3.33%)         at most 15%            run 28
+Partial-load power              25.11 mW (37.90%)       at most 40%            run 28
 =============================== ======================= ====================== ========
 
-At 1.2 V the full-load power of run 23 draws 76.9 mA per rail, and 96.1 mA
-at 1.25 times full load.
+At 1.2 V the full-load power of run 28 draws 55.2 mA per rail, and 69.0 mA
+at 1.25 times full load. Release 1.1 (run 23) drew 92.26 mW.
 
 IR drop budget
 ~~~~~~~~~~~~~~
@@ -129,10 +129,10 @@ the block does not use of the 2% is left for the chip grid up to each tap:
 =================================== ================ ================ ========
 Figure                              VDD              VSS              Run
 =================================== ================ ================ ========
-Block drop at full load             0.723% (8.7 mV)  0.711% (8.5 mV)  run 23
-Block drop at 1.25 times full load  0.904% (10.8 mV) 0.889% (10.7 mV) run 23
+Block drop at full load             0.496% (6.0 mV)  0.488% (5.9 mV)  run 28
+Block drop at 1.25 times full load  0.620% (7.4 mV)  0.610% (7.3 mV)  run 28
 Limit at 1.25 times full load       2% (24 mV)       2% (24 mV)
-Left for the chip grid to each tap  1.096% (13.2 mV) 1.111% (13.3 mV) run 23
+Left for the chip grid to each tap  1.380% (16.6 mV) 1.390% (16.7 mV) run 28
 =================================== ================ ================ ========
 
 You check the chip grid with all four instances at 1.25 times full load,
@@ -156,19 +156,18 @@ arrival, that is without the 5% OCV derate:
 Clock    Corner   Mean insertion Range over the    Register skew  Run
                   delay          registers
 ======== ======== ============== ================= ============== ========
-``clk``  slow     2.553 ns       2.406 to 2.777 ns 0.371 ns       run 23
-``clk``  fast     1.136 ns       1.049 to 1.258 ns 0.209 ns       run 23
-``hclk`` slow     0.402 ns       0.394 to 0.406 ns 0.012 ns       run 23
-``hclk`` fast     0.174 ns       0.168 to 0.177 ns 0.009 ns       run 23
+``clk``  slow     2.674 ns       2.531 to 2.902 ns 0.371 ns       run 28
+``clk``  fast     1.153 ns       1.093 to 1.258 ns 0.165 ns       run 28
+``hclk`` slow     0.385 ns       0.378 to 0.390 ns 0.012 ns       run 28
+``hclk`` fast     0.169 ns       0.161 to 0.174 ns 0.012 ns       run 28
 ======== ======== ============== ================= ============== ========
 
-In run 23 ``clk`` reaches 18,782 registers and ``hclk`` 137. The BIST
-collars' branch is built by the tree step and lies at 2.477 to 2.777 ns at
-slow, inside the rest of the tree. The earliest ``clk`` registers are the
-register block's ungated ones and the reset synchronizers (2.406 ns), and
-the latest outside the BIST branch are the accumulators' read-data
-registers (2.760 ns). Release 1.0 (run 19) had a mean of 2.593 ns and a
-skew of 0.749 ns at slow, from that branch. The slow
+In run 28 ``clk`` reaches 18,796 registers and ``hclk`` 137. The BIST
+collars' branch is built by the tree step and lies at 2.580 to 2.816 ns at
+slow, inside the rest of the tree. The latest ``clk`` registers are in the
+accumulator (2.902 ns). Release 1.1 (run 23) had a mean of 2.553 ns at
+slow, 0.121 ns less, and release 1.0 (run 19) a mean of 2.593 ns and a skew
+of 0.749 ns. The slow
 corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The timing models
 contain these delays in their arcs, so chip-level timing with the models
 accounts for them. The chip's tree sees each clock pin of an instance as a
@@ -321,9 +320,9 @@ both clocks, with both resets held still while shifting.
 ======== =============== ======== ========
 Chains   Flops           Clock    Run
 ======== =============== ======== ========
-0 to 5   2,684 each      ``clk``  run 23
-6        2,678           ``clk``  run 23
-7        137             ``hclk`` run 23
+0 to 5   2,686 each      ``clk``  run 28
+6        2,680           ``clk``  run 28
+7        137             ``hclk`` run 28
 ======== =============== ======== ========
 
 Fill and density
@@ -342,10 +341,10 @@ estimate, because the chip's own fill has not been extracted:
 =================================== ======================================== ========
 Check, wire factors on every wire   Slack with the factors (estimate)        Run
 =================================== ======================================== ========
-Setup, every path, slow corner      +0.528 ns (+0.632 ns without)            run 23
-Hold, every path, fast corner       +0.029 ns (+0.053 ns without)            run 23
-Setup, accumulators to queue        +1.817 ns (+2.186 ns without)            run 23
-Setup, feature unit to classifier   +2.404 ns (+2.587 ns without)            run 23
+Setup, every path, slow corner      +0.253 ns (+0.761 ns without)            run 28
+Hold, every path, fast corner       +0.046 ns (+0.045 ns without)            run 28
+Setup, accumulators to queue        +1.188 ns (+1.656 ns without)            run 28
+Setup, feature unit to classifier   +2.589 ns (+2.777 ns without)            run 28
 =================================== ======================================== ========
 
 Where the estimate leaves a path short, the chip's fill over that part of the
@@ -353,6 +352,6 @@ block must add less than the factors above, or the block must be timed again
 with the chip's fill.
 
 Sign-off runs the kit's main DRC deck on every whole run. The extra rules
-ran on the routed layout of run 23 with ``make drc-extra`` and found no
-violation. The density checks were not run, because the block
+ran on the routed layout of run 28 with ``make drc-extra`` (run 30's record
+in ``runs/`` gives the result). The density checks were not run, because the block
 carries no metal fill of its own.

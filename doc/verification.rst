@@ -64,7 +64,10 @@ Coverage
 --------
 
 All runs together cover 99.2% of the RTL's lines (1,432 of 1,443) and 98.1%
-of its branches (655 of 668), against a bar of 90% for each. Nothing is
+of its branches (655 of 668), against a bar of 90% for each. In run 28, on
+the RTL of release 1.2, they cover 1,445 of 1,456 lines and 659 of 672
+branches, and the places not reached are the same as below, none of them
+in the code that release 1.2 changed. Nothing is
 excluded. What is not reached:
 
 ================================ =============================================
@@ -91,7 +94,10 @@ The sign-off command draws 30 mutants over the whole RTL and 20 more in the
 control logic, and counts one as caught when a bench run fails or hangs. The
 bench catches 27 of the 30 and 16 of the 20, against bars of 26 and 14. The
 seven survivors below are numbered as in the draws of runs 19 and 23, which
-left the same seven. For each one, the table says why no run of the main
+left the same seven. Run 28, on the RTL of release 1.2, left the same seven
+too, and its draw numbers mutant 24 as 25, since a line was added before
+it. No mutant of run 28's draw survives in the code that release 1.2
+changed. For each one, the table says why no run of the main
 bench can catch it. Mutants 9, 111 and 112 change no output at all, and
 mutant 24 changes only clock edges that no later state depends on. Mutants
 22, 93 and 106 need a faulty memory, which the main bench can't inject,
@@ -307,6 +313,30 @@ bits already stop a wrapped read there, so the macro's enable at column 511
 only saves power, and a fault that drops that enable alone changes no
 output.
 
+Accumulator unit bench
+----------------------
+
+Release 1.2 leaves out an accumulator write that the next update of the same
+label supersedes and a read that forwarding serves. The main bench reaches
+these cases only as often as its clusters make them. A unit bench
+(``tb/accum/tb_accum_forwarding.sv``) drives the accumulator alone from a
+model of the labeler with a pool of at most 12 labels, so that reads meet
+updates at every stage distance, writes are left out in runs of three and
+more, loser reads and read-outs follow left-out writes, and labels return
+and are reused within 20 cycles. It checks every record taken by a pixel
+read, a loser read or a read-out against a reference model, and fails when
+a case that it aims at was not reached. An assertion in ``crf_accum``
+checks in every simulation that a read left out of the macro is served by
+an update in flight.
+
+``make accum-forwarding`` runs it on four seeds and then on four planted
+faults in ``tests/cases``, each of which must make it fail: a write left
+out whatever the label behind it, a write left out behind a loser read or a
+read-out, a read left out without the fetch stage's write flag, and a
+read-data register clocked on the read's own edge. Every ``make signoff``
+runs it. In run 28 all four seeds passed and each fault was caught. The
+main bench fails on each of the four faults too.
+
 Other checks
 ------------
 
@@ -317,13 +347,13 @@ Equivalence, RTL to synthesis   proved in CI on the placed netlist; sign-off
 and to the routed netlist       proves every output, register and macro input
                                 of the routed netlist equal to the synthesized
                                 one, with ``scan_en`` and ``test_mode`` at 0
-RTL to synthesized netlist in   every output and 18,782 of 18,923 registers
-sign-off                        proved; 141 compare points of the
-                                accumulator's moment merge rest on 64 random
-                                runs of 20,000 cycles, not on a proof
+RTL to synthesized netlist in   all but 138 of 60,069 compare points
+sign-off                        proved; those 138, in the accumulator's
+                                moment merge, rest on random runs of 20,000
+                                cycles, not on a proof (run 28)
 Scan shift                      ``make scan-shift``: a pattern through each of
                                 the eight chains of the routed netlist, every
-                                bit out in order (18,919 flops)
+                                bit out in order (18,933 flops in run 28)
 Clock-domain crossings          every crossing listed with its scheme; the
                                 structure is checked, the data's stability is
                                 left to the bench
