@@ -122,6 +122,24 @@ all 14 of the project's own steps passed, in 63 minutes:
    signoff: accum_forwarding: accum-forwarding: PASS
    signoff: 14 passed, 0 failed
 
+Run 30 applied the release bars to run 28's build with ``signoff run
+signoff/mayenne_crf.toml --release``, at commit ``0eea33e``, which differs
+from ``e253126`` only in ``runs/signoff.csv``. It ended ``SIGNOFF PASS``
+with 31 checks passed, the lock of the limits, testbench and model passed,
+and the recorded figures within their bars, in 33 minutes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS mayenne_crf: 31 passed; not applicable: frozen, rebuilt, levels
+
+``.ci/run`` passed with an empty home folder in a clean clone of
+``8badda6`` (documents only after ``e253126``), 7 of 7 steps in 19 minutes,
+while run 30 and the extra DRC rules ran beside it. Its lock check was not
+applicable, because that clone has no locked folder beside it. Runs 28 and
+30 compared the lock.
+
 Release 1.1 and release 1.2
 ---------------------------
 
@@ -239,6 +257,61 @@ of that repair was tried on trial 3's placement (+0.632 to +0.770 ns) but
 is not needed once no read is long. The trunk step was kept. The mean
 insertion rose for the reasons above, not from this fix.
 
+Sequential proofs
+-----------------
+
+Run 18's sequential proof of the free-map search (commit ``139e608`` on
+``7273942``) was made with open tools, and the project's equivalence tool
+was not tried for it then. It was tried now, from reset (``rst_n`` low for
+four ticks, every input free afterwards, ``scan_en`` at 0), with the four
+parent-table and row-buffer macros as black boxes. The tool takes only a
+netlist as the candidate, so each proof sets the RTL of one version against
+a synthesized netlist of the other:
+
+============================= ============================= ================================= =======
+Reference                     Candidate                     Result                            Time
+============================= ============================= ================================= =======
+``7273942`` RTL               ``139e608`` netlist           equivalent                        325 s
+``139e608`` RTL               ``7273942`` netlist           equivalent                        368 s
+``139e608`` RTL               ``139e608`` netlist           equivalent                        365 s
+``7273942`` RTL               ``139e608`` netlist, mask     not equivalent, ``update[37]``    229 s
+                              rotated by one bit            after 24 cycles
+============================= ============================= ================================= =======
+
+The same method was tried on the release 1.2 change (``0f67357`` against
+``49e9c9d``) and proved neither unit. With the macros as black boxes the
+labeler differs in 16 cycles, because a black box may change its output on
+any edge, while the new read-data register samples it only after a read.
+With both sides' macros modelled with their output held between accesses
+the proof ended undecided after 1,763 s, and a planted fault (the link gate
+opening one cycle late) was undecided as well, so that set-up can't find a
+real fault either.
+
+The accumulator was reduced alike on both sides to 8 labels, with each
+macro an 8-word memory. At its own ports it differs after a core reset in
+mid-traffic. The macros keep their contents through a reset, so a write
+left out for the update behind it is lost when the reset clears that
+update, and a later read of the label without a first pixel returns
+another record. The labeler never sends such a read, because after a reset
+every label starts with a first pixel. Under the labeler's rules (a first
+pixel after reset, no self-merge, a waiting token held) the proof was
+undecided after 1,598 s, and three planted faults each failed within 8 s.
+
+In place of the proof, a side-by-side simulation
+(``tests/cases/accum_power_equiv``) runs release 1.1's accumulator and
+release 1.2's at full size on the same inputs, with the kit's macro models
+loaded with the same random contents, and compares every output but the
+BIST read data twice a cycle. Labels come from pools of 1 to 8, with
+merges, read-outs, output stalls and a core reset every 20,000 to 60,000
+cycles. Seeds 1 to 3 of 1,000,000 cycles passed on ``0f67357`` and on
+``e253126``, and seed 4 on ``e253126``, each with about 200,000 writes and
+500,000 reads left out. Three planted faults (a write left out whatever the
+label, a read left out on a loser read, read data clocked on the read's
+edge) each failed, and a fourth (the write-stage term of the read skip
+dropped) failed through the SRAM wrapper's assertion. Without the
+first-pixel rule in the stimulus the two differ 9 cycles after a reset, and
+without resets they agree over 2,000,000 cycles, which confirms the cause.
+
 The ECO's endpoint report
 -------------------------
 
@@ -250,6 +323,8 @@ each wrote it with nothing to mend.
 Not checked
 -----------
 
+The release 1.2 labeler and accumulator are not proven equal to release
+1.1's, and no proof covers memory BIST, scan or the other SRAM wrappers.
 The two ECO layouts with an electrical edit were not judged by sign-off.
 The access counts of the plan come from the RTL runs over whole runs, not
 from the power windows. The rise of the mean insertion delay was not
