@@ -352,6 +352,6 @@ block must add less than the factors above, or the block must be timed again
 with the chip's fill.
 
 Sign-off runs the kit's main DRC deck on every whole run. The extra rules
-ran on the routed layout of run 28 with ``make drc-extra`` (run 30's record
-in ``runs/`` gives the result). The density checks were not run, because the block
+ran on the routed layout of run 28 with ``make drc-extra`` and found no
+violation. The density checks were not run, because the block
 carries no metal fill of its own.

@@ -134,11 +134,22 @@ and the recorded figures within their bars, in 33 minutes:
    PASS  record       27 of 27 items passed, 0 s
    SIGNOFF PASS mayenne_crf: 31 passed; not applicable: frozen, rebuilt, levels
 
+``make drc-extra`` ran the kit's extra DRC rules on run 28's layout and
+passed, 3 of 3 items, in 70 minutes. The macros were checked as black boxes,
+and density was not checked, because the block carries no metal fill.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4198 s
+           note: density was not checked
+
 ``.ci/run`` passed with an empty home folder in a clean clone of
 ``8badda6`` (documents only after ``e253126``), 7 of 7 steps in 19 minutes,
 while run 30 and the extra DRC rules ran beside it. Its lock check was not
 applicable, because that clone has no locked folder beside it. Runs 28 and
-30 compared the lock.
+30 compared the lock. A clean clone of ``724d087``, with the side-by-side
+bench and the proof jobs added, passed ``.ci/run`` again, 7 of 7 steps in
+9 minutes.
 
 Release 1.1 and release 1.2
 ---------------------------
