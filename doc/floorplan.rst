@@ -193,6 +193,117 @@ followed by its own second stage, so no chain ends on it. The chains run
 from ``scan_in[i]`` to ``scan_out[i]`` and replace the constant that the RTL
 drives onto ``scan_out``. The order is written to ``scan_chains.rpt``.
 
+Spare cells
+-----------
+
+The layout carries spare cells, so that a late logic fix can be made in the
+metal layers alone once the base layers are frozen. Sixty clusters are
+placed, each of 19 cells in one placement row about 75 um long.
+
+=========================== ===== ==========================================
+Cells of a cluster          Count Reason
+=========================== ===== ==========================================
+``sg13g2_inv_1``, ``_4``    1, 1  inversions, and a stronger driver for a
+                                  longer ECO wire
+``sg13g2_buf_1``, ``_4``    1, 1  delay on a hold path, and a repeater
+``sg13g2_nand2_1``          2     AND, OR and gating terms with an inverter
+``sg13g2_nor2_1``           2     the same terms in the other polarity
+``sg13g2_a21oi_1``          1     an extra term beside an existing AND-OR
+``sg13g2_o21ai_1``          1     the same for OR-AND
+``sg13g2_xor2_1``           1     a polarity switch or a compare bit
+``sg13g2_mux2_1``           1     a bypass or a select between two sources
+``sg13g2_sdfrbpq_1``        2     a new register, with or without reset
+``sg13g2_tielo``            4     the inputs of the cells above
+``sg13g2_tiehi``            1     the reset pins of the two flops
+=========================== ===== ==========================================
+
+The kit has no flop without a reset pin. Synthesis maps a register without
+reset to ``sg13g2_sdfrbpq_1`` with ``RESET_B`` tied high, so both spare
+flops are that cell with ``RESET_B`` on the cluster's ``sg13g2_tiehi``. The
+ECO moves ``RESET_B`` to a reset net where the new register needs one. The
+scan flop is used so that an ECO can also put a new register on a chain.
+
+The count is about 1% of the logic cells, which is 840 gates and flops and
+300 tie cells in 60 clusters (``SPARE_CLUSTERS`` in ``flow/config.mk``). A
+typical late fix touches a few gates. With 60 clusters, a placed cell of run
+31 is on average 102 um from the centre of its nearest cluster, and 95% of
+them lie within 172 um, so that an ECO wire stays short enough for timing and
+antennas.
+
+Placement
+~~~~~~~~~
+
+``flow/spare_cells.tcl`` runs after the scan chains are stitched, in the
+hook after global placement. It finds the regions by query:
+
+1. The placed cells are counted in 40 um bins, and each bin is given to the
+   unit that has most registers in it (the prefix of the register names, such
+   as ``u_labeler``). A bin without registers takes the unit that holds most
+   of the register bins in the nearest ring around it.
+2. The clusters are shared out among the units in proportion to the cells
+   in each unit's region, with at least one for every unit (largest
+   remainders).
+3. Inside each region, weighted k-means over the bins sets the cluster
+   centres, so that the clusters follow the logic and the data flow.
+4. Each cluster is placed in the free row span nearest its centre, with its
+   cells set ``FIRM`` and ``dont_touch``. Detailed placement then moves the
+   other cells around them.
+
+Because the clusters are fixed and ``dont_touch``, placement repair, the
+clock tree, timing repair, the timing ECO and the moves of the SRAM
+registers (which run before them) leave them as they are. The script writes
+the clusters, their units and their cells by type to ``spare_cells.rpt`` in
+the flow's reports.
+
+============== ======== =====================
+Unit           Clusters Cells in its region
+============== ======== =====================
+``labeler``    35       71,091
+``classifier`` 8        16,935
+``accum``      5        10,182
+``feature``    3        7,224
+``roi``        2        4,753
+``mbist``      2        4,241
+``regs``       2        1,917
+``hit_in``     1        1,402
+``queue``      1        1,230
+``out``        1        925
+============== ======== =====================
+
+The table gives run 31's global placement, before repair and the clock tree
+add their buffers. One cluster of ``mbist``, whose centre fell among the
+accumulator macros, was placed 156 um from it.
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied. The tie cells sit in the middle of the row, so
+no tie net is longer than the row, and each ``sg13g2_tielo`` drives at most
+8 inputs, the kit's fanout limit. Every spare output is left open, so the
+spare cells add no load to the design's nets.
+
+A spare flop's ``CLK`` is tied low. It is on no clock net, so it adds no
+clock power and leaves the tree and its skew as they are. The ECO takes its
+clock from a leaf net of the right clock and gate near the cluster that has
+fewer than 8 sinks, and its hold is then checked at the fast corner with
+the rest of the change. The spare flops are placed after stitching and join
+no chain. A flop that an ECO brings into use is therefore not scanned unless
+the ECO also puts it on a chain. The scan and floorplan checks recognise a
+spare flop by its tied clock pin and leave it out of the chains.
+
+Cost
+~~~~
+
+==================== =========================================================
+Item                 Cost
+==================== =========================================================
+Area                 16,874 um2, utilization 53.68% with them and 53.42%
+                     without (run 31)
+Leakage              3.5 nW a cluster at the typical corner (Liberty), 0.2 uW
+Routing              300 tie nets within their row, on Metal1 and Metal2
+Timing               none until used, because the spare cells drive nothing
+==================== =========================================================
+
 Checks
 ------
 
@@ -217,7 +328,11 @@ and fails unless every target below holds:
 * Each rail has its five TopMetal1 taps, three south and two north-west.
 * Every register is a scan flop in one of eight chains, chain 7 clocked by
   ``hclk`` and the rest by ``clk``, with every synchronizer first stage
-  followed by its second stage.
+  followed by its second stage. Spare flops, whose clock pin is tied, are
+  left out.
+* The layout holds ``SPARE_CLUSTERS`` clusters of 19 spare cells, with at
+  least one cluster in every unit. Utilization is printed with and without
+  them.
 
 The check was seen to fail on a copy of the placed DEF with AC0 turned from
 MX to R0 and ``hit_valid`` moved to y = 500 um (``AC0 ... faces its pins

@@ -109,6 +109,11 @@ export SCAN_CHAINS = 8
 export SCAN_FABRIC_CHAIN = 7
 export SCAN_FABRIC_CLOCK = hclk
 
+# Spare cells
+# Sixty clusters of 14 gates and flops give about 1% of the logic cells,
+# placed after the scan chains are stitched.
+export SPARE_CLUSTERS = 60
+
 # Clock tree
 # The fanout limit of 8 binds the tree too. CTS_ARGS replaces every other
 # tree setting, so the cluster size is given there.

@@ -7,6 +7,7 @@ import os
 import re
 import sys
 import tomllib
+from collections import Counter
 
 # Planned SRAM sides: the edge that each macro's pins face
 MACRO_PLAN = {
@@ -37,6 +38,7 @@ PASS_CELLS = re.compile(r"^sg13g2_(buf|inv|dlygate|clkbuf|clkinv)")
 
 FREEZE_TOLERANCE = 1.0
 EARLY_RANGE = (40.0, 60.0)
+SPARE_UNITS = ("hit_in", "labeler", "accum", "queue", "roi", "feature", "classifier", "out", "regs", "mbist")
 
 
 def read_settings(path):
@@ -249,6 +251,7 @@ def main():
     chain_count = int(settings["SCAN_CHAINS"])
     fabric_chain = int(settings["SCAN_FABRIC_CHAIN"])
     fabric_clock = settings["SCAN_FABRIC_CLOCK"]
+    spare_clusters = int(settings["SPARE_CLUSTERS"])
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     sram_lefs = glob.glob(os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref",
@@ -273,15 +276,32 @@ def main():
     core_area = (width - 2 * margin) * (height - 2 * margin) - notch_width * notch_height
     cell_area = 0.0
     macro_area = 0.0
-    for component in components.values():
+    spare_area = 0.0
+    spare_units = Counter()
+    spare_cells = 0
+    for name, component in components.items():
         size = masters[component["master"]]["size"]
         if component["master"].startswith("RM_IHPSG13_"):
             macro_area += size[0] * size[1]
         elif not re.match(r"^sg13g2_(fill|decap)", component["master"]):
             cell_area += size[0] * size[1]
+            match = re.match(r"^spare_([a-z_]+?)_\d+_", name)
+            if match:
+                spare_area += size[0] * size[1]
+                spare_cells += 1
+                spare_units[match.group(1)] += 1
     utilization = 100.0 * (cell_area + macro_area) / core_area
+    without_spares = 100.0 * (cell_area - spare_area + macro_area) / core_area
     print(f"Utilization {utilization:.1f}% (cells {cell_area / 1e6:.3f} mm2, macros "
           f"{macro_area / 1e6:.3f} mm2, L-shaped core {core_area / 1e6:.3f} mm2, target {target:g}%)")
+    print(f"Utilization without spare cells {without_spares:.2f}%, spare cells {spare_cells} "
+          f"({spare_area:.0f} um2) in {len(spare_units)} units")
+
+    # Spare clusters of 19 cells, in every unit
+    check(spare_cells == 19 * spare_clusters,
+          f"{spare_cells} spare cells, not {spare_clusters} clusters of 19")
+    missing = sorted(set(SPARE_UNITS) - set(spare_units))
+    check(not missing, f"no spare cluster in {', '.join(missing)}")
     if arguments.freeze:
         check(abs(utilization - target) <= FREEZE_TOLERANCE,
               f"utilization {utilization:.1f}% is not {target:g}% +- {FREEZE_TOLERANCE:g}")
@@ -428,7 +448,16 @@ def main():
                       netlist.net_of.get((follower, "D")) == netlist.net_of.get((name, "Q")),
                       f"chain {chain}: synchronizer stage {name} is not followed by its second stage")
         print(f"Scan chain {chain}: {len(order)} flops, clock {','.join(sorted(map(str, domains)))}")
-    missing = scan_flops - stitched
+    # Leave out the spare flops, whose clock pin is on a tie cell
+    spare_flops = set()
+    for name in scan_flops:
+        source = netlist.driver(netlist.net_of.get((name, "CLK")))
+        if source is not None and source[0] != "PIN" and \
+                components[source[0]]["master"].startswith("sg13g2_tie"):
+            spare_flops.add(name)
+    if spare_flops:
+        print(f"Spare flops with a tied clock, on no chain: {len(spare_flops)}")
+    missing = scan_flops - stitched - spare_flops
     check(not missing, f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[:3]}")
 
     if failures:

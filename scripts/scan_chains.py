@@ -396,8 +396,14 @@ def trace(netlist_path, liberty_paths, top, scan_enable):
         except TraceError as error:
             failures.append(f"clock gate {gate}: test pin {error}")
 
-    unchained = sorted(set(flops) - set(owner))
-    return chains, failures, unchained, flops, opaque, gates
+    # Leave out spare flops, whose clock pin is tied
+    def tied_clock(name):
+        nets = flops[name][1].get("CLK") or [None]
+        return driver.get(nets[0], (None, "", None))[1].startswith("sg13g2_tie")
+
+    spares = sorted(name for name in set(flops) - set(owner) if tied_clock(name))
+    unchained = sorted(set(flops) - set(owner) - set(spares))
+    return chains, failures, unchained, flops, opaque, gates, spares
 
 
 def main():
@@ -412,7 +418,7 @@ def main():
 
     print(f"scan chains: tracing {arguments.netlist}", flush=True)
     try:
-        chains, failures, unchained, flops, opaque, gates = trace(
+        chains, failures, unchained, flops, opaque, gates, spares = trace(
             arguments.netlist, arguments.liberty, arguments.top, arguments.scan_enable)
     except (TraceError, OSError) as error:
         print(f"scan chains: {error}")
@@ -433,6 +439,8 @@ def main():
         status = f"  FAIL: {chain['error']}" if "error" in chain else ""
         print(f"{chain['index']:>5} {len(chain['flops']):>6} {clocks:<8} {chain['buffers']:>7} "
               f"{'yes' if chain['inverted'] else 'no':<8} {ends}{status}")
+    if spares:
+        print(f"scan chains: {len(spares)} spare flops with a tied clock are on no chain")
     if unchained:
         failures.append(f"{len(unchained)} scan flops on no chain, first {unchained[0]}")
     for failure in failures:
