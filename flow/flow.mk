@@ -6,7 +6,9 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mayenne_crf/base
 FLOW_NETLIST ?= $(FLOW_PROJECT)/build/synth/mayenne_crf.v
 FLOW_SDC ?= $(FLOW_PROJECT)/constraints/func.sdc
 STAGE_HOOKS = $(wildcard $(FLOW_PROJECT)/flow/cts*.tcl $(FLOW_PROJECT)/flow/route*.tcl)
-FLOW_SETTINGS = $(FLOW_PROJECT)/flow/config.mk $(filter-out $(STAGE_HOOKS),$(wildcard $(FLOW_PROJECT)/flow/*.tcl))
+# The ECO sessions work on the routed database and are no settings of the flow.
+ECO_SCRIPTS = $(FLOW_PROJECT)/flow/eco.tcl $(FLOW_PROJECT)/flow/metal_eco.tcl
+FLOW_SETTINGS = $(FLOW_PROJECT)/flow/config.mk $(filter-out $(STAGE_HOOKS) $(ECO_SCRIPTS),$(wildcard $(FLOW_PROJECT)/flow/*.tcl))
 FLOW_CORES ?= 8
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
@@ -373,7 +375,7 @@ eco:
 	done
 	@if [ -d $(ECO_RESULTS) ]; then echo "eco: removing the earlier ECO in $(ECO_RESULTS)"; \
 	  rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS); fi
-	@echo "eco: $(ECO_SOURCE), modes $(ECO_MODES), setup margin $(SETUP_MARGIN) ns, hold margin $(HOLD_MARGIN) ns"
+	@echo "eco: modes $(ECO_MODES), setup margin $(SETUP_MARGIN) ns, hold margin $(HOLD_MARGIN) ns"
 	@log=$$(mktemp); start=$$(date +%s); \
 	ECO_ODB=$(ECO_SOURCE) ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb REPORT_DIR=$(ECO_REPORTS) \
 	  SLOW_LIBS="$(call corner_libs,slow_1p08V_125C)" FAST_LIBS="$(call corner_libs,fast_1p32V_m40C)" \

@@ -96,7 +96,17 @@ def identify(report, path, project, layout):
         fail(f"{path} was made from other sources than this checkout holds: {', '.join(changed[:5])}")
     if len(layouts) != 1 or layouts[0][1] != layout["sha256"]:
         fail(f"{path} judged {layouts[0][0] if layouts else 'no layout'}, not the layout {layout['path']} that is handed off")
-    commit = git(project, "log", "-1", "--format=%h", "--", *sources)
+    # Name the commit that the run was made at, where make signoff noted it
+    noted = os.path.join(os.path.dirname(os.path.dirname(path)), "commit.txt")
+    if os.path.exists(noted):
+        with open(noted) as handle:
+            commit = handle.read().strip()
+        if not re.fullmatch(r"[0-9a-f]{7,40}", commit):
+            fail(f"{noted} holds no commit")
+        if git(project, "diff", "--name-only", commit, "--", *sources):
+            commit += " with uncommitted changes"
+    else:
+        commit = git(project, "log", "-1", "--format=%h", "--", *sources) + " (the last to change its sources)"
     written = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
     return {"path": os.path.relpath(path, project), "verdict": report.get("verdict"), "date": written.strftime("%Y-%m-%d %H:%M UTC"),
             "commit": commit}
@@ -324,7 +334,7 @@ def main():
     lines += ["", f"  {'file':{width}}  {'content':48}  run", "  " + "-" * (width + 60)]
     for name, content, run in sorted(rows):
         lines.append(f"  {name:{width}}  {content:48}  {run}")
-    lines += ["", "A run's commit is the last one that changed a file the run read, and this checkout holds those files unchanged."]
+    lines += ["", "A run's commit is the one checked out when make signoff ran it, and this checkout holds the files that the run read unchanged."]
     index = os.path.join(arguments.output, "index.txt")
     remove(index)
     with open(index, "w") as handle:

@@ -14,6 +14,9 @@ failed=0
 failures=()
 mkdir -p "$OUT"
 
+# Note the commit that this run is made at, for the hand-off's index
+git rev-parse --short HEAD > "$OUT/commit.txt"
+
 step() {
   local name=$1
   shift
