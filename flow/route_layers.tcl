@@ -7,7 +7,10 @@
 # global routing on and leave placement as it was. On the frozen outline a
 # track or two stayed over on Metal2 where the queue macros' pins escape
 # north, and on Metal3 along the notch's latitude, with the detailed router
-# clean there, so those two layers have a little more.
+# clean there, so those two layers have a little more. Metal3 has 0.15,
+# because a VDD and VSS strap pair on Metal5 can fall in one gcell row, and
+# run 28 was left one track short on Metal3 at the north-east corner of the
+# queue macro CQ1.
 set_global_routing_layer_adjustment Metal2 0.35
-set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.05
