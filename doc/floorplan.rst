@@ -226,9 +226,11 @@ scan flop is used so that an ECO can also put a new register on a chain.
 The count is about 1% of the logic cells, which is 840 gates and flops and
 300 tie cells in 60 clusters (``SPARE_CLUSTERS`` in ``flow/config.mk``). A
 typical late fix touches a few gates. With 60 clusters, a placed cell of run
-31 is on average 102 um from the centre of its nearest cluster, and 95% of
-them lie within 172 um, so that an ECO wire stays short enough for timing and
-antennas.
+31 is on average 102 um from the centre of its nearest cluster, 95% of them
+lie within 172 um and the farthest is 377 um away, so that an ECO wire stays
+short enough for timing and antennas. A fix in a small unit may have to use
+another unit's cluster: the queue's and the BIST's cells lie up to 518 and
+499 um from a cluster of their own unit.
 
 Placement
 ~~~~~~~~~
@@ -299,7 +301,8 @@ Item                 Cost
 ==================== =========================================================
 Area                 16,874 um2, utilization 53.68% with them and 53.42%
                      without (run 31)
-Leakage              3.5 nW a cluster at the typical corner (Liberty), 0.2 uW
+Leakage              3.5 nW a cluster at the typical corner and 14.7 nW at
+                     the slow one (Liberty), 0.21 and 0.88 uW in all
 Routing              300 tie nets within their row, on Metal1 and Metal2
 Timing               none until used, because the spare cells drive nothing
 ==================== =========================================================

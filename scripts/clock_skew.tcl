@@ -77,12 +77,21 @@ set gates [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *]
 set gate_pins [get_pins -quiet -of_objects $gates -filter "name == CLK"]
 set macro_names [lmap instance $macros {get_full_name $instance}]
 set registers {}
+set spares 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
-  if {[get_full_name [get_cells -of_objects $pin]] ni $macro_names} {
-    lappend registers $pin
+  if {[get_full_name [get_cells -of_objects $pin]] in $macro_names} {
+    continue
   }
+
+  # Leave out spare flops, whose clock pin is on a tie cell
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] && [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    incr spares
+    continue
+  }
+  lappend registers $pin
 }
-puts "clock_skew: [llength $registers] register clock pins, [llength $macro_pins] SRAM clock pins, [llength $gate_pins] clock gates"
+puts "clock_skew: [llength $registers] register clock pins, [llength $macro_pins] SRAM clock pins, [llength $gate_pins] clock gates, $spares spare flops left out"
 if {![llength $registers]} {
   fail "no registers found"
 }
