@@ -72,6 +72,64 @@ equivalence-layout: $(BUILD)/synth/$(TOP).v
 	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" tools/eqcheck/layout.yaml > $(EQCHECK_DIR)/layout.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config layout.yaml
 
+# Metal-only ECO: the ECO layout's netlist against the RTL with ECO_PATCH
+# applied, which must be proven equal. The source netlist, from which the
+# ECO was made, must be proven equal to the RTL as it is, and the ECO netlist
+# must differ from the source netlist, register by register, with a
+# counterexample. Both together show that the ECO netlist differs from the
+# unchanged RTL at a register's next state or an output. A direct proof
+# against the unchanged RTL ends undecided, because the registers no longer
+# pair up, and an undecided answer never passes. Each job gets
+# METAL_ECO_WALL seconds, and timeout stops a job that overruns it.
+ECO_NETLIST ?=
+ECO_PATCH ?=
+ECO_SOURCE_NETLIST ?= $(FINAL_NETLIST)
+METAL_ECO_WALL ?= 1200
+METAL_ECO_EQ_DIR = $(BUILD)/metal_eco/equivalence/$(basename $(notdir $(ECO_PATCH)))
+METAL_ECO_JOB = sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@JOB@|$(1)|g" -e "s|@WALL@|$(METAL_ECO_WALL)|" \
+  -e "s|@HINTS@|'$(1)/stages'|" tools/eqcheck/$(2).yaml > $(METAL_ECO_EQ_DIR)/$(1).yaml
+metal_eco_run = echo "metal-eco-equivalence: $(2)"; start=$$(date +%s); \
+  timeout $$(( $(METAL_ECO_WALL) + 300 )) $(EQCHECK) --config $(1).yaml > $(1)/eqcheck.out 2>&1; status=$$?; \
+  result=$$(python3 $(CURDIR)/tools/eqcheck/report_verdict.py $(1)/report.json $(3) $$status); verdict=$$?; \
+  echo "metal-eco-equivalence: $(1): $$result, exit $$status after $$(( $$(date +%s) - start )) s"; \
+  test $$verdict = 0 || fail "$(4): $$result"
+
+.PHONY: metal-eco-equivalence
+metal-eco-equivalence: $(BUILD)/synth/$(TOP).v
+	@fail() { echo "METAL ECO EQUIVALENCE FAIL: $$*"; exit 1; }; \
+	test -n "$(ECO_NETLIST)" || fail "give ECO_NETLIST, the ECO layout's 6_final.v"; \
+	test -n "$(ECO_PATCH)" || fail "give ECO_PATCH, the RTL patch in tests/cases"; \
+	test -s "$(ECO_NETLIST)" || fail "$(ECO_NETLIST) is missing or empty"; \
+	test -s "$(ECO_PATCH)" || fail "$(ECO_PATCH) is missing or empty"; \
+	test -s "$(ECO_SOURCE_NETLIST)" || fail "the source netlist $(ECO_SOURCE_NETLIST) is missing or empty"; \
+	rm -rf $(METAL_ECO_EQ_DIR); \
+	mkdir -p $(METAL_ECO_EQ_DIR)/source/rtl $(METAL_ECO_EQ_DIR)/changed $(METAL_ECO_EQ_DIR)/release $(METAL_ECO_EQ_DIR)/unchanged; \
+	echo "metal-eco-equivalence: applying $(ECO_PATCH) to a copy of the RTL"; \
+	cp rtl/*.sv $(METAL_ECO_EQ_DIR)/source/rtl/; \
+	patch -s -p1 -d $(METAL_ECO_EQ_DIR)/source < "$(ECO_PATCH)" || fail "$(ECO_PATCH) does not apply"; \
+	echo "metal-eco-equivalence: writing the references of the changed and the unchanged RTL"; \
+	$(GATESYN) ref $(REF_ARGS) --remove-port scan_out -o $(METAL_ECO_EQ_DIR)/changed/ref.v \
+	  --findings $(METAL_ECO_EQ_DIR)/changed/ref.findings $(addprefix $(METAL_ECO_EQ_DIR)/source/,$(RTL_FILES)) \
+	  > $(METAL_ECO_EQ_DIR)/changed/ref.log 2>&1 || fail "the changed RTL gives no reference, see $(METAL_ECO_EQ_DIR)/changed/ref.log"; \
+	$(GATESYN) ref $(REF_ARGS) --remove-port scan_out -o $(METAL_ECO_EQ_DIR)/release/ref.v \
+	  --findings $(METAL_ECO_EQ_DIR)/release/ref.findings $(RTL_FILES) \
+	  > $(METAL_ECO_EQ_DIR)/release/ref.log 2>&1 || fail "the RTL gives no reference, see $(METAL_ECO_EQ_DIR)/release/ref.log"; \
+	python3 tools/eqcheck/remove_port.py scan_out $(ECO_NETLIST) $(METAL_ECO_EQ_DIR)/changed/$(TOP).v || fail "$(ECO_NETLIST) has no scan_out"; \
+	python3 tools/eqcheck/remove_port.py scan_out $(ECO_SOURCE_NETLIST) $(METAL_ECO_EQ_DIR)/release/$(TOP).v \
+	  || fail "$(ECO_SOURCE_NETLIST) has no scan_out"; \
+	cp $(METAL_ECO_EQ_DIR)/release/$(TOP).v $(METAL_ECO_EQ_DIR)/unchanged/source.v; \
+	cp $(METAL_ECO_EQ_DIR)/changed/$(TOP).v $(METAL_ECO_EQ_DIR)/unchanged/$(TOP).v; \
+	cp $(METAL_ECO_EQ_DIR)/release/ref.v.boxes $(METAL_ECO_EQ_DIR)/unchanged/ref.v.boxes || fail "the reference wrote no macro boxes"; \
+	for job in changed release; do cp -r $(BUILD)/synth/stages $(METAL_ECO_EQ_DIR)/$$job/stages; done; \
+	$(call METAL_ECO_JOB,changed,metal_eco) || fail "no job file for the changed RTL"; \
+	$(call METAL_ECO_JOB,release,metal_eco) || fail "no job file for the source netlist"; \
+	$(call METAL_ECO_JOB,unchanged,metal_eco_source) || fail "no job file for the ECO against its source"; \
+	cd $$(realpath $(METAL_ECO_EQ_DIR)); \
+	$(call metal_eco_run,changed,$(notdir $(ECO_NETLIST)) against the changed RTL,equivalent,not proven equal to the changed RTL); \
+	$(call metal_eco_run,release,the source netlist against the unchanged RTL,equivalent,the source netlist is not proven equal to the RTL); \
+	$(call metal_eco_run,unchanged,$(notdir $(ECO_NETLIST)) against the source netlist which must differ,different,no definite difference from the source netlist); \
+	echo "METAL ECO EQUIVALENCE PASS"
+
 # Place-and-route binary for the flow rules
 PNR_EXE ?= $(shell command -v $(LAYPNR))
 
