@@ -1,0 +1,128 @@
+# Metal-only ECO rules
+
+# Change and source layout
+# ECO_CHANGE is the change file of netlist edits and ECO_PATCH the RTL patch
+# that it implements. The source is the release's routed database unless
+# METAL_ECO_SOURCE_DIR names another results folder.
+ECO_CHANGE ?=
+ECO_PATCH ?=
+METAL_ECO_SOURCE_DIR ?=
+METAL_ECO_SOURCE_ODB ?= $(if $(METAL_ECO_SOURCE_DIR),$(METAL_ECO_SOURCE_DIR)/6_final.odb,$(FINAL_ODB))
+METAL_ECO_SOURCE_GDS ?= $(if $(METAL_ECO_SOURCE_DIR),$(METAL_ECO_SOURCE_DIR)/6_final.gds,$(FINAL_GDS))
+METAL_ECO_SOURCE_DEF ?= $(if $(METAL_ECO_SOURCE_DIR),$(METAL_ECO_SOURCE_DIR)/6_final.def,$(FINAL_DEF))
+METAL_ECO_SOURCE_SDC ?= $(METAL_ECO_SOURCE_ODB:.odb=.sdc)
+METAL_ECO_SOURCE_NETLIST ?= $(if $(METAL_ECO_SOURCE_DIR),$(METAL_ECO_SOURCE_DIR)/6_final.v,$(FINAL_NETLIST))
+
+# Own flow variant and output folder
+METAL_ECO_NAME = $(basename $(notdir $(ECO_CHANGE)))
+METAL_ECO_VARIANT = metal_$(METAL_ECO_NAME)
+METAL_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mayenne_crf/$(METAL_ECO_VARIANT)
+METAL_ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/mayenne_crf/$(METAL_ECO_VARIANT)
+METAL_ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/mayenne_crf/$(METAL_ECO_VARIANT)
+METAL_ECO_BUILD ?= $(FLOW_PROJECT)/build/metal_eco
+METAL_ECO_DIR = $(METAL_ECO_BUILD)/$(METAL_ECO_NAME)
+METAL_ECO_THREADS ?= 4
+
+# Sign-off of the ECO layout
+# The checks that a metal-only change can break, with the base layers held
+# to the source layout by the [frozen] table.
+METAL_ECO_CONFIG = $(FLOW_PROJECT)/signoff/mayenne_crf_metal_eco.toml
+METAL_ECO_CHECKS ?= corners,parasitics,slack,clocks,electrical,constrained,structure,crossings,routing,antenna,drc,lvs,frozen
+
+METAL_ECO_INPUT_CHECK = @test -n "$(ECO_CHANGE)" || { echo "metal-eco: give ECO_CHANGE=tests/cases/NAME.eco"; exit 1; }
+
+.PHONY: metal-eco metal-eco-route metal-eco-base-layers metal-eco-signoff metal-eco-clean
+
+# Apply the change to the routed database
+# The session writes 6_1_fill.odb of the variant, and the stock final stages
+# turn it into DEF, netlist and GDS. Neither of them places, sizes or fills
+# a cell: the report stage joins supply pins, drops routing blockages and
+# extracts, and the GDS stage merges the macro layouts.
+metal-eco-route: FLOW_CORES = $(METAL_ECO_THREADS)
+metal-eco-route:
+	$(FLOW_TOOL_CHECK)
+	$(METAL_ECO_INPUT_CHECK)
+	@for file in $(ECO_CHANGE) $(METAL_ECO_SOURCE_ODB) $(METAL_ECO_SOURCE_SDC); do \
+	  test -s $$file || { echo "metal-eco: $$file is missing or empty"; exit 1; }; \
+	done
+	@rm -rf $(METAL_ECO_RESULTS) $(METAL_ECO_LOGS) $(METAL_ECO_REPORTS) $(METAL_ECO_DIR)
+	@mkdir -p $(METAL_ECO_RESULTS) $(METAL_ECO_LOGS) $(METAL_ECO_DIR)
+	@echo "metal-eco: $(ECO_CHANGE) on $(METAL_ECO_SOURCE_ODB)"
+	@start=$$(date +%s); \
+	ECO_ODB=$(METAL_ECO_SOURCE_ODB) ECO_CHANGE=$(abspath $(ECO_CHANGE)) ECO_OUTPUT=$(METAL_ECO_RESULTS)/6_1_fill.odb \
+	  REPORT_DIR=$(METAL_ECO_DIR) FLOW_DIR=$(FLOW_PROJECT)/flow \
+	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	  $(PNR_EXE) -no_init -threads $(METAL_ECO_THREADS) -exit $(FLOW_PROJECT)/flow/metal_eco.tcl \
+	  > $(METAL_ECO_LOGS)/metal_eco.log 2>&1; status=$$?; \
+	  grep "^metal_eco:" $(METAL_ECO_LOGS)/metal_eco.log; \
+	  echo "metal-eco: the routing session took $$(( $$(date +%s) - start )) s, log in $(METAL_ECO_LOGS)/metal_eco.log"; \
+	  test $$status = 0 && test -s $(METAL_ECO_RESULTS)/6_1_fill.odb \
+	  || { tail -5 $(METAL_ECO_LOGS)/metal_eco.log; echo "metal-eco: FAIL, the routing session ended with $$status"; exit 1; }
+	@echo "metal-eco: writing the DEF, netlist and GDS of $(METAL_ECO_RESULTS)"
+	@start=$$(date +%s); \
+	cp $(METAL_ECO_SOURCE_SDC) $(METAL_ECO_RESULTS)/6_1_fill.sdc && cp $(METAL_ECO_SOURCE_SDC) $(METAL_ECO_RESULTS)/6_final.sdc \
+	  && $(FLOW_MAKE) FLOW_VARIANT=$(METAL_ECO_VARIANT) do-6_report do-gds > $(METAL_ECO_LOGS)/final.log 2>&1 \
+	  || { tail -5 $(METAL_ECO_LOGS)/final.log; echo "metal-eco: FAIL, the final stages failed, see $(METAL_ECO_LOGS)/final.log"; exit 1; }; \
+	  for file in 6_final.odb 6_final.def 6_final.v 6_final.gds; do \
+	    test -s $(METAL_ECO_RESULTS)/$$file || { echo "metal-eco: FAIL, the final stages left no $$file"; exit 1; }; \
+	  done; \
+	  echo "metal-eco: the final stages took $$(( $$(date +%s) - start )) s"
+	@cp $(METAL_ECO_DIR)/metal_eco.rpt $(METAL_ECO_RESULTS)/metal_eco.rpt
+	@echo "metal-eco: route PASS, report in $(METAL_ECO_DIR)/metal_eco.rpt"
+
+# Compare every layer below Metal1 with the source GDS
+metal-eco-base-layers:
+	$(METAL_ECO_INPUT_CHECK)
+	@mkdir -p $(METAL_ECO_DIR)
+	$(PYTHON_EXE) $(FLOW_PROJECT)/scripts/base_layers.py $(METAL_ECO_SOURCE_GDS) $(METAL_ECO_RESULTS)/6_final.gds \
+	  2>&1 | tee $(METAL_ECO_DIR)/base_layers.log
+	@test "$$(tail -n 1 $(METAL_ECO_DIR)/base_layers.log)" = "BASE LAYERS PASS"
+
+# Run sign-off's layout, timing and frozen checks on the ECO layout
+# With --only the verdict is PARTIAL at best, so report.json is read for
+# that verdict and for every check asked for, each of which must pass.
+metal-eco-signoff:
+	$(METAL_ECO_INPUT_CHECK)
+	@mkdir -p $(METAL_ECO_DIR)
+	@echo "metal-eco: sign-off checks $(METAL_ECO_CHECKS) on $(METAL_ECO_RESULTS)"
+	@start=$$(date +%s); \
+	signoff run $(METAL_ECO_CONFIG) -D eco=$(METAL_ECO_RESULTS) -D start=$(METAL_ECO_SOURCE_DEF) \
+	  -j $(METAL_ECO_THREADS) --only $(METAL_ECO_CHECKS) --out $(METAL_ECO_DIR)/signoff > $(METAL_ECO_DIR)/signoff.log 2>&1; \
+	  status=$$?; echo "metal-eco: sign-off took $$(( $$(date +%s) - start )) s and ended with $$status"; \
+	  grep "^PASS \|^FAIL \|^N/A \|^ERROR \|^SIGNOFF " $(METAL_ECO_DIR)/signoff.log
+	@python3 -c "import json, sys; \
+	  report = json.load(open('$(METAL_ECO_DIR)/signoff/report.json')); \
+	  asked = '$(METAL_ECO_CHECKS)'.split(','); \
+	  missing = [name for name in asked if report['checks'].get(name, {}).get('status') != 'pass']; \
+	  failed = [name for name, check in report['checks'].items() if check.get('status') not in ('pass', 'n/a', None)]; \
+	  print('metal-eco: sign-off verdict', report['verdict'], 'with checks not passed:', ' '.join(sorted(set(missing + failed))) or 'none'); \
+	  sys.exit(report['verdict'] != 'PARTIAL' or bool(missing) or bool(failed))" \
+	  || { echo "metal-eco: sign-off FAIL, see $(METAL_ECO_DIR)/signoff.log"; exit 1; }
+
+# Run the whole stage and print one verdict
+# Every check runs once the layout is written, so that one failure does not
+# hide another. The equivalence target lies with the equivalence tool's
+# rules.
+METAL_ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+metal_eco_step = echo "metal-eco: step $(1)"; $(METAL_ECO_MAKE) $(2) || failed="$$failed $(1)"
+
+metal-eco:
+	$(METAL_ECO_INPUT_CHECK)
+	@test -n "$(ECO_PATCH)" || { echo "metal-eco: give ECO_PATCH=tests/cases/NAME.patch"; exit 1; }
+	@failed=""; start=$$(date +%s); \
+	$(call metal_eco_step,route,metal-eco-route); \
+	if [ -n "$$failed" ]; then echo "METAL ECO FAIL: route"; exit 1; fi; \
+	$(call metal_eco_step,base_layers,metal-eco-base-layers); \
+	echo "metal-eco: step equivalence"; \
+	$(METAL_ECO_MAKE) metal-eco-equivalence ECO_NETLIST=$(METAL_ECO_RESULTS)/6_final.v ECO_PATCH=$(ECO_PATCH) \
+	  ECO_SOURCE_NETLIST=$(METAL_ECO_SOURCE_NETLIST) \
+	  > $(METAL_ECO_DIR)/equivalence.log 2>&1; status=$$?; tail -n 5 $(METAL_ECO_DIR)/equivalence.log; \
+	test $$status = 0 && grep -q "^METAL ECO EQUIVALENCE PASS" $(METAL_ECO_DIR)/equivalence.log || failed="$$failed equivalence"; \
+	$(call metal_eco_step,signoff,metal-eco-signoff); \
+	echo "metal-eco: $(METAL_ECO_NAME) took $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "METAL ECO FAIL:$$failed"; exit 1; fi; \
+	echo "METAL ECO PASS"
+
+metal-eco-clean:
+	$(METAL_ECO_INPUT_CHECK)
+	rm -rf $(METAL_ECO_RESULTS) $(METAL_ECO_LOGS) $(METAL_ECO_REPORTS) $(METAL_ECO_DIR)

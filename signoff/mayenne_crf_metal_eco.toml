@@ -1,0 +1,130 @@
+include = "signoff/mayenne_crf.limits.toml"
+name = "mayenne_crf-metal_eco"
+design = "design.json"
+patience = 3
+
+# The metal-only ECO's results folder and the layout that it started from;
+# make metal-eco gives both with -D eco=... -D start=...
+[vars]
+eco = "build/flow/results/ihp-sg13g2/mayenne_crf/metal_eco"
+start = "build/flow/results/ihp-sg13g2/mayenne_crf/base/6_final.def"
+synth = "build/synth/mayenne_crf.v"
+workload = "test=workload"
+
+# A functional change makes the release's synthesized netlist no reference
+# for equivalence: give the netlist of the patched RTL with -D synth=...
+[files]
+synth = "$synth"
+def = "$eco/6_final.def"
+gds = "$eco/6_final.gds"
+
+# Only wires and vias may change, so the base layers, clock tree, ports,
+# pins and outline are held to the start layout. Placement is left out
+# because it pairs cells by name, and a spare that the change renames to
+# the register it replaces counts there as removed. base_layers pairs cells
+# by place, and the ECO's own session holds every instance, renamed ones
+# too, to its master, place, orientation and status.
+[frozen]
+start = "$start"
+keep = ["ports", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "a spare flop that the change clocks joins the tree as a new sink; the spare cells are the only cells that a change may take into use"
+
+# The main rule deck runs on every pass; make drc-extra runs the extra rules.
+[decks]
+extra_rules = false
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# Test ports in every mode, and every port while shifting, at the tightest
+# budget of the specification
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# longest bound on a crossing or a reset wire
+[timing]
+max_delay_ns = 8.51
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_weight_reset.meta"]
+modes = ["func", "mbist"]
+reason = "rst_n is sampled through the two-flop synchronizer u_weight_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func", "mbist"]
+reason = "each reset asserts at once and is released through the synchronizer of its own clock, u_core_reset or u_fabric_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "in test mode every register takes its reset straight from the port, which the tester holds still while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ahb.req"]
+reason = "register request from the fabric, held until the core acknowledges it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ahb.req_*"]
+reason = "request fields, held from before the request rises until it falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core.ack", "u_core_reset.synced", "u_regs.u_core.cfg_valid", "u_regs.u_core.drained_q", "u_regs.u_core.fail_any", "u_mbist.busy", "u_mbist.done"]
+reason = "acknowledge, core reset state and status levels, each through a two-flop synchronizer in the fabric"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.rsp_data", "u_regs.u_core.rsp_error"]
+reason = "response held from before the acknowledge rises until the fabric drops its request"
+
+[[allow]]
+what = "unread_input"
+names = ["roi_data[42]", "roi_data[43]", "roi_data[44]", "roi_data[45]", "roi_data[46]", "roi_data[47]", "ahb_htrans[0]"]
+reason = "reserved ROI bits and the low HTRANS bit are not used"
+
+# The chip grid's five TopMetal1 taps on each rail, as in the release
+[power]
+workload = "$workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+sources.VDD = [["TopMetal1", 511.080, 0.820], ["TopMetal1", 1531.080, 0.820], ["TopMetal1", 2551.080, 0.820], ["TopMetal1", 391.080, 2879.540], ["TopMetal1", 1141.080, 2879.540]]
+sources.VSS = [["TopMetal1", 496.080, 0.820], ["TopMetal1", 1516.080, 0.820], ["TopMetal1", 2536.080, 0.820], ["TopMetal1", 376.080, 2879.540], ["TopMetal1", 1156.080, 2879.540]]
