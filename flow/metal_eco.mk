@@ -26,7 +26,10 @@ METAL_ECO_THREADS ?= 4
 # Sign-off of the ECO layout
 # The checks that a metal-only change can break, with the base layers held
 # to the source layout by the [frozen] table.
-METAL_ECO_CONFIG = $(FLOW_PROJECT)/signoff/mayenne_crf_metal_eco.toml
+# A change that clocks a spare flop adds a sink to the tree, and its own
+# configuration lets the frozen check take spare cells as new sinks.
+METAL_ECO_CLOCKS_SPARE = $(if $(ECO_CHANGE),$(shell grep -E '^connect +spare_[a-z_]+_[0-9]+_flop_[ab] +CLK ' $(ECO_CHANGE)))
+METAL_ECO_CONFIG = $(FLOW_PROJECT)/signoff/mayenne_crf_metal_eco$(if $(METAL_ECO_CLOCKS_SPARE),_flop).toml
 METAL_ECO_CHECKS ?= corners,parasitics,slack,clocks,electrical,constrained,structure,crossings,routing,antenna,drc,lvs,frozen
 
 METAL_ECO_INPUT_CHECK = @test -n "$(ECO_CHANGE)" || { echo "metal-eco: give ECO_CHANGE=tests/cases/NAME.eco"; exit 1; }
