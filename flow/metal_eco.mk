@@ -26,13 +26,7 @@ METAL_ECO_THREADS ?= 4
 # Sign-off of the ECO layout
 # The checks that a metal-only change can break, with the base layers held
 # to the source layout by the [frozen] table.
-# A change that clocks a spare flop adds a sink to the tree. Its copy of the
-# configuration lets the frozen check take spare cells as new sinks, and
-# only its copy, because sign-off fails an exception that matches no change.
-METAL_ECO_CLOCKS_SPARE = $(if $(ECO_CHANGE),$(shell grep -E '^connect +spare_[a-z_]+_[0-9]+_flop_[ab] +CLK ' $(ECO_CHANGE)))
-METAL_ECO_BASE_CONFIG = $(FLOW_PROJECT)/signoff/mayenne_crf_metal_eco.toml
-METAL_ECO_CONFIG = $(if $(METAL_ECO_CLOCKS_SPARE),$(METAL_ECO_DIR)/mayenne_crf_metal_eco.toml,$(METAL_ECO_BASE_CONFIG))
-METAL_ECO_SPARE_SINKS = except = ["spare_*"]\nreason = "a spare flop that the change clocks is a new sink of the tree"
+METAL_ECO_CONFIG = $(FLOW_PROJECT)/signoff/mayenne_crf_metal_eco.toml
 METAL_ECO_CHECKS ?= corners,parasitics,slack,clocks,electrical,constrained,structure,crossings,routing,antenna,drc,lvs,frozen
 
 METAL_ECO_INPUT_CHECK = @test -n "$(ECO_CHANGE)" || { echo "metal-eco: give ECO_CHANGE=tests/cases/NAME.eco"; exit 1; }
@@ -90,11 +84,6 @@ metal-eco-base-layers:
 metal-eco-signoff:
 	$(METAL_ECO_INPUT_CHECK)
 	@mkdir -p $(METAL_ECO_DIR)
-	@if [ -n "$(METAL_ECO_CLOCKS_SPARE)" ]; then \
-	  sed '/^keep = /a $(METAL_ECO_SPARE_SINKS)' $(METAL_ECO_BASE_CONFIG) > $(METAL_ECO_CONFIG); \
-	  grep -q '^except = \["spare_\*"\]' $(METAL_ECO_CONFIG) || { echo "metal-eco: no frozen exception in $(METAL_ECO_CONFIG)"; exit 1; }; \
-	  echo "metal-eco: the change clocks a spare flop, so $(METAL_ECO_CONFIG) takes spare cells as new sinks"; \
-	fi
 	@echo "metal-eco: sign-off checks $(METAL_ECO_CHECKS) on $(METAL_ECO_RESULTS)"
 	@start=$$(date +%s); \
 	signoff run $(METAL_ECO_CONFIG) -D eco=$(METAL_ECO_RESULTS) -D start=$(METAL_ECO_SOURCE_DEF) \
