@@ -344,3 +344,79 @@ Checked, no fault found:
 * The new read flops have no reset and are known from the first edge in
   reset. Every new gate takes ``scan_en``, so nested gates open together
   while shifting. No new flop or gate crosses a clock domain.
+
+Review of the spare cells and the metal-only ECO
+------------------------------------------------
+
+Release 1.3 adds spare-cell clusters to the layout and a stage that makes a
+logic fix in the metal layers alone. The plan (the section on spare cells in
+the floorplan guide), the placement script and the stage were reviewed for
+hazards to scan and shift timing, tie-cell fanout, LVS and electrical checks
+with open outputs, antennas on long ECO wires, the clock tree when a spare
+flop is clocked, hold after a change, and the hand-off views. Each case was
+worked on the trial layout of run 31 with the stage's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 27 26 24 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - S-1
+     - high
+     - In the first trial the 120 spare flops had their clock pin unconnected, because the script tied only pins of signal type SIGNAL and the database types ``CLK`` as CLOCK. The scan and floorplan checks failed with 120 flops on no chain.
+     - Every input that is not a supply pin is tied, and the script stops on a spare input without a net.
+     - run 31 (second flow: no floating pin reported by repair), run 32 (scan shift, floorplan check)
+     - fixed
+   * - S-2
+     - high
+     - Clocking a spare flop from a leaf 197 um away made the router rewire two nets that the change did not touch, and the stage stopped on its rule that only changed nets are rerouted.
+     - The stage lists every net that the router rewired beside the change, in its report and log, and no longer fails on them. Only wires and vias change, so the base layers hold, and sign-off's routing, antenna, LVS and timing checks judge those nets with the rest. Rerouting only the changed nets is therefore not guaranteed.
+     - run 34, where the router also rewired ``u_regs.u_counters.hit_count[30]``
+     - changed, see the fix
+   * - S-3
+     - high
+     - A ``rename`` edit fails sign-off's ``frozen`` check (the old name reads as removed).
+     - The qualification changes need no rename, because the equivalence tool pairs a spare flop by its behaviour. The ECO configuration has no exception, because sign-off fails one that matches no change, and most changes rename or clock nothing. Placement and the clock tree are therefore left out of its ``frozen`` table; the stage's own session holds every instance to its master, place, orientation and status, and sign-off's clock and slack checks judge the tree.
+     - the ``frozen`` check of the stage on a renamed spare (development run)
+     - fixed
+   * - S-4
+     - medium
+     - 1,015 of 3,351 leaf nets already drive 8 sinks, the kit's fanout limit. Under 22 clock gates every leaf is full, so a new register there cannot join a leaf within the limit. Four labeler clusters have no leaf with room within 100 um.
+     - Open. A fix under such a gate can take the net one level up and drive a new leaf through the cluster's ``sg13g2_buf_4``. Clustering the leaves at 7 would keep a free place on every leaf, at the cost of about 15% more leaf buffers.
+     - none yet
+     - open
+   * - S-5
+     - medium
+     - The stage's sign-off list left out ``crossings``, ``structure`` and ``constrained``, so a spare flop on ``hclk`` fed from a ``clk`` register would pass.
+     - The three checks are in the stage's list.
+     - the qualification runs 33 and 34
+     - fixed
+   * - S-6
+     - medium
+     - The stage compares with the GDS in the build folder, which a rerun of the flow rebuilds.
+     - The stage names the source GDS and DEF it compared with in its report. Holding them to a recorded checksum is open.
+     - none yet
+     - open
+   * - S-7
+     - medium
+     - After a metal-only ECO the hand-off views still come from the base layout. The netlist, extraction, timing models and GDS change; the abstract does not, because a metal-only change moves no pin and the abstract's obstructions cover whole layers.
+     - Open. The integration guide says which views a metal-only fix replaces.
+     - none yet
+     - open
+   * - S-8
+     - low
+     - Adding a sink to a leaf delays the sinks already on it: in a trial, one register's hold slack fell from 0.256 to 0.173 ns.
+     - Sign-off's slack check runs on every ECO layout, in every mode at both corners.
+     - the qualification runs 33 and 34
+     - covered
+   * - S-9
+     - low
+     - The plan gave the spare area as 0.2% of the core (0.26% measured), no slow-corner leakage and no worst distance.
+     - The floorplan guide now gives the measured figures.
+     - run 31
+     - fixed

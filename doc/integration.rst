@@ -325,6 +325,46 @@ Chains   Flops           Clock    Run
 7        137             ``hclk`` run 28
 ======== =============== ======== ========
 
+Late fixes in metal
+-------------------
+
+From release 1.3 the layout carries 60 clusters of spare gates and flops
+(the section on spare cells in the floorplan guide), so a logic fix can be
+made after the base layers are frozen, in the metal and via layers alone.
+
+You ask for such a fix by sending the change to the RTL as a patch against
+the release's sources, with a sentence on what it must do. The block team
+then writes a change file, which names the spare cells that become the new
+logic and every pin that is disconnected and connected, and runs the stage
+on the release's routed database::
+
+  make metal-eco ECO_CHANGE=fix.eco ECO_PATCH=fix.patch
+
+The stage needs the release's routed database, GDS, DEF and netlist as
+``make signoff`` left them, and the sources of the release commit. It
+reroutes the changed nets without moving, adding, removing or resizing any
+instance, and writes the GDS, DEF, netlist and a report of what it touched in
+a flow variant of its own. It fails unless each of these holds:
+
+* every layer below Metal1 is identical to the release GDS, by an XOR of
+  each layer with no shape left,
+* the new netlist is proven equal to the patched RTL, the release netlist is
+  proven equal to the release RTL, and the new netlist differs from the
+  release netlist at a register or an output,
+* sign-off's timing in every mode and corner, electrical limits, routing,
+  antennas, DRC, LVS, structure, crossings and its ``frozen`` check of the
+  base layers pass on the new layout.
+
+A fix that needs a new register uses a spare flop, whose clock comes from a
+leaf net of the right clock and gate near its cluster that drives fewer than
+8 sinks. Under some gates every leaf is full (see the design review), and
+such a fix needs a new leaf driven by a spare buffer. A new register is on
+no scan chain unless the change file also puts it on one.
+
+After a metal-only fix, the GDS, the netlist, the extraction and the timing
+models of the hand-off change. The abstract does not, because no pin moves
+and its obstructions cover whole layers.
+
 Fill and density
 ----------------
 

@@ -347,13 +347,24 @@ Equivalence, RTL to synthesis   proved in CI on the placed netlist; sign-off
 and to the routed netlist       proves every output, register and macro input
                                 of the routed netlist equal to the synthesized
                                 one, with ``scan_en`` and ``test_mode`` at 0
-RTL to synthesized netlist in   all but 138 of 60,069 compare points
-sign-off                        proved; those 138, in the accumulator's
+RTL to synthesized netlist in   all but 139 of 60,069 compare points
+sign-off                        proved; those 139, in the accumulator's
                                 moment merge, rest on random runs of 20,000
-                                cycles, not on a proof (run 28)
+                                cycles, not on a proof (run 32)
 Scan shift                      ``make scan-shift``: a pattern through each of
                                 the eight chains of the routed netlist, every
-                                bit out in order (18,933 flops in run 28)
+                                bit out in order (18,933 flops in run 32); the
+                                120 spare flops, whose clock pin is tied, are
+                                on no chain and left out
+Metal-only ECO                  ``make metal-eco``: the base layers by XOR
+                                against the release GDS, the ECO netlist
+                                proven equal to the patched RTL, the release
+                                netlist to the RTL and a definite difference
+                                between the two netlists, and sign-off's
+                                timing, electrical, routing, antenna, DRC,
+                                LVS, structure, crossing and frozen checks
+                                (runs 33 and 34); the XOR was seen to fail on
+                                a layout with one resized cell
 Clock-domain crossings          every crossing listed with its scheme; the
                                 structure is checked, the data's stability is
                                 left to the bench
