@@ -42,10 +42,18 @@ Run  Change                     Stage      WNS      TNS      WHS     Overflow  D
 28   release 1.2 whole run      signed     +0.761   0.0      +0.045  1 (GRT)   0      90,824 / 53.4%
 29   late gates hung earlier    tree       n/r      n/r      n/r     n/r       n/r    90,824 / n/r
 30   release bars, same build   signed     +0.761   0.0      +0.045  1 (GRT)   0      90,824 / 53.4%
+31   spare cells, trial         routed     +0.732   0.0      +0.041  0         n/r    90,824 / 53.7%
+32   release 1.3 whole run      signed     +0.837   0.0      +0.041  0         0      90,824 / 53.7%
+33   metal ECO, gates only      ECO        +0.837   0.0      +0.041  0         0      90,824 / 53.7%
+34   metal ECO, spare flop      ECO        +0.837   0.0      +0.041  0         0      90,824 / 53.7%
+35   release bars, same build   signed     +0.837   0.0      +0.041  0         0      90,824 / 53.7%
 ===  =========================  =========  =======  =======  ======  ========  =====  =================
 
-Runs 11 to 28 give sign-off's slack over every mode and corner; runs 12
-to 17, 19 to 21, 23, 24, 28 and 30 ended ``SIGNOFF PASS``. Runs 25 and 26
+Runs 11 to 35 give sign-off's slack over every mode and corner; runs 12
+to 17, 19 to 21, 23, 24, 28, 30, 32 and 35 ended ``SIGNOFF PASS``. Run 31
+was judged by sign-off's timing, layout and logic checks alone (``--only``),
+and runs 33 and 34 by the metal-only ECO's list of checks on their ECO
+layouts. Runs 25 and 26
 failed sign-off's electrical check on one net each. Run 27's row is its
 ECO stage's timing on sign-off's extraction, and it was stopped in
 sign-off. Run 29 stopped at the clock tree. Run 22's row is its
