@@ -259,8 +259,7 @@ each reset at its minimum length, alone and together with the other
 (Verification of mayenne-crf).
 
 Each reset is released on the second rising edge of its clock after the pin
-rises. The first AHB-Lite transfer may start on the third rising edge of
-``hclk`` after ``hresetn`` rises. After a core reset the fabric replays
+rises. After a core reset the fabric replays
 CTRL, MODULE_POSITION and THRESHOLD to the core, and the links take words
 only once STATUS.CONFIGURED is 1 and CTRL.ENABLE is 1. In test mode both
 resets come straight from their pins, bypassing the synchronizers. What each
@@ -301,6 +300,9 @@ reload them afterwards:
 Step Action
 ==== ================================================================================
 1    Write 0 to CTRL.ENABLE (0x004), so the links stop after their current word.
+     Stop both senders after the same event. Otherwise pulse ``rst_n`` for its
+     minimum length after this write, which empties the core, and wait for
+     STATUS.CONFIGURED.
 2    Read STATUS (0x010) until DRAINED (bit 2) is 1. The STATUS bits trail the core
      by up to four ``hclk`` cycles.
 3    Write 1 to BIST_CONTROL (0x014). The write ends with ERROR and starts nothing

@@ -69,11 +69,11 @@ Bits    Field         Meaning
 An event is a sequence of words that ends with ``last`` set. Within an event
 the pixels must arrive in raster order, row by row and, within a row, by
 increasing column. A pixel at or before the position of the previous pixel of
-its event is discarded. The event's trailer then shows ``order_error`` and the
-ORDER_ERRORS field counts it. An event with no pixels is one word with
-``empty`` and ``last`` set. A word with ``empty`` set carries no pixel, so an
-empty word without ``last`` has no effect. The sender should increase the
-event number by one, modulo 16, from one event to the next.
+its event that was not discarded is discarded. The event's trailer then shows
+``order_error`` and the ORDER_ERRORS field counts it. An event with no pixels
+is one word with ``empty`` and ``last`` set. A word with ``empty`` set carries
+no pixel, so an empty word without ``last`` has no effect. The sender should
+increase the event number by one, modulo 16, from one event to the next.
 
 ROI link
 --------
@@ -105,7 +105,9 @@ takes up to two more ROI words. It pairs the n-th event of the hit link with
 the n-th event of the ROI link, so the ROI link can complete up to three
 events ahead of the hit link, when those events are one word each. The event
 numbers are compared when an event ends, and a difference shows as
-``event_mismatch`` in the trailer.
+``event_mismatch`` in the trailer. The ROI sender must not wait for the hit
+link: the hit link stalls while the queue holds 128 clusters of an event
+whose ROI event has not arrived.
 
 Clusters
 --------
@@ -127,13 +129,14 @@ Bits     Field         Value
 127:99   column_moment sum of ``tot`` times column
 ======== ============= ==================================================
 
-The sums saturate at their largest value. When any sum saturates, the record
-is saturated, and count reads 8191. A cluster of 8191 pixels or more is
-therefore saturated too. A saturated cluster is always forwarded, and never
-scored.
+A sum saturates at its largest value when its true value exceeds its largest
+value. When any sum saturates, the record is saturated, and count reads 8191.
+A cluster of 8191 pixels or more is therefore saturated too. A saturated
+cluster is always forwarded, and never scored.
 
 A cluster is inside an ROI when its bounding box shares at least one pixel
-position with a rectangle of its event:
+position with a rectangle of its event whose minimum does not exceed its
+maximum on either axis:
 ``column_min <= rect.column_max``, ``column_max >= rect.column_min``,
 ``row_min <= rect.row_max`` and ``row_max >= rect.row_min``.
 
@@ -210,7 +213,7 @@ Bits    Field           Meaning
 8       in_roi          inside an ROI, or its event overflowed the ROI store
 9       scored          the network scored it
 10      saturated       its record is saturated
-11      low_momentum    score at or above THRESHOLD
+11      low_momentum    scored, with the score at or above THRESHOLD
 19:12   score           the score, signed, 0 when not scored
 63:20   reserved        0
 ======= =============== =====================================================
@@ -278,36 +281,41 @@ Reset       Minimum low time       Clears
 =========== ====================== ==========================================
 
 Both resets assert at once and release through a synchronizer of their own
-clock, so the block leaves reset on the second rising edge of that clock
-after the pin rises. The first AHB-Lite transfer may start on the third
+clock, so the block leaves reset on the second rising edge of that clock after
+the pin rises. The first AHB-Lite address phase may be sampled on the third
 rising edge of ``hclk`` after ``hresetn`` rises, and the links may offer words
 from the third rising edge of ``clk`` after ``rst_n`` rises (they are not
-taken before the configuration has been replayed). The weight memory keeps
+taken before the configuration has been replayed). STATUS.CONFIGURED rises
+within 16 ``hclk`` cycles after the last reset ends. The weight memory keeps
 its contents through either reset.
 
 Core reset alone. While ``rst_n`` is low, ``hit_ready``, ``roi_ready`` and
 ``m_axis_tvalid`` are low, and a cluster that was part sent is cut off. An
 AHB-Lite access that needs the core (marked in the register map) ends with an
-ERROR response and changes nothing, also one that was already waiting when
-the reset came. STATUS.CORE_RESET falls up to four ``hclk`` cycles after the
-core leaves reset, and until then such an access still ends with ERROR. Registers held in the fabric keep their values. After the
-core leaves reset, the fabric replays CTRL, MODULE_POSITION and THRESHOLD to
-the core. ``hit_ready`` and ``roi_ready`` rise only after that, and only when
-CTRL.ENABLE is 1.
+ERROR response and changes nothing, also one that was already waiting when the
+reset came, except that a weight write answered ERROR may already have been
+written, and an access whose response comes less than three ``hclk`` cycles
+after ``rst_n`` falls may end with OKAY, having taken effect before the reset.
+STATUS.CORE_RESET falls up to four ``hclk`` cycles after the core leaves
+reset, and until then such an access still ends with ERROR. Registers held in
+the fabric keep their values. After the core leaves reset, the fabric replays
+CTRL, MODULE_POSITION and THRESHOLD to the core. ``hit_ready`` and
+``roi_ready`` rise only after that, and only when CTRL.ENABLE is 1.
 
 After every core reset each link discards its words up to and including the
-first word with ``last`` set, because the block cannot tell whether the
-sender was in the middle of an event. The links then compare the event
-numbers of their next events. While they differ, the link whose event is
-behind, by a difference of 1 to 7 modulo 16, discards that whole event. A
-sender that starts cleanly after a reset can send a one-word empty event
-first to lose nothing.
+first word with ``last`` set, because the block cannot tell whether the sender
+was in the middle of an event. The links then compare the event numbers of
+their next events. While they differ, the link whose event is behind, by a
+difference of 1 to 7 modulo 16, or the ROI link at a difference of 8, discards
+that whole event. A sender that starts cleanly after a reset can send a
+one-word empty event first to lose nothing.
 
 Fabric reset alone. The registers return to their reset values, an access in
 progress is abandoned, and the fabric replays the reset values of CTRL,
 MODULE_POSITION and THRESHOLD to the core. With CTRL.ENABLE back at 0 the
 links stop taking words after the current one. Clusters already in the core
-are finished and sent.
+are finished and sent, each scored with the old or the reset THRESHOLD and
+weight set.
 
 Both resets together. Everything above is cleared, and the links start once
 both resets have ended, the configuration has been replayed and software has
@@ -319,8 +327,9 @@ Registers
 Registers are 32 bits wide and take only 32-bit, aligned accesses
 (``ahb_hsize`` 2). Any other size, an unmapped address, or a write to a
 read-only register ends with a two-cycle ERROR response and changes nothing.
-A ``yes`` under Core means that the access waits for the core domain, for
-about eight ``clk`` cycles, and ends with ERROR while the core is in reset.
+A ``yes`` under Core means that the access waits for the core domain, for 6
+to 10 ``hclk`` cycles, and up to 16 while the configuration is replayed after
+a reset, and ends with ERROR while the core is in reset.
 
 ======= ================= ===== ====== ==== =========================================
 Offset  Name              Type  Reset  Core Fields
@@ -333,12 +342,13 @@ Offset  Name              Type  Reset  Core Fields
 0x010   STATUS            RO                [0] CORE_RESET, [1] CONFIGURED,
                                             [2] DRAINED, [3] BIST_BUSY,
                                             [4] BIST_DONE, [5] BIST_FAIL
-0x014   BIST_CONTROL      WO           yes  [0] write 1 to start, reads 0
+0x014   BIST_CONTROL      WO           wr   [0] write 1 to start, a write of 0
+                                            has no effect, reads 0
 0x018   BIST_RESULT       RO    0      yes  [11:0] fail flag of each macro,
                                             [16] DONE, [17] BUSY
-0x020   HIT_COUNT         RO    0      yes  pixels taken, out-of-order pixels not counted
+0x020   HIT_COUNT         RO    0      yes  pixels taken into events
 0x024   EVENT_COUNT       RO    0      yes  trailers sent
-0x028   CLUSTER_COUNT     RO    0      yes  clusters that reached the output stage
+0x028   CLUSTER_COUNT     RO    0      yes  clusters found, dropped ones included
 0x02C   FORWARD_COUNT     RO    0      yes  clusters forwarded
 0x030   ERROR_COUNT       RO    0      yes  [15:0] pixels out of order,
                                             [23:16] events with ROI overflow,
@@ -347,8 +357,10 @@ Offset  Name              Type  Reset  Core Fields
 ======= ================= ===== ====== ==== =========================================
 
 ``wr`` means that a write needs the core and a read returns the copy held in
-the fabric. Counters wrap at 2^32, and each field of ERROR_COUNT stops at its
-largest value. Counters and BIST results are cleared by the core reset.
+the fabric, or 0 for BIST_CONTROL. Bits outside the listed fields read as 0,
+and writes to them are ignored. Counters wrap at 2^32, and each field of
+ERROR_COUNT stops at its largest value. Counters and BIST results are cleared
+by the core reset.
 
 The byte at offset ``0x1000 + 256 s + 16 k + i`` is byte i of row k of weight
 set s. A 32-bit word holds four bytes, the lowest offset in bits 7:0. A
@@ -390,5 +402,6 @@ flag for each macro, numbered as follows.
 RB0    RB1    PT0    PT1    AC0    AC1    AC2    AC3    CQ0    CQ1    WT0    WT1
 ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
-The test leaves the memories' contents undefined. The links stay stopped
-after it until a core reset, and the weights must then be loaded again.
+Do not access the weights while the test runs. The test leaves the memories'
+contents undefined. The links stay stopped after it until a core reset, and
+the weights must then be loaded again.
