@@ -38,7 +38,7 @@ Run  Change                     Stage      WNS      TNS      WHS     Overflow  D
 24   release bars, same build   signed     +0.632   0.0      +0.053  0 (GRT)   0      91,001 / 53.4%
 25   SRAM accesses, link gate   signed     +0.243   0.0      +0.047  0 (GRT)   0      90,885 / 53.4%
 26   SRAM registers, pin gates  signed     +0.853   0.0      +0.041  0 (GRT)   0      90,824 / 53.4%
-27   SRAM clock buffer set back base       +0.761   0.0      +0.045  1 (GRT)   n/r    90,824 / n/r
+27   clock buffer by its SRAM   base       +0.761   0.0      +0.045  1 (GRT)   n/r    90,824 / n/r
 28   release 1.2 whole run      signed     +0.761   0.0      +0.045  1 (GRT)   0      90,824 / 53.4%
 29   late gates hung earlier    tree       n/r      n/r      n/r     n/r       n/r    90,824 / n/r
 30   release bars, same build   signed     +0.761   0.0      +0.045  1 (GRT)   0      90,824 / 53.4%
