@@ -66,6 +66,9 @@ module crf_accum
   logic push;
   update_t head;
   logic head_valid;
+  logic [DEPTH-1:0] filled;
+  logic [DEPTH-1:0] pushed;
+  logic [DEPTH-1:0] popped;
 
   // plan port A
   logic loser_read_done;
@@ -75,11 +78,13 @@ module crf_accum
   logic [LABEL_W-1:0] read_address;
   logic read_enable;
 
-  // order the closed tokens
-  logic token_waiting;
-  logic [4:0] token_ahead;
-  logic [4:0] ahead;
-  logic ordered;
+  // hold the next closed token
+  logic token_valid;
+  closed_t token;
+  logic [DEPTH-1:0] token_own;
+  logic [DEPTH-1:0] closed_own;
+  logic own_ahead;
+  logic load;
   logic [2:0] outstanding;
   logic take;
 
@@ -203,22 +208,60 @@ module crf_accum
     end
   end
 
-  // count the updates that arrived before the waiting token, its own cycle included
-  assign ahead = token_waiting ? token_ahead : pending_count + 5'(update_valid);
-  assign ordered = ahead == '0;
-
-  // take a root in a free port-A slot, a marker whenever the output has room
-  assign outstanding = 3'(out_count) + 3'(fetch_token) + 3'(select_token) + 3'(merge_token);
-  assign closed_ready = outstanding < 3'(OUT_DEPTH) && (closed.marker || (!head_reads && ordered));
-  assign take = closed_valid && closed_ready;
+  // mark the entries that hold an update
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_filled
+    assign pushed[entry] = push && write_pointer == 4'(entry);
+    assign popped[entry] = pop && !bypass && read_pointer == 4'(entry);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      token_waiting <= 1'b0;
-      token_ahead <= '0;
+      filled <= '0;
     end else begin
-      token_waiting <= closed_valid && !closed_ready;
-      token_ahead <= ahead - 5'(pop && ahead != '0);
+      filled <= (filled & ~popped) | pushed;
+    end
+  end
+
+  // A closed record waits only for the updates of its own label that are
+  // still in the FIFO, marked entry by entry as the token is loaded. Updates
+  // past the FIFO reach the read-out through forwarding. The labeler sends
+  // nothing for a closed label until the label is back in the pool, so no
+  // later update is compared, and an assertion below checks it.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_own
+    assign closed_own[entry] = filled[entry] && !popped[entry] && pending[entry].label == closed.label;
+  end
+
+  assign own_ahead = |token_own;
+
+  // take a root in a free port-A slot, a marker whenever the output has room
+  assign outstanding = 3'(out_count) + 3'(fetch_token) + 3'(select_token) + 3'(merge_token);
+  assign take = token_valid && outstanding < 3'(OUT_DEPTH) && (token.marker || (!head_reads && !own_ahead));
+  assign closed_ready = !token_valid || take;
+  assign load = closed_valid && closed_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_valid <= 1'b0;
+      token_own <= '0;
+    end else begin
+      token_valid <= load || (token_valid && !take);
+      token_own <= load ? closed_own : token_own & ~popped;
+    end
+  end
+
+  // clock the token only while the labeler offers one
+  logic token_clk;
+
+  crf_clock_gate u_token_gate (
+    .clk(clk),
+    .enable(closed_valid),
+    .test_enable(scan_en),
+    .gated_clk(token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    if (load) begin
+      token <= closed;
     end
   end
 
@@ -228,12 +271,12 @@ module crf_accum
   // that label's write would not be resolved by the macro.
   logic read_forwarded;
 
-  assign read_address = head_reads ? (loser_phase ? head.loser : head.label) : closed.label;
+  assign read_address = head_reads ? (loser_phase ? head.loser : head.label) : token.label;
   assign read_forwarded = (fetch_write && fetch_label == read_address)
                           || (select_write && select_label == read_address)
                           || (merge_write && merge_label == read_address)
                           || (write_valid && write_address == read_address);
-  assign read_enable = (head_reads || (take && !closed.marker)) && !read_forwarded;
+  assign read_enable = (head_reads || (take && !token.marker)) && !read_forwarded;
 
   // Mark each stage that holds a pass, the loser read of a merge included,
   // because that pass carries the loser's record to the write register with
@@ -248,7 +291,7 @@ module crf_accum
       select_live <= 1'b0;
       merge_live <= 1'b0;
     end else begin
-      fetch_live <= head_valid || closed_valid;
+      fetch_live <= head_valid || token_valid;
       select_live <= fetch_live;
       merge_live <= select_live;
     end
@@ -264,7 +307,7 @@ module crf_accum
 
   crf_clock_gate u_fetch_gate (
     .clk(clk),
-    .enable(head_valid || closed_valid),
+    .enable(head_valid || token_valid),
     .test_enable(scan_en),
     .gated_clk(fetch_clk)
   );
@@ -323,7 +366,7 @@ module crf_accum
     fetch_row <= head.row;
     fetch_column <= head.column;
     fetch_tot <= head.tot;
-    fetch_closed <= closed;
+    fetch_closed <= token;
   end
 
   // match the read with the updates two to four places ahead
@@ -521,7 +564,7 @@ module crf_accum
   // report pending work to the clock gate
   assign busy = pending_count != '0
                 || loser_read_done
-                || token_waiting
+                || token_valid
                 || fetch_write
                 || fetch_token
                 || select_write
@@ -620,7 +663,7 @@ module crf_accum
     if (!rst_n) begin
       read_skipped <= '0;
     end else begin
-      read_skipped <= {read_skipped[0], (head_reads || (take && !closed.marker)) && read_forwarded};
+      read_skipped <= {read_skipped[0], (head_reads || (take && !token.marker)) && read_forwarded};
     end
   end
 
@@ -636,6 +679,12 @@ module crf_accum
     if (update_valid) begin
       assert (!update.merge || update.loser != update.label)
         else $error("crf_accum: label %0d merged into itself", update.label);
+      assert (!(token_valid && !token.marker && (update.label == token.label
+                                                 || (update.merge && update.loser == token.label))))
+        else $error("crf_accum: update of label %0d after its close", token.label);
+      assert (!(closed_valid && !closed.marker && (update.label == closed.label
+                                                   || (update.merge && update.loser == closed.label))))
+        else $error("crf_accum: update of label %0d after its close", closed.label);
       assert (!push || pending_count != 5'(DEPTH) || (pop && !bypass))
         else $error("crf_accum: update FIFO overflow");
       assert (pending_write == push)

@@ -254,6 +254,8 @@ module tb_accum_forwarding;
   int cover_behind_token = 0;
   int cover_macro_after_chain = 0;
   int cover_reuse = 0;
+  int cover_passed = 0;
+  int cover_held = 0;
   bit chain_open [LABELS];
   bit chain_closed [LABELS];
   int chain_length = 0;
@@ -264,7 +266,7 @@ module tb_accum_forwarding;
     int stage;
 
     if (rst_n) begin
-      kind = dut.loser_phase ? 1 : dut.head_reads ? 0 : (dut.take && !closed.marker) ? 2 : -1;
+      kind = dut.loser_phase ? 1 : dut.head_reads ? 0 : (dut.take && !dut.token.marker) ? 2 : -1;
       if (kind >= 0) begin
         stage = 0;
         if (dut.write_valid && dut.write_address == dut.read_address) stage = 4;
@@ -291,6 +293,11 @@ module tb_accum_forwarding;
           cover_behind_token++;
       end
       if (update_valid && update.first && cycle - freed_at[update.label] < 20) cover_reuse++;
+
+      // read-outs that pass other labels' updates, and those held by their own
+      if (dut.take && !dut.token.marker && dut.pending_count != 0) cover_passed++;
+      if (dut.token_valid && !dut.token.marker && dut.own_ahead && !dut.head_reads
+          && dut.outstanding < dut.OUT_DEPTH) cover_held++;
     end
   end
 
@@ -394,6 +401,8 @@ module tb_accum_forwarding;
              cover_superseded, cover_chain, cover_macro_after_chain);
     $display("tb_accum_forwarding: %0d writes followed by a loser read, %0d by a read-out, %0d labels reused within 20 cycles",
              cover_behind_loser, cover_behind_token, cover_reuse);
+    $display("tb_accum_forwarding: %0d read-outs ahead of other labels' updates, %0d free cycles held for the own label",
+             cover_passed, cover_held);
 
     // fail a run that did not reach every case
     for (int kind = 0; kind < 3; kind++) begin
@@ -407,6 +416,10 @@ module tb_accum_forwarding;
     if (cover_chain == 0 || cover_macro_after_chain == 0 || cover_behind_loser == 0
         || cover_behind_token == 0 || cover_reuse == 0) begin
       $error("tb_accum_forwarding: a write-skip case was not reached");
+      errors++;
+    end
+    if (cover_passed == 0 || cover_held == 0) begin
+      $error("tb_accum_forwarding: a read-out order case was not reached");
       errors++;
     end
     if (out_expected.size() != 0 || free_expected.size() != 0) begin
