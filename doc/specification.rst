@@ -282,11 +282,21 @@ so a chain of such writes always ends in one that reaches the macro. In the
 workload run 77.6% of the writes and 69.5% of the reads are left out this
 way, and the four macros' power falls from 27.97 to 6.52 mW (run 28).
 
-A new label's first pixel writes its record without a read. The port-A cycle that this saves reads out one closed record, so
-reads equal pixels plus merges. A union merges the losing record into the
-winner, which takes one more read. This extra read is the one stall that a
-label merge may cost. It is absorbed by the accumulator's input FIFO when
-there is room, and otherwise shows as one cycle with ``hit_ready`` low.
+A new label's first pixel writes its record without a read, and the port-A
+cycle that this saves reads out one closed record. A union merges the losing
+record into the winner, which takes one more read and one more pass of the
+pipeline. This extra pass is the one stall that a label merge may cost. The
+16-entry input FIFO absorbs it while there is room, and otherwise it shows
+as one cycle with ``hit_ready`` low.
+
+The labeler's next closed token waits in a register of the accumulator. A
+closed record is read out in the first port-A cycle that no update needs,
+once no update of its own label is left in the input FIFO. Updates of other
+labels never hold it back, and those of its own label that have left the
+FIFO reach it through forwarding. The labeler sends nothing for a closed
+label until the label is back in the pool, which an assertion checks in
+every simulation. A marker leaves in order behind the records of its event
+whenever the three-entry read-out buffer has room.
 
 Queue, ROI store and features
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

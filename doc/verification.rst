@@ -323,11 +323,13 @@ these cases only as often as its clusters make them. A unit bench
 model of the labeler with a pool of at most 12 labels, so that reads meet
 updates at every stage distance, writes are left out in runs of three and
 more, loser reads and read-outs follow left-out writes, and labels return
-and are reused within 20 cycles. It checks every record taken by a pixel
-read, a loser read or a read-out against a reference model, and fails when
-a case that it aims at was not reached. An assertion in ``crf_accum``
-checks in every simulation that a read left out of the macro is served by
-an update in flight.
+and are reused within 20 cycles. Read-outs also pass updates of other labels
+in the input FIFO, and others are held by an update of their own label. It
+checks every record taken by a pixel read, a loser read or a read-out
+against a reference model, and fails when a case that it aims at was not
+reached. Assertions in ``crf_accum`` check in every simulation that a read
+left out of the macro is served by an update in flight, and that no update
+of a closed label arrives before the label is back in the pool.
 
 ``make accum-forwarding`` runs it on four seeds and then on four planted
 faults in ``tests/cases``, each of which must make it fail: a write left
