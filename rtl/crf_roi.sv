@@ -189,7 +189,7 @@ module crf_roi
         end
       endcase
       if (release_store) begin
-        hit_event <= marker.event_number + 1'b1;
+        hit_event <= hit_event + 1'b1;
       end
     end
   end
