@@ -370,8 +370,10 @@ CTRL.ENABLE at 0 stops both links after their current word. Clusters already
 in the core are finished and sent. STATUS.CORE_RESET is 1 while the core
 domain is in reset. STATUS.CONFIGURED is 1 once the fabric has replayed the
 configuration after the last reset. STATUS.DRAINED is 1 when no word or
-cluster is anywhere in the core. The STATUS bits pass through synchronizers,
-so they trail the core by up to four ``hclk`` cycles.
+cluster is anywhere in the core. An event of which a link has taken a pixel
+or a rectangle, and not yet its last word, counts as being in the core. The
+STATUS bits pass through synchronizers, so they trail the core by up to four
+``hclk`` cycles.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -32,7 +32,8 @@ module crf_labeler
   output bist_rsp_t bist_rsp_pt0,
   output bist_rsp_t bist_rsp_pt1,
 
-  output logic busy
+  output logic busy,
+  output logic event_open
 );
 
   localparam int STAGES = 7;
@@ -1179,6 +1180,10 @@ module crf_labeler
   assign row_step = in_valid && hit_new_row && !label_room && !(|stage_valid) && !at_event_start;
 
   assign busy = (|stage_valid) || closed_valid || (|pending[0]) || (|pending[1]) || (|slot_ended);
+
+  // Report an event that has taken words and not ended apart from busy,
+  // because its open labels and records need no clock.
+  assign event_open = !at_event_start;
 
   // checks
   always_ff @(posedge clk) begin

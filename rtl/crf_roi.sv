@@ -30,7 +30,8 @@ module crf_roi
 
   output logic count_roi_overflow,
   output logic count_event_mismatch,
-  output logic busy
+  output logic busy,
+  output logic event_open
 );
 
   typedef enum logic [2:0] {
@@ -318,5 +319,8 @@ module crf_roi
 
   assign busy = entry_valid || out_valid || state == HOLD || sync_valid || (state == ALIGN && head_valid)
                 || pin_valid || head_valid;
+
+  // rectangles of an event whose last word has not come
+  assign event_open = stored != '0;
 
 endmodule

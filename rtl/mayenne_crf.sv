@@ -128,6 +128,8 @@ module mayenne_crf
   logic classifier_busy;
   logic out_busy;
   logic hit_in_busy;
+  logic labeler_open;
+  logic roi_open;
 
   // hit link
   hit_t hit_word;
@@ -203,7 +205,8 @@ module mayenne_crf
     .bist_rsp_rb1(bist_rsp[M_RB1]),
     .bist_rsp_pt0(bist_rsp[M_PT0]),
     .bist_rsp_pt1(bist_rsp[M_PT1]),
-    .busy(labeler_busy)
+    .busy(labeler_busy),
+    .event_open(labeler_open)
   );
 
   // accumulator
@@ -307,7 +310,8 @@ module mayenne_crf
     .out_item(roi_item),
     .count_roi_overflow(count_roi_overflow),
     .count_event_mismatch(count_event_mismatch),
-    .busy(roi_busy)
+    .busy(roi_busy),
+    .event_open(roi_open)
   );
 
   assign roi_item_ready = feature_ready && feature_on;
@@ -399,9 +403,9 @@ module mayenne_crf
     .busy(out_busy)
   );
 
-  // nothing in flight anywhere in the core
+  // nothing in flight anywhere in the core, and no event begun on either link
   assign drained = !(hit_in_busy || labeler_busy || accum_busy || queue_busy || roi_busy
-                     || feature_busy || classifier_busy || out_busy
+                     || feature_busy || classifier_busy || out_busy || labeler_open || roi_open
                      || hit_word_valid || update_valid || closed_valid || accum_entry_valid
                      || queue_entry_valid || roi_item_valid || featured_valid || scored_valid);
 
