@@ -259,7 +259,8 @@ The hit link takes one word in every cycle, with these exceptions:
 * while the block holds 512 labels in use at once;
 * at the start of an event, while the records of the event two before it
   are still being read out;
-* while CTRL.ENABLE is 0, during memory BIST, in reset, and until the
+* while CTRL.ENABLE is 0, for four cycles while a write of 1 to
+  BIST_CONTROL is judged, during memory BIST, in reset, and until the
   configuration has been replayed after a reset.
 
 Full hit rate with every cluster outside every ROI therefore needs clusters
@@ -391,13 +392,18 @@ Memory BIST
 -----------
 
 A write of 1 to BIST_CONTROL starts a March C- test of all 12 macros through
-their BIST ports, both ports of each two-port macro. The start is accepted
-only while STATUS.DRAINED is 1, the core is out of reset, no test is
-running and no finished test's DONE is standing. Otherwise the write ends
-with ERROR, so a second test needs a core reset first, which also clears
-BIST_RESULT. During the test ``hit_ready``
-and ``roi_ready`` are low. When it ends, BIST_RESULT shows DONE and a fail
-flag for each macro, numbered as follows.
+their BIST ports, both ports of each two-port macro. Once the write reaches
+the core, ``hit_ready`` and ``roi_ready`` fall within two ``clk`` cycles, and
+the core judges the start four ``clk`` cycles after the write arrived. The
+start is accepted only if no word or cluster is then in the core (as for
+STATUS.DRAINED), the core is out of reset, no test is running and no
+finished test's DONE is standing. Otherwise the write ends with ERROR and
+the links take words again. A write that ends with OKAY has therefore found
+every event whose words the links took already finished and its trailer
+sent. A second test needs a core reset first, which also clears
+BIST_RESULT. During the test ``hit_ready`` and ``roi_ready`` are low. When it
+ends, BIST_RESULT shows DONE and a fail flag for each macro, numbered as
+follows.
 
 ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
 0      1      2      3      4      5      6      7      8      9      10     11

@@ -332,6 +332,12 @@ the core with ERROR and drops its request. After each reset of either domain
 the fabric replays its configuration to the core before ``hit_ready`` rises.
 The STATUS bits cross as levels through synchronizers.
 
+A BIST start holds ``core_ready`` low from the edge on which the core takes
+it, so the link ready flops fall one edge later. The core judges the start
+against ``drained_q`` four edges after taking it, when a word transferred on
+the last edge with ready high already shows there, and then starts the test
+or answers ERROR.
+
 Memory BIST
 ~~~~~~~~~~~
 

@@ -35,6 +35,7 @@ module crf_regs
   input  logic [31:0] weight_rsp_data,
 
   input  logic drained,
+  output logic bist_hold,
   output logic mbist_start,
   input  logic mbist_busy,
   input  logic mbist_done,
@@ -142,6 +143,7 @@ module crf_regs
     .weight_rsp_valid(weight_rsp_valid),
     .weight_rsp_data(weight_rsp_data),
     .drained(drained),
+    .bist_hold(bist_hold),
     .mbist_start(mbist_start),
     .mbist_busy(mbist_busy),
     .mbist_done(mbist_done),

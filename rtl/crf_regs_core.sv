@@ -31,6 +31,7 @@ module crf_regs_core
   input  logic [31:0] weight_rsp_data,
 
   input  logic drained,
+  output logic bist_hold,
   output logic mbist_start,
   input  logic mbist_busy,
   input  logic mbist_done,
@@ -45,11 +46,12 @@ module crf_regs_core
   output logic [4:0] status
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     WAIT_LOW,
     IDLE,
     WEIGHT_REQUEST,
-    WEIGHT_RESPONSE
+    WEIGHT_RESPONSE,
+    BIST_SETTLE
   } state_t;
 
   state_t state;
@@ -83,12 +85,17 @@ module crf_regs_core
 
   // request decode
   logic accept;
+  logic bist_request;
   logic bist_allowed;
+  logic bist_judge;
+  logic [1:0] settle;
   logic weight_finish;
   logic abandoned;
 
   assign accept = state == IDLE && req_seen;
+  assign bist_request = req_bist && req_data[0];
   assign bist_allowed = drained_q && !mbist_busy && !mbist_done && !mbist_start;
+  assign bist_judge = state == BIST_SETTLE && settle == 2'd3;
   assign weight_finish = (state == WEIGHT_REQUEST && weight_req_ready && weight_req.write)
                          || (state == WEIGHT_RESPONSE && weight_rsp_valid);
 
@@ -112,7 +119,7 @@ module crf_regs_core
 
   crf_clock_gate u_access_gate (
     .clk(clk),
-    .enable(accept || state == WEIGHT_RESPONSE),
+    .enable(accept || state == WEIGHT_RESPONSE || bist_judge),
     .test_enable(scan_en),
     .gated_clk(access_clk)
   );
@@ -126,7 +133,9 @@ module crf_regs_core
     end
 
     if (accept) begin
-      rsp_error <= req_bist && req_data[0] && !bist_allowed;
+      rsp_error <= 1'b0;
+    end else if (bist_judge) begin
+      rsp_error <= !bist_allowed;
     end
   end
 
@@ -148,6 +157,8 @@ module crf_regs_core
       ack <= 1'b0;
       abandoned <= 1'b0;
       weight_req_valid <= 1'b0;
+      bist_hold <= 1'b0;
+      settle <= '0;
     end else begin
       case (state)
         WAIT_LOW: begin
@@ -162,7 +173,21 @@ module crf_regs_core
           if (accept && req_weight) begin
             weight_req_valid <= 1'b1;
             state <= WEIGHT_REQUEST;
+          end else if (accept && bist_request) begin
+            bist_hold <= 1'b1;
+            state <= BIST_SETTLE;
           end else if (accept) begin
+            ack <= 1'b1;
+            state <= WAIT_LOW;
+          end
+        end
+
+        // Stop the links from the accept, and judge the start only once a
+        // word taken on the last ready edge shows in drained_q, four edges on.
+        BIST_SETTLE: begin
+          settle <= settle + 1'b1;
+          if (bist_judge) begin
+            bist_hold <= 1'b0;
             ack <= 1'b1;
             state <= WAIT_LOW;
           end
@@ -215,7 +240,7 @@ module crf_regs_core
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_start <= 1'b0;
-    end else if (accept && req_bist && req_data[0] && bist_allowed) begin
+    end else if (bist_judge && bist_allowed) begin
       mbist_start <= 1'b1;
     end else if (mbist_busy) begin
       mbist_start <= 1'b0;

@@ -80,6 +80,7 @@ module mayenne_crf
   weight_req_t weight_req;
   logic weight_rsp_valid;
   logic [31:0] weight_rsp_data;
+  logic bist_hold;
   logic mbist_start;
   logic mbist_busy;
   logic mbist_done;
@@ -96,12 +97,13 @@ module mayenne_crf
   logic count_roi_overflow;
   logic count_event_mismatch;
 
-  // traffic is accepted once configured, enabled and not after a memory test
+  // traffic is accepted once configured, enabled, not while a test start is
+  // judged and not after a memory test
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_ready <= 1'b0;
     end else begin
-      core_ready <= cfg_valid && cfg_enable && !mbist_start && !mbist_busy && !mbist_ran;
+      core_ready <= cfg_valid && cfg_enable && !bist_hold && !mbist_start && !mbist_busy && !mbist_ran;
     end
   end
 
@@ -455,6 +457,7 @@ module mayenne_crf
     .weight_rsp_valid(weight_rsp_valid),
     .weight_rsp_data(weight_rsp_data),
     .drained(drained),
+    .bist_hold(bist_hold),
     .mbist_start(mbist_start),
     .mbist_busy(mbist_busy),
     .mbist_done(mbist_done),
