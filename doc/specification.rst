@@ -47,11 +47,19 @@ modes therefore time the functional and the BIST paths together.
 ``rst_n`` and ``hresetn`` assert asynchronously and release through a reset
 synchronizer of their own clock. In test mode each asynchronous reset comes
 straight from its port, so the synchronizers are bypassed while shifting.
-The flops that drive the weight macros have no asynchronous reset. Their
-enables are cleared by a copy of ``rst_n`` that is synchronized to ``clk``, so
-that a reset arriving at any time deselects the weight macros on a clock edge
-and never changes their inputs inside the hold window. The minimum reset
-lengths in the interface description include these two cycles.
+The flops that drive the weight macros' functional pins have no asynchronous
+reset, and neither has any register whose output reaches their inputs: the
+register block's request handshake and module position, the classifier's
+schedule, bias-copy state and access tokens, and the enable of the
+classifier's clock gate. The weight reset, the core reset sampled through two
+``clk`` flops, clears them on a clock edge, so that a reset arriving at any
+time deselects the weight macros on an edge and never changes their inputs
+inside the hold window. It releases two edges after the core reset. A weight
+write that the register block takes in the edges before the weight reset
+asserts still writes the requested word, and its access ends with ERROR. The
+minimum reset lengths in the interface description include these cycles. The
+BIST collars keep their asynchronous reset, because their pins rest outside a
+test and a test leaves the contents undefined.
 
 Every register is a scan flop. Eight chains are stitched by location after the
 first global placement. Chain 7 holds the ``hclk`` flops and chains 0 to 6 the

@@ -160,8 +160,10 @@ module crf_classifier
   assign in_ready = !order_full && (!push_scored || !next_valid || next_release);
   assign push = in_valid && in_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The schedule and the bias copy form the macro address and enables, so
+  // the weight reset clears them on a clock edge.
+  always_ff @(posedge clk) begin
+    if (!weight_rst_n) begin
       next_valid <= 1'b0;
       position <= '0;
       layer1 <= 1'b0;
@@ -350,14 +352,16 @@ module crf_classifier
     .bist_rsp(bist_rsp_wt1)
   );
 
-  // follow each access to its read data, two edges later
+  // Follow each access to its read data, two edges later. The tokens open
+  // the write-data gate and answer weight reads, so the weight reset clears
+  // them.
   token_t token0;
   token_t token1;
   token_t token2;
   logic [127:0] row_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!weight_rst_n) begin
       token0 <= '0;
       token1 <= '0;
       token2 <= '0;
@@ -414,8 +418,8 @@ module crf_classifier
   end
 
   // return a read quarter
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!weight_rst_n) begin
       weight_rsp_valid <= 1'b0;
     end else begin
       weight_rsp_valid <= token2.valid && token2.kind == READ;

@@ -9,6 +9,7 @@ module crf_regs
   input  logic hresetn,
   input  logic clk,
   input  logic rst_n,
+  input  logic weight_rst_n,
   input  logic core_rst_n_raw,
   input  logic scan_en,
 
@@ -121,6 +122,7 @@ module crf_regs
   crf_regs_core u_core (
     .clk(clk),
     .rst_n(rst_n),
+    .weight_rst_n(weight_rst_n),
     .scan_en(scan_en),
     .req(req),
     .req_config(req_config),

@@ -5,6 +5,7 @@ module crf_regs_core
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic weight_rst_n,
   input  logic scan_en,
 
   input  logic req,
@@ -56,13 +57,15 @@ module crf_regs_core
 
   state_t state;
 
-  // Start high, so that a request left over from before a core reset is
-  // taken only after it has been seen low.
+  // The request synchronizer and the handshake below feed the weight
+  // macros' address and enables, so they have no asynchronous reset. A
+  // request left over from before a core reset is taken only after it has
+  // been seen low, because the handshake restarts in WAIT_LOW.
   logic req_seen;
 
-  crf_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_req (
+  crf_sync #(.WIDTH(1)) u_req (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(req),
     .q(req_seen)
   );
@@ -150,9 +153,9 @@ module crf_regs_core
     end
   end
 
-  // handshake
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // handshake, cleared on a clock edge by the weight reset
+  always_ff @(posedge clk) begin
+    if (!weight_rst_n) begin
       state <= WAIT_LOW;
       ack <= 1'b0;
       abandoned <= 1'b0;
@@ -225,13 +228,20 @@ module crf_regs_core
     if (!rst_n) begin
       cfg_valid <= 1'b0;
       cfg_enable <= 1'b0;
-      cfg_module_position <= '0;
       cfg_threshold <= '0;
     end else if (accept && req_config) begin
       cfg_valid <= 1'b1;
       cfg_enable <= req_data[0];
-      cfg_module_position <= req_data[4:1];
       cfg_threshold <= req_data[12:5];
+    end
+  end
+
+  // the module position selects the weight set that the bias copy reads
+  always_ff @(posedge clk) begin
+    if (!weight_rst_n) begin
+      cfg_module_position <= '0;
+    end else if (accept && req_config) begin
+      cfg_module_position <= req_data[4:1];
     end
   end
 

@@ -62,11 +62,13 @@ module mayenne_crf
     .rst_n_out(fabric_rst_n)
   );
 
-  // assert the weight-memory reset on a clock edge, never mid-cycle
+  // Copy the core reset onto clock edges for every register that feeds the
+  // weight macros, so that a reset never moves their inputs mid-cycle. It
+  // releases two edges after the core reset, never before it.
   crf_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_weight_reset (
     .clk(clk),
     .rst_n(1'b1),
-    .d(rst_n),
+    .d(core_rst_n),
     .q(weight_rst_n)
   );
 
@@ -350,9 +352,11 @@ module mayenne_crf
   logic scored_ready;
   logic out_ready;
 
+  // The classifier's gate clocks the weight macros, so its enable takes no
+  // core reset, and opens while the weight reset clears the macro inputs.
   crf_unit_gate u_classifier_gate (
-    .clk(clk), .rst_n(core_rst_n), .wake(classifier_busy || featured_valid || weight_req_valid), .scan_en(scan_en),
-    .enabled(classifier_on), .gated_clk(classifier_clk)
+    .clk(clk), .rst_n(1'b1), .wake(classifier_busy || featured_valid || weight_req_valid || !weight_rst_n),
+    .scan_en(scan_en), .enabled(classifier_on), .gated_clk(classifier_clk)
   );
 
   crf_classifier #(.LANES(LANES)) u_classifier (
@@ -435,6 +439,7 @@ module mayenne_crf
     .hresetn(fabric_rst_n),
     .clk(clk),
     .rst_n(core_rst_n),
+    .weight_rst_n(weight_rst_n),
     .core_rst_n_raw(rst_n),
     .scan_en(scan_en),
     .ahb_hsel(ahb_hsel),

@@ -78,18 +78,22 @@ load_ff = 20
 [timing]
 max_delay_ns = 8.51
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
-to = ["u_weight_reset.meta"]
-modes = ["func", "mbist"]
-reason = "rst_n is sampled through the two-flop synchronizer u_weight_reset"
-
+# The raw resets reach only their release synchronizers and the fabric's
+# core-reset monitor. Every other register takes its reset from those, or
+# from the weight reset that samples the core reset on clk edges.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
+to = ["u_core_reset.meta", "u_core_reset.synced", "u_fabric_reset.meta", "u_fabric_reset.synced"]
 modes = ["func", "mbist"]
 reason = "each reset asserts at once and is released through the synchronizer of its own clock, u_core_reset or u_fabric_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_regs.u_ahb.u_core_up.meta", "u_regs.u_ahb.u_core_up.q"]
+modes = ["func", "mbist"]
+reason = "the fabric's core-reset monitor is cleared by rst_n at once, so that a short pulse is seen, and released by the synchronized core reset through two hclk stages"
 
 [[crossing]]
 scheme = "other"
