@@ -161,7 +161,6 @@ module crf_regs_core
       abandoned <= 1'b0;
       weight_req_valid <= 1'b0;
       bist_hold <= 1'b0;
-      settle <= '0;
     end else begin
       case (state)
         WAIT_LOW: begin
@@ -178,6 +177,7 @@ module crf_regs_core
             state <= WEIGHT_REQUEST;
           end else if (accept && bist_request) begin
             bist_hold <= 1'b1;
+            settle <= '0;
             state <= BIST_SETTLE;
           end else if (accept) begin
             ack <= 1'b1;
