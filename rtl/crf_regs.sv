@@ -9,6 +9,7 @@ module crf_regs
   input  logic hresetn,
   input  logic clk,
   input  logic rst_n,
+  input  logic weight_rst_n,
   input  logic core_rst_n_raw,
   input  logic scan_en,
 
@@ -35,6 +36,7 @@ module crf_regs
   input  logic [31:0] weight_rsp_data,
 
   input  logic drained,
+  output logic bist_hold,
   output logic mbist_start,
   input  logic mbist_busy,
   input  logic mbist_done,
@@ -120,6 +122,7 @@ module crf_regs
   crf_regs_core u_core (
     .clk(clk),
     .rst_n(rst_n),
+    .weight_rst_n(weight_rst_n),
     .scan_en(scan_en),
     .req(req),
     .req_config(req_config),
@@ -142,6 +145,7 @@ module crf_regs
     .weight_rsp_valid(weight_rsp_valid),
     .weight_rsp_data(weight_rsp_data),
     .drained(drained),
+    .bist_hold(bist_hold),
     .mbist_start(mbist_start),
     .mbist_busy(mbist_busy),
     .mbist_done(mbist_done),

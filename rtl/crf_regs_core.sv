@@ -5,6 +5,7 @@ module crf_regs_core
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic weight_rst_n,
   input  logic scan_en,
 
   input  logic req,
@@ -31,6 +32,7 @@ module crf_regs_core
   input  logic [31:0] weight_rsp_data,
 
   input  logic drained,
+  output logic bist_hold,
   output logic mbist_start,
   input  logic mbist_busy,
   input  logic mbist_done,
@@ -45,22 +47,25 @@ module crf_regs_core
   output logic [4:0] status
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     WAIT_LOW,
     IDLE,
     WEIGHT_REQUEST,
-    WEIGHT_RESPONSE
+    WEIGHT_RESPONSE,
+    BIST_SETTLE
   } state_t;
 
   state_t state;
 
-  // Start high, so that a request left over from before a core reset is
-  // taken only after it has been seen low.
+  // The request synchronizer and the handshake below feed the weight
+  // macros' address and enables, so they have no asynchronous reset. A
+  // request left over from before a core reset is taken only after it has
+  // been seen low, because the handshake restarts in WAIT_LOW.
   logic req_seen;
 
-  crf_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_req (
+  crf_sync #(.WIDTH(1)) u_req (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(req),
     .q(req_seen)
   );
@@ -83,12 +88,17 @@ module crf_regs_core
 
   // request decode
   logic accept;
+  logic bist_request;
   logic bist_allowed;
+  logic bist_judge;
+  logic [1:0] settle;
   logic weight_finish;
   logic abandoned;
 
   assign accept = state == IDLE && req_seen;
+  assign bist_request = req_bist && req_data[0];
   assign bist_allowed = drained_q && !mbist_busy && !mbist_done && !mbist_start;
+  assign bist_judge = state == BIST_SETTLE && settle == 2'd3;
   assign weight_finish = (state == WEIGHT_REQUEST && weight_req_ready && weight_req.write)
                          || (state == WEIGHT_RESPONSE && weight_rsp_valid);
 
@@ -112,7 +122,7 @@ module crf_regs_core
 
   crf_clock_gate u_access_gate (
     .clk(clk),
-    .enable(accept || state == WEIGHT_RESPONSE),
+    .enable(accept || state == WEIGHT_RESPONSE || bist_judge),
     .test_enable(scan_en),
     .gated_clk(access_clk)
   );
@@ -126,7 +136,9 @@ module crf_regs_core
     end
 
     if (accept) begin
-      rsp_error <= req_bist && req_data[0] && !bist_allowed;
+      rsp_error <= 1'b0;
+    end else if (bist_judge) begin
+      rsp_error <= !bist_allowed;
     end
   end
 
@@ -141,13 +153,14 @@ module crf_regs_core
     end
   end
 
-  // handshake
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // handshake, cleared on a clock edge by the weight reset
+  always_ff @(posedge clk) begin
+    if (!weight_rst_n) begin
       state <= WAIT_LOW;
       ack <= 1'b0;
       abandoned <= 1'b0;
       weight_req_valid <= 1'b0;
+      bist_hold <= 1'b0;
     end else begin
       case (state)
         WAIT_LOW: begin
@@ -162,7 +175,22 @@ module crf_regs_core
           if (accept && req_weight) begin
             weight_req_valid <= 1'b1;
             state <= WEIGHT_REQUEST;
+          end else if (accept && bist_request) begin
+            bist_hold <= 1'b1;
+            settle <= '0;
+            state <= BIST_SETTLE;
           end else if (accept) begin
+            ack <= 1'b1;
+            state <= WAIT_LOW;
+          end
+        end
+
+        // Stop the links from the accept, and judge the start only once a
+        // word taken on the last ready edge shows in drained_q, four edges on.
+        BIST_SETTLE: begin
+          settle <= settle + 1'b1;
+          if (bist_judge) begin
+            bist_hold <= 1'b0;
             ack <= 1'b1;
             state <= WAIT_LOW;
           end
@@ -200,13 +228,20 @@ module crf_regs_core
     if (!rst_n) begin
       cfg_valid <= 1'b0;
       cfg_enable <= 1'b0;
-      cfg_module_position <= '0;
       cfg_threshold <= '0;
     end else if (accept && req_config) begin
       cfg_valid <= 1'b1;
       cfg_enable <= req_data[0];
-      cfg_module_position <= req_data[4:1];
       cfg_threshold <= req_data[12:5];
+    end
+  end
+
+  // the module position selects the weight set that the bias copy reads
+  always_ff @(posedge clk) begin
+    if (!weight_rst_n) begin
+      cfg_module_position <= '0;
+    end else if (accept && req_config) begin
+      cfg_module_position <= req_data[4:1];
     end
   end
 
@@ -215,7 +250,7 @@ module crf_regs_core
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_start <= 1'b0;
-    end else if (accept && req_bist && req_data[0] && bist_allowed) begin
+    end else if (bist_judge && bist_allowed) begin
       mbist_start <= 1'b1;
     end else if (mbist_busy) begin
       mbist_start <= 1'b0;

@@ -62,11 +62,13 @@ module mayenne_crf
     .rst_n_out(fabric_rst_n)
   );
 
-  // assert the weight-memory reset on a clock edge, never mid-cycle
+  // Copy the core reset onto clock edges for every register that feeds the
+  // weight macros, so that a reset never moves their inputs mid-cycle. It
+  // releases two edges after the core reset, never before it.
   crf_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_weight_reset (
     .clk(clk),
     .rst_n(1'b1),
-    .d(rst_n),
+    .d(core_rst_n),
     .q(weight_rst_n)
   );
 
@@ -80,6 +82,7 @@ module mayenne_crf
   weight_req_t weight_req;
   logic weight_rsp_valid;
   logic [31:0] weight_rsp_data;
+  logic bist_hold;
   logic mbist_start;
   logic mbist_busy;
   logic mbist_done;
@@ -96,12 +99,13 @@ module mayenne_crf
   logic count_roi_overflow;
   logic count_event_mismatch;
 
-  // traffic is accepted once configured, enabled and not after a memory test
+  // traffic is accepted once configured, enabled, not while a test start is
+  // judged and not after a memory test
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_ready <= 1'b0;
     end else begin
-      core_ready <= cfg_valid && cfg_enable && !mbist_start && !mbist_busy && !mbist_ran;
+      core_ready <= cfg_valid && cfg_enable && !bist_hold && !mbist_start && !mbist_busy && !mbist_ran;
     end
   end
 
@@ -128,6 +132,8 @@ module mayenne_crf
   logic classifier_busy;
   logic out_busy;
   logic hit_in_busy;
+  logic labeler_open;
+  logic roi_open;
 
   // hit link
   hit_t hit_word;
@@ -203,7 +209,8 @@ module mayenne_crf
     .bist_rsp_rb1(bist_rsp[M_RB1]),
     .bist_rsp_pt0(bist_rsp[M_PT0]),
     .bist_rsp_pt1(bist_rsp[M_PT1]),
-    .busy(labeler_busy)
+    .busy(labeler_busy),
+    .event_open(labeler_open)
   );
 
   // accumulator
@@ -307,7 +314,8 @@ module mayenne_crf
     .out_item(roi_item),
     .count_roi_overflow(count_roi_overflow),
     .count_event_mismatch(count_event_mismatch),
-    .busy(roi_busy)
+    .busy(roi_busy),
+    .event_open(roi_open)
   );
 
   assign roi_item_ready = feature_ready && feature_on;
@@ -344,9 +352,11 @@ module mayenne_crf
   logic scored_ready;
   logic out_ready;
 
+  // The classifier's gate clocks the weight macros, so its enable takes no
+  // core reset, and opens while the weight reset clears the macro inputs.
   crf_unit_gate u_classifier_gate (
-    .clk(clk), .rst_n(core_rst_n), .wake(classifier_busy || featured_valid || weight_req_valid), .scan_en(scan_en),
-    .enabled(classifier_on), .gated_clk(classifier_clk)
+    .clk(clk), .rst_n(1'b1), .wake(classifier_busy || featured_valid || weight_req_valid || !weight_rst_n),
+    .scan_en(scan_en), .enabled(classifier_on), .gated_clk(classifier_clk)
   );
 
   crf_classifier #(.LANES(LANES)) u_classifier (
@@ -399,9 +409,9 @@ module mayenne_crf
     .busy(out_busy)
   );
 
-  // nothing in flight anywhere in the core
+  // nothing in flight anywhere in the core, and no event begun on either link
   assign drained = !(hit_in_busy || labeler_busy || accum_busy || queue_busy || roi_busy
-                     || feature_busy || classifier_busy || out_busy
+                     || feature_busy || classifier_busy || out_busy || labeler_open || roi_open
                      || hit_word_valid || update_valid || closed_valid || accum_entry_valid
                      || queue_entry_valid || roi_item_valid || featured_valid || scored_valid);
 
@@ -429,6 +439,7 @@ module mayenne_crf
     .hresetn(fabric_rst_n),
     .clk(clk),
     .rst_n(core_rst_n),
+    .weight_rst_n(weight_rst_n),
     .core_rst_n_raw(rst_n),
     .scan_en(scan_en),
     .ahb_hsel(ahb_hsel),
@@ -451,6 +462,7 @@ module mayenne_crf
     .weight_rsp_valid(weight_rsp_valid),
     .weight_rsp_data(weight_rsp_data),
     .drained(drained),
+    .bist_hold(bist_hold),
     .mbist_start(mbist_start),
     .mbist_busy(mbist_busy),
     .mbist_done(mbist_done),
