@@ -56,9 +56,18 @@ fill:
 	done
 	@echo "fill: PASS, layout in $(FILL_RESULTS)"
 
-# Density of each layer in the filled GDS, globally and in the rules' windows
+# Density of each layer in a filled GDS, globally and in the rules' windows
+# FILL_DENSITY_RESULTS names the results folder whose GDS and DEF are
+# measured, so that a metal-only ECO's layout is held to the same bounds.
+FILL_DENSITY_RESULTS ?= $(FILL_RESULTS)
+FILL_DENSITY_REPORTS ?= $(FILL_REPORTS)
+
 fill-density:
-	@mkdir -p $(FILL_REPORTS)
-	@$(PYTHON_EXE) $(FLOW_PROJECT)/scripts/fill_density.py $(FILL_RESULTS)/6_final.gds $(FILL_RESULTS)/6_final.def \
-	  --json $(FILL_REPORTS)/density.json > $(FILL_REPORTS)/density.rpt 2>&1; status=$$?; \
-	  cat $(FILL_REPORTS)/density.rpt; test $$status = 0 && grep -q "^FILL DENSITY PASS" $(FILL_REPORTS)/density.rpt
+	@for file in $(FILL_DENSITY_RESULTS)/6_final.gds $(FILL_DENSITY_RESULTS)/6_final.def; do \
+	  test -s $$file || { echo "fill-density: $$file is missing or empty"; echo "FILL DENSITY FAIL"; exit 1; }; \
+	done
+	@mkdir -p $(FILL_DENSITY_REPORTS)
+	@echo "fill-density: $(FILL_DENSITY_RESULTS)/6_final.gds, report in $(FILL_DENSITY_REPORTS)/density.rpt"
+	@$(PYTHON_EXE) $(FLOW_PROJECT)/scripts/fill_density.py $(FILL_DENSITY_RESULTS)/6_final.gds $(FILL_DENSITY_RESULTS)/6_final.def \
+	  --json $(FILL_DENSITY_REPORTS)/density.json > $(FILL_DENSITY_REPORTS)/density.rpt 2>&1; status=$$?; \
+	  cat $(FILL_DENSITY_REPORTS)/density.rpt; test $$status = 0 && grep -q "^FILL DENSITY PASS" $(FILL_DENSITY_REPORTS)/density.rpt
