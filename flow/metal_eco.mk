@@ -62,8 +62,8 @@ METAL_ECO_SIGNOFF_GB ?= 22
 
 METAL_ECO_INPUT_CHECK = @test -n "$(ECO_CHANGE)" || { echo "metal-eco: give ECO_CHANGE=tests/cases/NAME.eco"; exit 1; }
 
-.PHONY: metal-eco metal-eco-source metal-eco-source-unchanged metal-eco-route metal-eco-base-layers metal-eco-signoff metal-eco-handoff \
-  metal-eco-clean
+.PHONY: metal-eco metal-eco-source metal-eco-source-unchanged metal-eco-route metal-eco-base-layers metal-eco-density \
+  metal-eco-signoff metal-eco-verdict metal-eco-handoff metal-eco-clean
 
 # Hold the source layout to the release's checksums
 # The stage does so before it starts, keeps a copy of the record that it
@@ -148,9 +148,15 @@ metal-eco-base-layers:
 	  2>&1 | tee $(METAL_ECO_DIR)/base_layers.log
 	@test "$$(tail -n 1 $(METAL_ECO_DIR)/base_layers.log)" = "BASE LAYERS PASS"
 
+# Measure the density of the ECO layout as the fill stage's own is measured
+# The refill takes the fill off around every rerouted wire, and the release
+# keeps Metal2 and the lowest Metal3 and Metal4 windows within a point of
+# their bounds, so a change through filled area can leave a layer short.
+metal-eco-density:
+	$(METAL_ECO_INPUT_CHECK)
+	@$(METAL_ECO_MAKE) fill-density FILL_DENSITY_RESULTS=$(METAL_ECO_RESULTS) FILL_DENSITY_REPORTS=$(METAL_ECO_DIR)
+
 # Run sign-off's layout, timing and frozen checks on the ECO layout
-# With --only the verdict is PARTIAL at best, so report.json is read for
-# that verdict and for every check asked for, each of which must pass.
 metal-eco-signoff:
 	$(METAL_ECO_INPUT_CHECK)
 	@mkdir -p $(METAL_ECO_DIR)
@@ -163,12 +169,27 @@ metal-eco-signoff:
 	  exec signoff run $(METAL_ECO_CONFIG) -D eco=$(METAL_ECO_RESULTS) -D start=$(METAL_ECO_SOURCE_DEF) \
 	  -j $(METAL_ECO_THREADS) --only $(METAL_ECO_CHECKS) --out $(METAL_ECO_DIR)/signoff > $(METAL_ECO_DIR)/signoff.log 2>&1'; \
 	  status=$$?; echo "metal-eco: sign-off took $$(( $$(date +%s) - start )) s and ended with $$status"; \
-	  grep "^PASS \|^FAIL \|^N/A \|^ERROR \|^SIGNOFF " $(METAL_ECO_DIR)/signoff.log
+	  grep "^PASS \|^OPEN \|^FAIL \|^N/A \|^ERROR \|^SIGNOFF " $(METAL_ECO_DIR)/signoff.log
+	@$(METAL_ECO_MAKE) metal-eco-verdict
+
+# Judge the sign-off report
+# With --only the verdict is PARTIAL at best, so each check asked for is
+# read from report.json. A check passes, or is open only on items whose
+# pending row starts with 'tool:', as the whole run's density rules are.
+METAL_ECO_REPORT ?= $(METAL_ECO_DIR)/signoff/report.json
+
+metal-eco-verdict:
+	$(METAL_ECO_INPUT_CHECK)
 	@python3 -c "import json, sys; \
-	  report = json.load(open('$(METAL_ECO_DIR)/signoff/report.json')); \
+	  report = json.load(open('$(METAL_ECO_REPORT)')); \
+	  checks = report['checks']; \
+	  missed = lambda check: [item for item in check.get('items', []) if item.get('status') != 'pass']; \
+	  tool_open = lambda check: check.get('status') == 'open' and all(item.get('pending', '').startswith('tool:') for item in missed(check)); \
 	  asked = '$(METAL_ECO_CHECKS)'.split(','); \
-	  missing = [name for name in asked if report['checks'].get(name, {}).get('status') != 'pass']; \
-	  failed = [name for name, check in report['checks'].items() if check.get('status') not in ('pass', 'n/a', None)]; \
+	  missing = [name for name in asked if checks.get(name, {}).get('status') != 'pass' and not tool_open(checks.get(name, {}))]; \
+	  failed = [name for name, check in checks.items() if check.get('status') not in ('pass', 'n/a', None) and not tool_open(check)]; \
+	  opened = sorted(name for name, check in checks.items() if tool_open(check)); \
+	  print(''.join('metal-eco: sign-off check %s open on tool rows: %s\n' % (name, ' '.join(item['name'] for item in missed(checks[name]))) for name in opened), end=''); \
 	  print('metal-eco: sign-off verdict', report['verdict'], 'with checks not passed:', ' '.join(sorted(set(missing + failed))) or 'none'); \
 	  sys.exit(report['verdict'] != 'PARTIAL' or bool(missing) or bool(failed))" \
 	  || { echo "metal-eco: sign-off FAIL, see $(METAL_ECO_DIR)/signoff.log"; exit 1; }
@@ -213,6 +234,7 @@ metal-eco:
 	$(call metal_eco_step,route,metal-eco-route); \
 	if echo "$$failed" | grep -q route; then echo "METAL ECO FAIL:$$failed"; exit 1; fi; \
 	$(call metal_eco_step,base_layers,metal-eco-base-layers); \
+	$(call metal_eco_step,density,metal-eco-density); \
 	echo "metal-eco: step equivalence"; \
 	$(METAL_ECO_MAKE) metal-eco-equivalence ECO_NETLIST=$(METAL_ECO_RESULTS)/6_final.v ECO_PATCH=$(ECO_PATCH) \
 	  ECO_SOURCE_NETLIST=$(METAL_ECO_SOURCE_NETLIST) \
