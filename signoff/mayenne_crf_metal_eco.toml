@@ -31,8 +31,10 @@ gds = "$eco/6_final.gds"
 start = "$start"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
 
-# The main rule deck runs on every pass; make drc-extra runs the extra rules.
+# The main rule deck and the density rules run on every pass, as in the
+# release; make drc-extra runs the extra rules.
 [decks]
+density = true
 extra_rules = false
 
 [[macro]]
