@@ -388,9 +388,10 @@ TopMetal2  0%      0%             0%             the chip's
 ========== ======= ============== ============== ===================
 
 Metal2 keeps 0.04 points above its bound, about 2,600 um2 of fill, and the
-lowest Metal3 and Metal4 windows keep 0.3 and 0.5 points. A metal-only ECO
-that takes more Metal2 fill off than its wires add fails ``make
-fill-density``. The windows are clipped to the L. The kit's density rules
+lowest Metal3 and Metal4 windows keep 0.3 and 0.5 points. ``make
+metal-eco`` measures its own layout with the same check, so a metal-only
+ECO that takes more Metal2 fill off than its wires add fails there. The
+windows are clipped to the L. The kit's density rules
 count the notch as empty in each window that crosses it, and so mark
 windows whose density inside the L meets the bound (see Checks).
 
@@ -527,18 +528,22 @@ The filled layout has checks of its own:
   of the GDS over the L and over 800 um windows stepped by 400 um, clipped
   to the L, and fails when a layer that the block owns leaves the kit's
   global or window bounds. It was seen to fail on the trial layout whose
-  filler tiles had been freed (Activ 34.36%).
+  filler tiles had been freed (Activ 34.36%). ``FILL_DENSITY_RESULTS``
+  names another results folder, which is how the metal-only ECO stage
+  runs it on its own GDS and DEF.
 * ``make abstract-check`` also reads the GDS, fill included, and fails on a
   shape in the notch, a shape on TopMetal2 or a pin that differs from the
   routed layout. It was seen to fail on a copy with a Metal2 fill shape in
   the notch and a TopMetal2 square, and on a source DEF with one pin moved.
-* Sign-off runs the kit's density rules (``decks.density``). They ask for
+* Sign-off runs the kit's density rules (``decks.density``) in the
+  release's configuration and in the metal-only ECO's. They ask for
   25% TopMetal2 (TM2.c), which the block leaves to the chip, and they count
   the notch as empty in every 800 um window that crosses it, so they mark
   such windows of Activ and Metal1 to Metal5 although each marker's own
   text gives the window's density inside the L at 25% or more. These rules
-  stand in ``signoff/pending`` with reasons that start with 'tool:', and
-  ``make fill-density`` judges the same layers and windows in their place.
+  stand in ``signoff/pending`` with reasons that start with 'tool:', one
+  set of rows for each configuration, and ``make fill-density`` judges the
+  same layers and windows in their place.
 
 Running
 -------
