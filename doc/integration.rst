@@ -348,9 +348,14 @@ You ask for such a fix by sending the change to the RTL as a patch against
 the release's sources, with a sentence on what it must do. The block team
 then writes a change file, which names the spare cells that become the new
 logic and every pin that is disconnected and connected, and runs the stage
-on the release's routed database::
+on the release's filled layout, which ``make fill`` writes into the flow's
+``fill`` results folder::
 
-  make metal-eco ECO_CHANGE=fix.eco ECO_PATCH=fix.patch
+  make metal-eco ECO_CHANGE=fix.eco ECO_PATCH=fix.patch \
+    METAL_ECO_SOURCE_DIR=build/flow/results/ihp-sg13g2/mayenne_crf/fill
+
+Without ``METAL_ECO_SOURCE_DIR`` the stage takes the unfilled routed layout,
+whose checksums are not the release's, and stops at its first step.
 
 The stage needs the release's routed database, DEF, GDS, netlist and
 constraints, and the sources of the release commit. ``make handoff`` records
@@ -372,12 +377,17 @@ it touched in a flow variant of its own. It fails unless each of these holds:
 * every layer below Metal1 is identical to the release GDS, by an XOR of
   each layer with no shape left, the Activ and GatPoly fill datatypes (1/22
   and 5/22) included,
+* every layer that the block owns keeps the kit's global and window
+  density bounds inside the L, measured on the new GDS and DEF by the
+  check of ``make fill-density``,
 * the new netlist is proven equal to the patched RTL, the release netlist is
   proven equal to the release RTL, and the new netlist differs from the
   release netlist at a register or an output,
 * sign-off's timing in every mode and corner, clocks, electrical limits,
-  routing, antennas, DRC, LVS, structure, crossings and its ``frozen`` check
-  of the base layers pass on the new layout,
+  routing, antennas, DRC with the kit's density rules, LVS, structure,
+  crossings and its ``frozen`` check of the base layers pass on the new
+  layout, with DRC open at most on the density rules whose rows in
+  ``signoff/pending`` start with 'tool:' (Fill and density below),
 * the hand-off views of the new layout are written and read back.
 
 A fix that needs a new register uses a spare flop, whose clock comes from a
@@ -407,7 +417,9 @@ around it. The stage compares every fill shape with the source's and fails
 when one changed farther than 200 um from every old or new wire of a
 rerouted net. The Activ fill depends only on the placed cells, so the stage
 adds it to the new GDS with the fill stage's script, and the XOR holds it to
-the source's.
+the source's. The release keeps Metal2 0.04 points above its 35% bound, so
+the refill can leave a layer short, and the density step then fails the
+stage.
 
 Views after a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
