@@ -353,11 +353,7 @@ logic and every pin that is disconnected and connected, and runs the stage
 on the release's filled layout, which ``make fill`` writes into the flow's
 ``fill`` results folder::
 
-  make metal-eco ECO_CHANGE=fix.eco ECO_PATCH=fix.patch \
-    METAL_ECO_SOURCE_DIR=build/flow/results/ihp-sg13g2/mayenne_crf/fill
-
-Without ``METAL_ECO_SOURCE_DIR`` the stage takes the unfilled routed layout,
-whose checksums are not the release's, and stops at its first step.
+  make metal-eco ECO_CHANGE=fix.eco ECO_PATCH=fix.patch
 
 The stage needs the release's routed database, DEF, GDS, netlist and
 constraints, and the sources of the release commit. ``make handoff`` records

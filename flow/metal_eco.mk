@@ -2,11 +2,11 @@
 
 # Change and source layout
 # ECO_CHANGE is the change file of netlist edits and ECO_PATCH the RTL patch
-# that it implements. The source is the release's routed database unless
-# METAL_ECO_SOURCE_DIR names another results folder.
+# that it implements. The source is the release's filled layout, the fill
+# stage's results folder, unless METAL_ECO_SOURCE_DIR names another one.
 ECO_CHANGE ?=
 ECO_PATCH ?=
-METAL_ECO_SOURCE_DIR ?=
+METAL_ECO_SOURCE_DIR ?= $(FILL_RESULTS)
 METAL_ECO_SOURCE_ODB ?= $(if $(METAL_ECO_SOURCE_DIR),$(METAL_ECO_SOURCE_DIR)/6_final.odb,$(FINAL_ODB))
 METAL_ECO_SOURCE_GDS ?= $(if $(METAL_ECO_SOURCE_DIR),$(METAL_ECO_SOURCE_DIR)/6_final.gds,$(FINAL_GDS))
 METAL_ECO_SOURCE_DEF ?= $(if $(METAL_ECO_SOURCE_DIR),$(METAL_ECO_SOURCE_DIR)/6_final.def,$(FINAL_DEF))
