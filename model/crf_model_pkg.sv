@@ -163,6 +163,7 @@ package crf_model_pkg;
   // one event as taken by the hit link
   class crf_hit_event;
     int number;
+    int header_number;
     pixel_t pixels[$];
     int kept;
     int order_errors;
@@ -170,6 +171,7 @@ package crf_model_pkg;
 
     function new(int number_in);
       number = number_in;
+      header_number = number_in;
       kept = 0;
       order_errors = 0;
       complete = 1'b0;
@@ -379,7 +381,7 @@ package crf_model_pkg;
       end
       if (in_roi || saturated || low_momentum) begin
         header = '0;
-        header[3:0] = hits.number[3:0];
+        header[3:0] = hits.header_number[3:0];
         header[7:4] = 4'd1;
         header[8] = in_roi;
         header[9] = scored;
@@ -413,6 +415,8 @@ package crf_model_pkg;
     bit hit_skipping;
     bit roi_skipping;
     bit aligning;
+    int aligned_number;
+    int trailers_since;
     int hit_events_dropped;
     int roi_events_dropped;
 
@@ -430,6 +434,8 @@ package crf_model_pkg;
       hit_skipping = 1'b1;
       roi_skipping = 1'b1;
       aligning = 1'b1;
+      aligned_number = 0;
+      trailers_since = 0;
     endfunction
 
     function void hit_word(bit [31:0] word);
@@ -456,7 +462,9 @@ package crf_model_pkg;
       end
     endfunction
 
-    // next paired event, after the alignment that follows a reset
+    // Next paired event, after the alignment that follows a reset. A header
+    // counts trailers from the first hit event after the alignment, so it
+    // leaves the hit link's number where the sender skips one.
     function bit next_pair(output crf_hit_event hits, output crf_roi_event rois);
       int ahead;
       while (hit_events.size() > 0 && roi_events.size() > 0) begin
@@ -473,9 +481,15 @@ package crf_model_pkg;
             continue;
           end
         end
+        if (aligning) begin
+          aligned_number = hit_events[0].number;
+          trailers_since = 0;
+        end
         aligning = 1'b0;
         hits = hit_events.pop_front();
         rois = roi_events.pop_front();
+        hits.header_number = (aligned_number + trailers_since) & 15;
+        trailers_since++;
         return 1'b1;
       end
       return 1'b0;

@@ -1713,6 +1713,45 @@ module tb_mayenne_crf;
     reg_write(CTRL, 1);
     wait_drained();
     $display("both_resets: restart done, %0d events out", trailers);
+
+    check_header_numbers();
+  endtask
+
+  // Align the links on event 12 after both resets at their minimum length,
+  // then skip from 13 to 1. The headers count on from 12 by trailers, while
+  // every trailer carries the hit link's own number.
+  task automatic check_header_numbers();
+    int numbers[4] = '{12, 13, 1, 2};
+    rect_t frame_rect;
+
+    // both resets at their minimum length
+    @(posedge hclk);
+    #(hclk_period_ns * 0.35 * 1ns);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    core_reset_model();
+    flush_senders();
+    #(FABRIC_RESET_CYCLES * hclk_period_ns * 1ns);
+    hresetn = 1'b1;
+    #((CORE_RESET_CYCLES * clk_period_ns - FABRIC_RESET_CYCLES * hclk_period_ns) * 1ns);
+    rst_n = 1'b1;
+    cfg.module_position = 0;
+    cfg.threshold = 0;
+    wait_configured();
+
+    // configure and send the four events
+    set_threshold(8'h80);
+    reg_write(CTRL, 1);
+    next_event = numbers[0];
+    queue_resync();
+    frame_rect = rect(0, 511, 0, 511);
+    foreach (numbers[i]) begin
+      hit_queue.push_back(hit_word(10, 10, 9, 1'b1, 1'b0, numbers[i]));
+      roi_queue.push_back(roi_word(frame_rect, 1'b1, 1'b0, numbers[i]));
+    end
+    next_event = (numbers[3] + 1) % 16;
+    wait_drained();
+    $display("both_resets: events 12, 13, 1 and 2 after the alignment done, %0d events out", trailers);
   endtask
 
   task automatic check_counters(string where);
