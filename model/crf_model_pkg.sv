@@ -475,11 +475,10 @@ package crf_model_pkg;
             hit_events_dropped++;
             continue;
           end
-          if (ahead >= 9) begin
-            void'(roi_events.pop_front());
-            roi_events_dropped++;
-            continue;
-          end
+          // the ROI link's event goes at a difference of 8 too
+          void'(roi_events.pop_front());
+          roi_events_dropped++;
+          continue;
         end
         if (aligning) begin
           aligned_number = hit_events[0].number;

@@ -1492,6 +1492,8 @@ module tb_mayenne_crf;
   task automatic test_core_reset();
     int sets[$];
     rect_t none[$];
+    rect_t rects[$];
+    int dropped;
     bit [31:0] data;
     int resp;
     int old_threshold;
@@ -1563,6 +1565,18 @@ module tb_mayenne_crf;
     wait_drained();
     if (links.roi_events_dropped < 2) fail("the ROI link was not behind after the reset");
     $display("core_reset: %0d ROI events dropped by resync, %0d events out", links.roi_events_dropped, trailers);
+
+    // realign with the ROI link exactly eight events ahead, which drops its event
+    pulse_core_reset(CORE_RESET_CYCLES, 1'b1);
+    wait_configured();
+    queue_resync();
+    dropped = links.roi_events_dropped;
+    rects.push_back(rect(0, 511, 0, 511));
+    roi_words((next_event + 8) % 16, rects, roi_queue);
+    queue_random_events(4);
+    wait_drained();
+    if (links.roi_events_dropped != dropped + 1) fail("the ROI event eight ahead was not dropped after the reset");
+    $display("core_reset: ROI event eight ahead dropped, %0d events out", trailers);
   endtask
 
   // assert hresetn between clock edges
