@@ -1577,6 +1577,92 @@ module tb_mayenne_crf;
     wait_drained();
     if (links.roi_events_dropped != dropped + 1) fail("the ROI event eight ahead was not dropped after the reset");
     $display("core_reset: ROI event eight ahead dropped, %0d events out", trailers);
+
+    reset_across_weight_write();
+  endtask
+
+  // Fill the weight memory, then sweep the fall of rst_n in quarter periods
+  // of clk across one weight write each, from a cycle before its address
+  // phase to 20 cycles after it, past the longest wait for the core. A write
+  // ended with ERROR may leave its word old or new. Every other word must
+  // read back as written.
+  task automatic reset_across_weight_write();
+    localparam int STEPS = 84;
+    bit [31:0] data;
+    bit [31:0] old_word;
+    bit [31:0] new_word;
+    int resp;
+    int set;
+    int row;
+    int offset;
+    int address;
+    int errors;
+    int changed;
+    realtime address_phase;
+    realtime fall;
+
+    // known contents in every word
+    for (set = 0; set < 16; set++) begin
+      for (offset = 0; offset < 256; offset += 4) begin
+        data = rng.next();
+        reg_write(WEIGHTS + 256 * set + offset, data);
+        cfg.weights.write_word(set, offset, data);
+      end
+    end
+    $display("core_reset: weight memory filled at cycle %0d", cycle);
+
+    // one write per step, each to its own word
+    errors = 0;
+    changed = 0;
+    for (int step = 0; step < STEPS; step++) begin
+      set = step % 16;
+      row = (3 * (step / 16) + set) % 16;
+      offset = 16 * row + 4 * (step % 4);
+      address = WEIGHTS + 256 * set + offset;
+      old_word = cfg.weights.read_word(set, offset);
+      new_word = ~old_word ^ rng.next();
+      if (new_word == old_word) new_word = ~old_word;
+
+      // address phase on the next hclk edge, rst_n falling from a cycle before it
+      hclk_edge();
+      address_phase = $realtime - ahb_skew_ns * 1ns + hclk_period_ns * 1ns;
+      fall = address_phase + (step - 4) * clk_period_ns * 0.25 * 1ns;
+      fork
+        ahb(1'b1, address, new_word, data, resp, 2, 1'b1);
+        begin
+          #(fall - $realtime);
+          rst_n = 1'b0;
+          core_reset_model();
+          #(CORE_RESET_CYCLES * clk_period_ns * 1ns);
+          rst_n = 1'b1;
+        end
+      join
+      wait_configured();
+
+      // the written word, old or new unless the write ended OKAY
+      reg_read(address, data);
+      if (resp == OKAY && data != new_word)
+        fail($sformatf("weight word %h reads %h after a write of %h ended OKAY", address, data, new_word));
+      if (data != old_word && data != new_word)
+        fail($sformatf("weight word %h reads %h, neither the old %h nor the written %h (rst_n %0.2f cycles after the address phase)",
+                       address, data, old_word, new_word, (step - 4) * 0.25));
+      if (resp != OKAY) errors++;
+      if (data == new_word) changed++;
+      cfg.weights.write_word(set, offset, data);
+    end
+    $display("core_reset: %0d resets across weight writes, %0d writes ended ERROR, %0d words took the new value",
+             STEPS, errors, changed);
+
+    // every word as written
+    for (set = 0; set < 16; set++) begin
+      for (offset = 0; offset < 256; offset += 4) begin
+        reg_read(WEIGHTS + 256 * set + offset, data);
+        if (data != cfg.weights.read_word(set, offset))
+          fail($sformatf("weight word %h reads %h, expected %h, after the resets across weight writes",
+                         WEIGHTS + 256 * set + offset, data, cfg.weights.read_word(set, offset)));
+      end
+    end
+    $display("core_reset: all 1024 weight words read back after the resets");
   endtask
 
   // assert hresetn between clock edges
