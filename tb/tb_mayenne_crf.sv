@@ -1400,6 +1400,7 @@ module tb_mayenne_crf;
   task automatic test_merges();
     int sets[$];
     rect_t none[$];
+    rect_t rects[$];
     crf_frame frame;
     longint stalls;
     crf_frame frames[$];
@@ -1421,6 +1422,36 @@ module tb_mayenne_crf;
     $display("merges: %0d pixels, %0d merges, %0d stalls", pixels_taken, merges_total, stalls);
     if (merges_total <= 2000) fail("merges: fewer than 2,000 merges in the run");
     if (stalls > merges_total) problem({"merges: more stalls than merges, ", stall_text()});
+
+    // three-pixel clusters of one merge each, then five-pixel U shapes,
+    // each field in one ROI over the frame with a word in every cycle
+    rects.push_back(rect(0, 511, 0, 511));
+    for (int size = 3; size <= 5; size += 2) begin
+      frame = new();
+      if (size == 3) begin
+        for (int r = 0; r <= 93; r += 3) begin
+          for (int c = 0; c <= 504; c += 8) begin
+            frame.add(r, c, 5);
+            frame.add(r, c + 2, 5);
+            frame.add(r + 1, c + 1, 5);
+          end
+        end
+      end else begin
+        for (int r = 0; r < 96; r += 4)
+          for (int c = 0; c < 512; c += 4) frame.u_shape(rng, r, c, 3, 1);
+      end
+      wait_cycles(100);
+      window_start();
+      queue_event(frame, rects);
+      wait_drained();
+      stalls = window_stalls();
+      $display("merges: field of %0d-pixel clusters, %0d pixels, %0d merges, %0d stalls", size, pixels_taken,
+               merges_total, stalls);
+      if (merges_total != frame.size() / size) fail("merges: the field has not one merge per cluster");
+      if (stalls > merges_total)
+        problem($sformatf("merges: field of %0d-pixel clusters, %0d stalls for %0d merges, %s", size, stalls,
+                          merges_total, stall_text()));
+    end
   endtask
 
   // test: small clusters outside every ROI
