@@ -2101,6 +2101,20 @@ module tb_mayenne_crf;
     queue_random_events(3);
     wait_drained();
     check_counters("after the test-mode resets");
+
+    // DRAINED with pixels of an unfinished event inside and no ROI word
+    for (int c = 0; c <= 57; c += 3) hit_queue.push_back(hit_word(56, c, 4, 1'b0, 1'b0, next_event));
+    while (hit_queue.size() > 0 || hit_valid) @(posedge clk);
+    wait_cycles(500);
+    reg_read(STATUS, status);
+    $display("regs: STATUS %h with 20 pixels of an unfinished event inside", status);
+    if (status[5:0] != 6'b000010)
+      problem($sformatf("STATUS %h with 20 pixels of an unfinished event inside, expected 00000002", status));
+    hit_queue.push_back(empty_hit_word(next_event));
+    roi_words(next_event, none, roi_queue);
+    next_event = (next_event + 1) % 16;
+    wait_drained();
+    check_counters("after an unfinished event");
   endtask
 
   // BIST_RESULT is read in one core cycle, so it never shows a test both
