@@ -2115,6 +2115,130 @@ module tb_mayenne_crf;
     next_event = (next_event + 1) % 16;
     wait_drained();
     check_counters("after an unfinished event");
+
+    sweep_bist_start();
+  endtask
+
+  // Offer one event of one pixel on both links at a given time. The senders
+  // act just after each clk edge, so a word due in that window, or just
+  // before an edge, is raised after it. The edge that samples it is the same.
+  task automatic offer_pixel_at(realtime at, int number);
+    realtime since_edge;
+    #(at - $realtime);
+    since_edge = $realtime - clk_last_edge;
+    if (since_edge < input_skew_ns * 1ns + 10ps) #(input_skew_ns * 1ns + 10ps - since_edge);
+    else if (since_edge > clk_period_ns * 1ns - 10ps) #(clk_period_ns * 1ns - since_edge + input_skew_ns * 1ns + 10ps);
+    hit_queue.push_back(hit_word(10, 10, 9, 1'b1, 1'b0, number));
+    roi_queue.push_back(roi_word(rect(0, 511, 0, 511), 1'b1, 1'b0, number));
+    hit_data = hit_queue[0];
+    roi_data = roi_queue[0];
+    hit_valid = 1'b1;
+    roi_valid = 1'b1;
+  endtask
+
+  // times of the last transfer on each link
+  realtime hit_taken_at = -1.0;
+  realtime roi_taken_at = -1.0;
+
+  always @(posedge clk) begin
+    if (hit_valid && hit_ready) hit_taken_at = $realtime;
+    if (roi_valid && roi_ready) roi_taken_at = $realtime;
+  end
+
+  // Start BIST with one event arriving k quarter periods of clk after the
+  // write's address phase, for k from -80 to 39. A start that ends OKAY must
+  // find the core empty: any word taken before it has left in its trailer,
+  // and no word is taken once the test runs. An ERROR needs a word inside.
+  task automatic sweep_bist_start();
+    bit [31:0] data;
+    int resp;
+    int accepted;
+    int refused;
+    realtime address_phase;
+    realtime hit_at;
+    realtime roi_at;
+    longint trailers_before;
+    bit taken;
+    bit left;
+    string arrival;
+    crf_frame empty;
+    rect_t none[$];
+
+    empty = new();
+    accepted = 0;
+    refused = 0;
+    for (int k = -80; k < 40; k++) begin
+
+      // address phase eleven hclk edges on, the event k quarter periods from it
+      hclk_edge();
+      address_phase = $realtime - ahb_skew_ns * 1ns + 11 * hclk_period_ns * 1ns;
+      hit_taken_at = -1.0;
+      roi_taken_at = -1.0;
+      trailers_before = trailers;
+      fork
+        begin
+          repeat (10) @(posedge hclk);
+          #(ahb_skew_ns * 1ns);
+          ahb(1'b1, BIST_CONTROL, 32'h1, data, resp, 2, 1'b1);
+        end
+        offer_pixel_at(address_phase + k * clk_period_ns * 0.25 * 1ns, next_event);
+      join
+      hit_at = hit_taken_at;
+      roi_at = roi_taken_at;
+      taken = hit_at >= 0.0 || roi_at >= 0.0;
+      left = trailers == trailers_before + 1;
+      arrival = $sformatf("k %0d, hit word taken %s, ROI word taken %s", k,
+                          hit_at < 0.0 ? "no" : $sformatf("%0.2f cycles", (hit_at - address_phase) / (clk_period_ns * 1ns)),
+                          roi_at < 0.0 ? "no" : $sformatf("%0.2f cycles", (roi_at - address_phase) / (clk_period_ns * 1ns)));
+      $display("regs: BIST start %s, %s after the address phase", resp_text(resp), arrival);
+
+      if (resp == OKAY) begin
+        accepted++;
+
+        // Let a test that holds part of the event end, so that the
+        // scoreboard sees what became of the event, then fail on the start.
+        if (taken && !left) begin
+          $display("regs: BIST start ended OKAY with the event inside the core, waiting for its trailer");
+          wait_bist_done();
+          wait_cycles(500);
+          fail($sformatf("BIST start ended OKAY with the event inside the core (%s)", arrival));
+        end
+        read_bist_result(data);
+        if (!data[17]) fail($sformatf("BIST_RESULT %h, not busy after a start ended OKAY", data));
+        links_must_idle = 1'b1;
+        wait_cycles(100);
+        links_must_idle = 1'b0;
+
+        // core reset, weights again, links aligned
+        pulse_core_reset(CORE_RESET_CYCLES, 1'b1);
+        wait_configured();
+        reg_check(BIST_RESULT, 0);
+        load_set(cfg.module_position);
+        if (taken) next_event = (next_event + 1) % 16;
+        queue_resync();
+        queue_event(empty, none);
+      end else begin
+        refused++;
+        if (!taken) fail($sformatf("BIST start ended ERROR with the core empty (%s)", arrival));
+        reg_check(BIST_RESULT, 0);
+        next_event = (next_event + 1) % 16;
+      end
+      wait_drained();
+    end
+    $display("regs: %0d BIST starts accepted, %0d refused", accepted, refused);
+    check_counters("after the BIST starts");
+  endtask
+
+  task automatic wait_bist_done();
+    bit [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      wait_cycles(200);
+      read_bist_result(data);
+      polls++;
+      if (polls > 100) fail("BIST never finished");
+    end while (!data[16]);
   endtask
 
   // BIST_RESULT is read in one core cycle, so it never shows a test both
