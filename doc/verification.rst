@@ -40,21 +40,39 @@ directed       the design review's cases: row ends under the tail buffer,
                interleaved tracks, empty events, combs, teeth and U shapes,
                tiled blocks, columns 0 and 511, saturated clusters, ROI edge
                rows and the link-table cases
-merges         more than 2,000 label merges in one event
+merges         more than 2,000 label merges in one event, then 2,048
+               three-pixel clusters and 3,072 five-pixel U shapes of one
+               merge each, offered a word in every cycle and held to one
+               stall per merge
 small          small clusters outside every ROI, which back-pressure the hit
                link as specified
 core_reset     the core reset alone in mid-traffic, during a waiting access,
-               at its minimum length, and an access in the first cycle after
+               at its minimum length, and an access in the first cycle after,
+               realignment with the ROI link eight events ahead, and rst_n
+               falling in quarter periods of ``clk`` across 84 weight writes,
+               with all 1,024 weight words read back
 fabric_reset   the fabric reset alone, the configuration replay and an
                access in the first cycle after
 both_resets    both resets together, at twelve offsets against one access
-               crossing to the core
-regs           every register, read-only and write-only bits, ERROR responses
-               and the counters against the model
+               crossing to the core, and the header event numbers when the
+               sender skips numbers after both resets at their minimum length
+regs           every register, read-only and write-only bits, ERROR
+               responses, the counters against the model, STATUS.DRAINED
+               with part of an event inside, and 120 BIST starts against one
+               event arriving from 20 cycles before to 10 after the write's
+               address phase, in quarter periods of ``clk``
 mbist          memory BIST of all 12 macros, a start during traffic (ERROR),
                links held during the test, a core reset in mid-test, and
                traffic after each reset and weight reload
 ============== ============================================================
+
+A BIST start that ends OKAY fails the regs run unless every word taken
+before it has left in its trailer, and one that ends ERROR fails it when no
+word was taken. The rst_n sweep across weight writes runs without delays,
+so it cannot show a skew between the reset branches that reach the weight
+macros' input registers. It passes on release 1.4's RTL too, whose
+asynchronous core reset reaches those inputs, and sign-off's crossing check
+is what covers that hazard.
 
 A run fails when a control output is unknown after reset, so the four-state
 runs also show that every control output is driven. ``+test=regs`` runs in
