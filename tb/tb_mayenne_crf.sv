@@ -1400,6 +1400,7 @@ module tb_mayenne_crf;
   task automatic test_merges();
     int sets[$];
     rect_t none[$];
+    rect_t rects[$];
     crf_frame frame;
     longint stalls;
     crf_frame frames[$];
@@ -1421,6 +1422,36 @@ module tb_mayenne_crf;
     $display("merges: %0d pixels, %0d merges, %0d stalls", pixels_taken, merges_total, stalls);
     if (merges_total <= 2000) fail("merges: fewer than 2,000 merges in the run");
     if (stalls > merges_total) problem({"merges: more stalls than merges, ", stall_text()});
+
+    // three-pixel clusters of one merge each, then five-pixel U shapes,
+    // each field in one ROI over the frame with a word in every cycle
+    rects.push_back(rect(0, 511, 0, 511));
+    for (int size = 3; size <= 5; size += 2) begin
+      frame = new();
+      if (size == 3) begin
+        for (int r = 0; r <= 93; r += 3) begin
+          for (int c = 0; c <= 504; c += 8) begin
+            frame.add(r, c, 5);
+            frame.add(r, c + 2, 5);
+            frame.add(r + 1, c + 1, 5);
+          end
+        end
+      end else begin
+        for (int r = 0; r < 96; r += 4)
+          for (int c = 0; c < 512; c += 4) frame.u_shape(rng, r, c, 3, 1);
+      end
+      wait_cycles(100);
+      window_start();
+      queue_event(frame, rects);
+      wait_drained();
+      stalls = window_stalls();
+      $display("merges: field of %0d-pixel clusters, %0d pixels, %0d merges, %0d stalls", size, pixels_taken,
+               merges_total, stalls);
+      if (merges_total != frame.size() / size) fail("merges: the field has not one merge per cluster");
+      if (stalls > merges_total)
+        problem($sformatf("merges: field of %0d-pixel clusters, %0d stalls for %0d merges, %s", size, stalls,
+                          merges_total, stall_text()));
+    end
   endtask
 
   // test: small clusters outside every ROI
@@ -1492,6 +1523,8 @@ module tb_mayenne_crf;
   task automatic test_core_reset();
     int sets[$];
     rect_t none[$];
+    rect_t rects[$];
+    int dropped;
     bit [31:0] data;
     int resp;
     int old_threshold;
@@ -1563,6 +1596,104 @@ module tb_mayenne_crf;
     wait_drained();
     if (links.roi_events_dropped < 2) fail("the ROI link was not behind after the reset");
     $display("core_reset: %0d ROI events dropped by resync, %0d events out", links.roi_events_dropped, trailers);
+
+    // realign with the ROI link exactly eight events ahead, which drops its event
+    pulse_core_reset(CORE_RESET_CYCLES, 1'b1);
+    wait_configured();
+    queue_resync();
+    dropped = links.roi_events_dropped;
+    rects.push_back(rect(0, 511, 0, 511));
+    roi_words((next_event + 8) % 16, rects, roi_queue);
+    queue_random_events(4);
+    wait_drained();
+    if (links.roi_events_dropped != dropped + 1) fail("the ROI event eight ahead was not dropped after the reset");
+    $display("core_reset: ROI event eight ahead dropped, %0d events out", trailers);
+
+    reset_across_weight_write();
+  endtask
+
+  // Fill the weight memory, then sweep the fall of rst_n in quarter periods
+  // of clk across one weight write each, from a cycle before its address
+  // phase to 20 cycles after it, past the longest wait for the core. A write
+  // ended with ERROR may leave its word old or new. Every other word must
+  // read back as written.
+  task automatic reset_across_weight_write();
+    localparam int STEPS = 84;
+    bit [31:0] data;
+    bit [31:0] old_word;
+    bit [31:0] new_word;
+    int resp;
+    int set;
+    int row;
+    int offset;
+    int address;
+    int errors;
+    int changed;
+    realtime address_phase;
+    realtime fall;
+
+    // known contents in every word
+    for (set = 0; set < 16; set++) begin
+      for (offset = 0; offset < 256; offset += 4) begin
+        data = rng.next();
+        reg_write(WEIGHTS + 256 * set + offset, data);
+        cfg.weights.write_word(set, offset, data);
+      end
+    end
+    $display("core_reset: weight memory filled at cycle %0d", cycle);
+
+    // one write per step, each to its own word
+    errors = 0;
+    changed = 0;
+    for (int step = 0; step < STEPS; step++) begin
+      set = step % 16;
+      row = (3 * (step / 16) + set) % 16;
+      offset = 16 * row + 4 * (step % 4);
+      address = WEIGHTS + 256 * set + offset;
+      old_word = cfg.weights.read_word(set, offset);
+      new_word = ~old_word ^ rng.next();
+      if (new_word == old_word) new_word = ~old_word;
+
+      // address phase on the next hclk edge, rst_n falling from a cycle before it
+      hclk_edge();
+      address_phase = $realtime - ahb_skew_ns * 1ns + hclk_period_ns * 1ns;
+      fall = address_phase + (step - 4) * clk_period_ns * 0.25 * 1ns;
+      fork
+        ahb(1'b1, address, new_word, data, resp, 2, 1'b1);
+        begin
+          #(fall - $realtime);
+          rst_n = 1'b0;
+          core_reset_model();
+          #(CORE_RESET_CYCLES * clk_period_ns * 1ns);
+          rst_n = 1'b1;
+        end
+      join
+      wait_configured();
+
+      // the written word, old or new unless the write ended OKAY
+      reg_read(address, data);
+      if (resp == OKAY && data != new_word)
+        fail($sformatf("weight word %h reads %h after a write of %h ended OKAY", address, data, new_word));
+      if (data != old_word && data != new_word)
+        fail($sformatf("weight word %h reads %h, neither the old %h nor the written %h (rst_n %0.2f cycles after the address phase)",
+                       address, data, old_word, new_word, (step - 4) * 0.25));
+      if (resp != OKAY) errors++;
+      if (data == new_word) changed++;
+      cfg.weights.write_word(set, offset, data);
+    end
+    $display("core_reset: %0d resets across weight writes, %0d writes ended ERROR, %0d words took the new value",
+             STEPS, errors, changed);
+
+    // every word as written
+    for (set = 0; set < 16; set++) begin
+      for (offset = 0; offset < 256; offset += 4) begin
+        reg_read(WEIGHTS + 256 * set + offset, data);
+        if (data != cfg.weights.read_word(set, offset))
+          fail($sformatf("weight word %h reads %h, expected %h, after the resets across weight writes",
+                         WEIGHTS + 256 * set + offset, data, cfg.weights.read_word(set, offset)));
+      end
+    end
+    $display("core_reset: all 1024 weight words read back after the resets");
   endtask
 
   // assert hresetn between clock edges
@@ -1713,6 +1844,45 @@ module tb_mayenne_crf;
     reg_write(CTRL, 1);
     wait_drained();
     $display("both_resets: restart done, %0d events out", trailers);
+
+    check_header_numbers();
+  endtask
+
+  // Align the links on event 12 after both resets at their minimum length,
+  // then skip from 13 to 1. The headers count on from 12 by trailers, while
+  // every trailer carries the hit link's own number.
+  task automatic check_header_numbers();
+    int numbers[4] = '{12, 13, 1, 2};
+    rect_t frame_rect;
+
+    // both resets at their minimum length
+    @(posedge hclk);
+    #(hclk_period_ns * 0.35 * 1ns);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    core_reset_model();
+    flush_senders();
+    #(FABRIC_RESET_CYCLES * hclk_period_ns * 1ns);
+    hresetn = 1'b1;
+    #((CORE_RESET_CYCLES * clk_period_ns - FABRIC_RESET_CYCLES * hclk_period_ns) * 1ns);
+    rst_n = 1'b1;
+    cfg.module_position = 0;
+    cfg.threshold = 0;
+    wait_configured();
+
+    // configure and send the four events
+    set_threshold(8'h80);
+    reg_write(CTRL, 1);
+    next_event = numbers[0];
+    queue_resync();
+    frame_rect = rect(0, 511, 0, 511);
+    foreach (numbers[i]) begin
+      hit_queue.push_back(hit_word(10, 10, 9, 1'b1, 1'b0, numbers[i]));
+      roi_queue.push_back(roi_word(frame_rect, 1'b1, 1'b0, numbers[i]));
+    end
+    next_event = (numbers[3] + 1) % 16;
+    wait_drained();
+    $display("both_resets: events 12, 13, 1 and 2 after the alignment done, %0d events out", trailers);
   endtask
 
   task automatic check_counters(string where);
@@ -1931,6 +2101,144 @@ module tb_mayenne_crf;
     queue_random_events(3);
     wait_drained();
     check_counters("after the test-mode resets");
+
+    // DRAINED with pixels of an unfinished event inside and no ROI word
+    for (int c = 0; c <= 57; c += 3) hit_queue.push_back(hit_word(56, c, 4, 1'b0, 1'b0, next_event));
+    while (hit_queue.size() > 0 || hit_valid) @(posedge clk);
+    wait_cycles(500);
+    reg_read(STATUS, status);
+    $display("regs: STATUS %h with 20 pixels of an unfinished event inside", status);
+    if (status[5:0] != 6'b000010)
+      problem($sformatf("STATUS %h with 20 pixels of an unfinished event inside, expected 00000002", status));
+    hit_queue.push_back(empty_hit_word(next_event));
+    roi_words(next_event, none, roi_queue);
+    next_event = (next_event + 1) % 16;
+    wait_drained();
+    check_counters("after an unfinished event");
+
+    sweep_bist_start();
+  endtask
+
+  // Offer one event of one pixel on both links at a given time. The senders
+  // act just after each clk edge, so a word due in that window, or just
+  // before an edge, is raised after it. The edge that samples it is the same.
+  task automatic offer_pixel_at(realtime at, int number);
+    realtime since_edge;
+    #(at - $realtime);
+    since_edge = $realtime - clk_last_edge;
+    if (since_edge < input_skew_ns * 1ns + 10ps) #(input_skew_ns * 1ns + 10ps - since_edge);
+    else if (since_edge > clk_period_ns * 1ns - 10ps) #(clk_period_ns * 1ns - since_edge + input_skew_ns * 1ns + 10ps);
+    hit_queue.push_back(hit_word(10, 10, 9, 1'b1, 1'b0, number));
+    roi_queue.push_back(roi_word(rect(0, 511, 0, 511), 1'b1, 1'b0, number));
+    hit_data = hit_queue[0];
+    roi_data = roi_queue[0];
+    hit_valid = 1'b1;
+    roi_valid = 1'b1;
+  endtask
+
+  // times of the last transfer on each link
+  realtime hit_taken_at = -1.0;
+  realtime roi_taken_at = -1.0;
+
+  always @(posedge clk) begin
+    if (hit_valid && hit_ready) hit_taken_at = $realtime;
+    if (roi_valid && roi_ready) roi_taken_at = $realtime;
+  end
+
+  // Start BIST with one event arriving k quarter periods of clk after the
+  // write's address phase, for k from -80 to 39. A start that ends OKAY must
+  // find the core empty: any word taken before it has left in its trailer,
+  // and no word is taken once the test runs. An ERROR needs a word inside.
+  task automatic sweep_bist_start();
+    bit [31:0] data;
+    int resp;
+    int accepted;
+    int refused;
+    realtime address_phase;
+    realtime hit_at;
+    realtime roi_at;
+    longint trailers_before;
+    bit taken;
+    bit left;
+    string arrival;
+    crf_frame empty;
+    rect_t none[$];
+
+    empty = new();
+    accepted = 0;
+    refused = 0;
+    for (int k = -80; k < 40; k++) begin
+
+      // address phase eleven hclk edges on, the event k quarter periods from it
+      hclk_edge();
+      address_phase = $realtime - ahb_skew_ns * 1ns + 11 * hclk_period_ns * 1ns;
+      hit_taken_at = -1.0;
+      roi_taken_at = -1.0;
+      trailers_before = trailers;
+      fork
+        begin
+          repeat (10) @(posedge hclk);
+          #(ahb_skew_ns * 1ns);
+          ahb(1'b1, BIST_CONTROL, 32'h1, data, resp, 2, 1'b1);
+        end
+        offer_pixel_at(address_phase + k * clk_period_ns * 0.25 * 1ns, next_event);
+      join
+      hit_at = hit_taken_at;
+      roi_at = roi_taken_at;
+      taken = hit_at >= 0.0 || roi_at >= 0.0;
+      left = trailers == trailers_before + 1;
+      arrival = $sformatf("k %0d, hit word taken %s, ROI word taken %s", k,
+                          hit_at < 0.0 ? "no" : $sformatf("%0.2f cycles", (hit_at - address_phase) / (clk_period_ns * 1ns)),
+                          roi_at < 0.0 ? "no" : $sformatf("%0.2f cycles", (roi_at - address_phase) / (clk_period_ns * 1ns)));
+      $display("regs: BIST start %s, %s after the address phase", resp_text(resp), arrival);
+
+      if (resp == OKAY) begin
+        accepted++;
+
+        // Let a test that holds part of the event end, so that the
+        // scoreboard sees what became of the event, then fail on the start.
+        if (taken && !left) begin
+          $display("regs: BIST start ended OKAY with the event inside the core, waiting for its trailer");
+          wait_bist_done();
+          wait_cycles(500);
+          fail($sformatf("BIST start ended OKAY with the event inside the core (%s)", arrival));
+        end
+        read_bist_result(data);
+        if (!data[17]) fail($sformatf("BIST_RESULT %h, not busy after a start ended OKAY", data));
+        links_must_idle = 1'b1;
+        wait_cycles(100);
+        links_must_idle = 1'b0;
+
+        // core reset, weights again, links aligned
+        pulse_core_reset(CORE_RESET_CYCLES, 1'b1);
+        wait_configured();
+        reg_check(BIST_RESULT, 0);
+        load_set(cfg.module_position);
+        if (taken) next_event = (next_event + 1) % 16;
+        queue_resync();
+        queue_event(empty, none);
+      end else begin
+        refused++;
+        if (!taken) fail($sformatf("BIST start ended ERROR with the core empty (%s)", arrival));
+        reg_check(BIST_RESULT, 0);
+        next_event = (next_event + 1) % 16;
+      end
+      wait_drained();
+    end
+    $display("regs: %0d BIST starts accepted, %0d refused", accepted, refused);
+    check_counters("after the BIST starts");
+  endtask
+
+  task automatic wait_bist_done();
+    bit [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      wait_cycles(200);
+      read_bist_result(data);
+      polls++;
+      if (polls > 100) fail("BIST never finished");
+    end while (!data[16]);
   endtask
 
   // BIST_RESULT is read in one core cycle, so it never shows a test both
