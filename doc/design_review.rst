@@ -552,3 +552,53 @@ named in the last column and stay open until the first filled run.
      - Skip top-cell instances of via cells in the keep-out. That regenerates the release's Activ fill, so it waits for the next release.
      - the base-layer XOR of every metal-only ECO, which fails on a moved square
      - open
+
+Review of release 1.4 against the interface description
+-------------------------------------------------------
+
+Release 1.4's RTL and its metal-only ECO stage were read against the
+interface description, the statement of work's throughput figure and the
+specification's reset structure. Each fault below was shown by a bench
+case or a run on release 1.4 and is mended in release 1.5, whose layout
+carries every change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 27 26 24 12
+
+   * - B-1
+     - medium
+     - Links aligned on event n0, then events n0, n0+1, n0+5 and n0+6: the headers carry n0, n0+1, n0+2 and n0+6, because each release of the ROI store loaded the header number from the last trailer's number plus one.
+     - The header number is loaded at the alignment and counts one per trailer. The reference model forms it the same way, so every run compares it.
+     - ``+test=both_resets``: events 12, 13, 1 and 2 after alignment on 12
+     - fixed
+   * - B-2
+     - high
+     - One event of 2,048 three-pixel clusters of two labels each, a word in every cycle: 3,204 stalls for 2,048 merges. A closed record waited for every earlier update of any label to leave the update FIFO, so the free port-A cycles of new labels passed unused and the label pool filled.
+     - A closed token waits in a register of the accumulator only for the FIFO entries of its own label, marked as it is loaded. Earlier updates of the label past the FIFO reach it by forwarding, and assertions check that the labeler sends nothing for a closed label.
+     - ``+test=merges``: the three-pixel field (2,024 stalls) and 3,072 U shapes on a 4 x 4 grid (3,059 stalls); ``make accum-forwarding``
+     - fixed
+   * - B-3
+     - medium
+     - 20 hit words of an unfinished event and no ROI word: STATUS reads DRAINED 1 five hundred cycles later, so a BIST start is accepted with the event in the core.
+     - DRAINED also needs no event that a link has begun and not ended, on the hit link and on the ROI link.
+     - ``+test=regs``: STATUS must read 0x0000_0002
+     - fixed
+   * - B-4
+     - high
+     - A BIST start written while an event's first word arrives 5 to 9 ``clk`` cycles later is answered OKAY although the word was taken, and the event's trailer leaves with no clusters and no hits.
+     - The start holds the links' ready low from the accept and is judged four edges later, when a word taken on the last ready edge shows in DRAINED. It then starts the test or answers ERROR.
+     - ``+test=regs``: 120 starts swept in quarter periods of ``clk`` against one event's arrival
+     - fixed
+   * - B-5
+     - high
+     - A core reset late in the cycle that captures a weight write cleared 27 registers in the cones of the weight macros' enables and address asynchronously, so the capture edge could write a mix of the write's address and the bias copy's. Zero-delay simulation cannot show it, and sign-off's crossing check stops at the first register that a reset reaches.
+     - Every register whose output reaches the weight macros' functional inputs is cleared on a ``clk`` edge by the weight reset, which samples the core reset. The crossing declaration for the resets is narrowed to the release synchronizers.
+     - ``make weight-reset-check`` on the synthesized and the routed netlist; ``+test=core_reset``: 84 resets across weight writes, every word read back
+     - fixed
+   * - B-6
+     - medium
+     - The metal-only ECO stage checked no density, while Metal2 stands 0.04 points above its bound, so a change that takes more fill off than its wires add could end ``METAL ECO PASS``.
+     - See F-23: the stage runs the fill's density check on its own layout and the kit's density rules in its sign-off.
+     - F-23's runs
+     - fixed

@@ -499,6 +499,18 @@ figures with the same survivors, and an accumulator unit bench checks every
 record taken from the macros or from forwarding against a reference model.
 The outline stands, because the cell count fell by 0.2%.
 
+A fourth change, for release 1.5, mends five faults that bench cases
+written from the interface description showed, each with its case in the
+bench (Verification of mayenne-crf): the header's event number after the
+sender skips a number, stalls beyond one per merge on fields of small
+clusters of two labels, STATUS.DRAINED with an unfinished event in the
+core, a BIST start accepted while a link word was taken, and asynchronous
+clears in the cones of the weight macros' inputs. The accumulator, the ROI
+store, the register block's core side, the classifier's weight schedule and
+the drained term changed, and the function stated in the interface
+description did not. The outline stands, because the cell count rose by
+about 1%.
+
 Power
 -----
 
