@@ -56,6 +56,26 @@ ir-map:
 	  --supply 1.2 --net VDD --bin 10
 	convert $(BUILD)/ir_map_vdd.png -resize 480x doc/images/ir_map_vdd.png
 
+# No asynchronous reset behind the weight macros' inputs, on the synthesized
+# netlist unless NETLIST names another. It stands in for the reset-domain
+# paths that sign-off's crossing check does not judge.
+WEIGHT_RESET_NETLIST = $(if $(filter-out file,$(origin NETLIST)),$(NETLIST),$(BUILD)/synth/$(TOP).v)
+WEIGHT_RESET_DIR := $(BUILD)/weight_reset
+WEIGHT_RESET_LEFS := $(LIB_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(LIB_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(SRAMS),$(LIB_REF)/sg13g2_sram/lef/$(sram).lef)
+
+.PHONY: weight-reset-check
+weight-reset-check:
+	@mkdir -p $(WEIGHT_RESET_DIR)
+	@echo "weight-reset-check: $(WEIGHT_RESET_NETLIST)"
+	@{ NETLIST=$(WEIGHT_RESET_NETLIST) LEF_FILES="$(WEIGHT_RESET_LEFS)" LIBERTY_FILES="$(CELL_LIB) $(SRAM_LIBS)" \
+	  timeout 900 openroad -no_init -no_splash -threads 1 -exit scripts/weight_reset_check.tcl 2>&1; \
+	  echo $$? > $(WEIGHT_RESET_DIR)/rc; } | grep -v "^\[INFO ODB-0227\]" | tee $(WEIGHT_RESET_DIR)/weight_reset_check.log
+	@test "$$(cat $(WEIGHT_RESET_DIR)/rc)" = 0 \
+	  && tail -n 1 $(WEIGHT_RESET_DIR)/weight_reset_check.log | grep -qx "WEIGHT RESET CHECK PASS" \
+	  || { tail -n 1 $(WEIGHT_RESET_DIR)/weight_reset_check.log | grep -qx "WEIGHT RESET CHECK FAIL" \
+	  || echo "WEIGHT RESET CHECK FAIL"; exit 1; }
+
 # the checks that run on every landing
 ci:
 	bash scripts/ci.sh
