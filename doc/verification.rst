@@ -370,4 +370,12 @@ Metal-only ECO                  ``make metal-eco``: the base layers by XOR
 Clock-domain crossings          every crossing listed with its scheme; the
                                 structure is checked, the data's stability is
                                 left to the bench
+Weight macro resets             ``make weight-reset-check`` stands in for the
+                                reset-domain paths that sign-off's crossing
+                                check does not judge: none of the weight
+                                macros' 47 pin registers, or of the 120
+                                registers behind their D pins and clock-gate
+                                enables, has an asynchronous set or clear in
+                                the synthesized or placed netlist (a routed
+                                one is not yet checked)
 =============================== ==============================================

@@ -33,8 +33,13 @@ make -s tools-check || exit 1
 # sources, bench, coverage and mutants
 step bench signoff run signoff/mayenne_crf.toml --only lock,design,bench,coverage,mutants
 
-# synthesis and global placement on the floorplan
+# synthesis
 step synthesis make synth
+
+# no asynchronous reset behind the weight macros' inputs
+step weight-reset make -s weight-reset-check
+
+# global placement on the floorplan
 step global-placement make place-global FLOW_CORES="$THREADS"
 placed=build/flow/results/ihp-sg13g2/mayenne_crf/base/3_3_place_gp
 

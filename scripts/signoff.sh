@@ -92,6 +92,11 @@ step power_ratios python3 scripts/power_ratios.py "$OUT/mayenne_crf/report.json"
 # Shift every scan chain of the routed netlist
 step scan_shift make -s scan-shift NETLIST="$RESULTS/6_final.v"
 
+# Look for asynchronous resets behind the weight macros' inputs
+# Sign-off's crossing check does not judge reset-domain paths, so this
+# check of the routed netlist stands in for them.
+step weight_reset make -s weight-reset-check NETLIST="$RESULTS/6_final.v"
+
 # Run a bench test on the routed netlist in four states
 # The bench fails a run where a control output is unknown after reset.
 step four_state make -s sim TEST=regs SIM_NETLIST="$RESULTS/6_final.v"
