@@ -181,6 +181,84 @@ proc fill_buckets {rects size} {
   return $buckets
 }
 
+# Smallest fill shape and fill spacing of a layer in the rules, in dbu
+# The rules file gives each layer one block of shapes, so the layer's text
+# runs from its name to the closing brace of its shape block.
+proc fill_least_shape {rules_text layer} {
+  set start [string first "\"$layer\": \{" $rules_text]
+  if {$start < 0} {
+    return {}
+  }
+  set end [string first "\}" $rules_text [string first "\"width\"" $rules_text $start]]
+  set text [string range $rules_text $start $end]
+  if {![regexp {"width": \[([^\]]*)\]} $text -> widths]
+      || ![regexp {"height": \[([^\]]*)\]} $text -> heights]
+      || ![regexp {"space_to_fill": ([0-9.]+)} $text -> space]} {
+    fill_fail "the rules give $layer no fill shape and spacing"
+  }
+  set side {}
+  foreach width [split $widths ,] height [split $heights ,] {
+    set small [expr {min([string trim $width], [string trim $height])}]
+    if {$side eq "" || $small < $side} {
+      set side $small
+    }
+  }
+  return [list [fill_um $side] [fill_um $side] [fill_um $space]]
+}
+
+# Pieces of a rectangle outside a list of keep-outs
+# Each keep-out splits every piece that it touches into the parts left,
+# right, below and above it. The largest parts that keep the fill spacing
+# from each other are returned.
+proc fill_pieces {shape keepouts least} {
+  if {![llength $least]} {
+    return {}
+  }
+  lassign $least min_width min_height space
+  set pieces [list $shape]
+  foreach keepout $keepouts {
+    lassign $keepout a1 b1 a2 b2
+    set next {}
+    foreach piece $pieces {
+      lassign $piece x1 y1 x2 y2
+      if {!($x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1)} {
+        lappend next $piece
+        continue
+      }
+      foreach part [list [list $x1 $y1 $a1 $y2] [list $a2 $y1 $x2 $y2] \
+                      [list $x1 $y1 $x2 $b1] [list $x1 $b2 $x2 $y2]] {
+        lassign $part p1 q1 p2 q2
+        if {$p2 - $p1 >= $min_width && $q2 - $q1 >= $min_height} {
+          lappend next $part
+        }
+      }
+    }
+    set pieces $next
+  }
+
+  # keep the largest pieces that stay the fill spacing apart
+  set sorted [lsort -decreasing -integer -index 0 [lmap piece $pieces {
+    lassign $piece x1 y1 x2 y2
+    list [expr {($x2 - $x1) * ($y2 - $y1)}] $piece
+  }]]
+  set chosen {}
+  foreach entry $sorted {
+    lassign [lindex $entry 1] x1 y1 x2 y2
+    set clear 1
+    foreach other $chosen {
+      lassign $other c1 d1 c2 d2
+      if {$x1 < $c2 + $space && $x2 > $c1 - $space && $y1 < $d2 + $space && $y2 > $d1 - $space} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend chosen [lindex $entry 1]
+    }
+  }
+  return $chosen
+}
+
 # Insert the metal fill and apply the keep-outs
 proc fill_metal_insert {rules} {
   set block [ord::get_db_block]
@@ -217,6 +295,14 @@ proc fill_metal_insert {rules} {
   }
   set kept [dict create]
   set removed [dict create]
+  set cut [dict create]
+  set least [dict create]
+  set channel [open $rules]
+  set rules_text [read $channel]
+  close $channel
+  foreach layer [fill_metal_layers] {
+    dict set least $layer [fill_least_shape $rules_text $layer]
+  }
   foreach fill [$block getFills] {
     set layer [[$fill getTechLayer] getName]
     set box [$fill getRect]
@@ -229,36 +315,51 @@ proc fill_metal_insert {rules} {
       dict incr removed $layer
       continue
     }
-    set hit 0
+    set hits {}
     foreach rect [dict get $large $layer] {
       lassign $rect a1 b1 a2 b2
       if {$x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1} {
-        set hit 1
-        break
+        lappend hits $rect
       }
     }
-    if {!$hit} {
-      set buckets [dict get $small $layer]
-      for {set i [expr {$x1 / $size}]} {!$hit && $i <= $x2 / $size} {incr i} {
-        for {set j [expr {$y1 / $size}]} {!$hit && $j <= $y2 / $size} {incr j} {
-          if {![dict exists $buckets "$i,$j"]} {
-            continue
-          }
-          foreach rect [dict get $buckets "$i,$j"] {
-            lassign $rect a1 b1 a2 b2
-            if {$x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1} {
-              set hit 1
-              break
-            }
+    set buckets [dict get $small $layer]
+    for {set i [expr {$x1 / $size}]} {$i <= $x2 / $size} {incr i} {
+      for {set j [expr {$y1 / $size}]} {$j <= $y2 / $size} {incr j} {
+        if {![dict exists $buckets "$i,$j"]} {
+          continue
+        }
+        foreach rect [dict get $buckets "$i,$j"] {
+          lassign $rect a1 b1 a2 b2
+          if {$x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1} {
+            lappend hits $rect
           }
         }
       }
     }
-    if {$hit} {
-      odb::dbFill_destroy $fill
-      dict incr removed $layer
-    } else {
+    if {![llength $hits]} {
       dict incr kept $layer
+      continue
+    }
+
+    # Cut the shape back to its pieces outside the keep-outs
+    # Dropping a whole 5 um shape for a corner inside a keep-out left
+    # Metal2 and the lowest Metal4 window under their bounds. Each piece lies
+    # inside the shape that the fill placed, so it keeps that shape's
+    # spacing to wires and other fill, and it is kept only when it is at
+    # least the layer's smallest fill shape in both directions.
+    set needs_opc [$fill needsOPC]
+    set mask [$fill maskNumber]
+    set tech_layer [$fill getTechLayer]
+    odb::dbFill_destroy $fill
+    set pieces [fill_pieces [list $x1 $y1 $x2 $y2] [lsort -unique $hits] [dict get $least $layer]]
+    if {![llength $pieces]} {
+      dict incr removed $layer
+      continue
+    }
+    foreach piece $pieces {
+      lassign $piece p1 q1 p2 q2
+      odb::dbFill_create $block $needs_opc $mask $tech_layer $p1 $q1 $p2 $q2
+      dict incr cut $layer
     }
   }
 
@@ -266,9 +367,11 @@ proc fill_metal_insert {rules} {
   set total 0
   foreach layer [fill_metal_layers] {
     set count [expr {[dict exists $kept $layer] ? [dict get $kept $layer] : 0}]
-    set cut [expr {[dict exists $removed $layer] ? [dict get $removed $layer] : 0}]
-    puts [format "fill: %-10s %8d shapes, %8d removed by keep-outs" $layer $count $cut]
-    incr total $count
+    set pieces [expr {[dict exists $cut $layer] ? [dict get $cut $layer] : 0}]
+    set dropped [expr {[dict exists $removed $layer] ? [dict get $removed $layer] : 0}]
+    puts [format "fill: %-10s %8d shapes, %8d of them cut back at keep-outs, %8d removed" $layer \
+      [expr {$count + $pieces}] $pieces $dropped]
+    incr total [expr {$count + $pieces}]
   }
   foreach layer [dict keys $removed] {
     if {![dict exists $keepouts $layer]} {
