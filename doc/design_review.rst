@@ -537,8 +537,8 @@ named in the last column and stay open until the first filled run.
    * - F-23
      - medium
      - The notch and the keep-outs take about half of the fill off every metal layer (Metal2 214,652 of 460,570 shapes), so the filled layout keeps far less margin than the plan's trial figures. Globally Metal1 is at 38.88%, Metal2 at 35.22% (the plan gives 38.5%), Metal3 at 35.58%, Metal4 at 37.45% and Metal5 at 44.36%. The lowest windows are Metal3 at 25.35% at (1200, 800) and Metal4 at 25.56% and Metal2 at 27.12% at (800, 1200), against 25%. The refill after a metal-only ECO, with new clock wires and their keep-outs, can push Metal2 or a window under its bound.
-     - The plan gives the densities after the keep-outs. On the released fill Metal2 is at 35.04% (0.04 points, about 2,600 um2 of fill, above its bound), the lowest Metal3 window at 25.32% and the lowest Metal4 window at 25.54%. No wider margin was found at Metal2's least spacing. ``make metal-eco`` runs the check of ``make fill-density`` on its own GDS and DEF as a step that fails the stage, and its sign-off configuration runs the kit's density rules with the release's tool rows.
-     - ``make fill-density`` on the released fill. ``make metal-eco`` with ``metal_eco_event_pulse`` on a rebuild of release 1.4 that equals its checksums: the density step passed with the release's figures, DRC was open on the seven density tool rows alone (53 markers), and the stage ended ``METAL ECO PASS``. The density step failed on a copy of the released GDS without its Metal2 fill (Metal2 14.39%).
+     - The plan gives the densities after the keep-outs. A shape that reaches into a keep-out is cut back to its parts outside it instead of being dropped, which on release 1.5's layout holds Metal2 at 37.09%, the lowest Metal3 window at 25.59% and the lowest Metal4 window at 25.51%; dropping such shapes left Metal2 at 34.85% and a Metal4 window at 24.99% on that layout. ``make metal-eco`` runs the check of ``make fill-density`` on its own GDS and DEF as a step that fails the stage, and its sign-off configuration runs the kit's density rules with the release's tool rows.
+     - ``make fill-density`` on the released fill (run 44). ``make metal-eco`` with ``metal_eco_event_pulse`` on a rebuild of release 1.4 that equals its checksums: the density step passed with the release's figures, DRC was open on the seven density tool rows alone (53 markers), and the stage ended ``METAL ECO PASS``. The density step failed on a copy of the released GDS without its Metal2 fill (Metal2 14.39%).
      - covered, margin thin
    * - F-24
      - medium

@@ -344,8 +344,12 @@ Metal fill
 ~~~~~~~~~~
 
 ``flow/fill.tcl`` fills the routed database with the place-and-route
-tool's density fill and the rules in ``flow/fill_rules.json``, then removes
-every shape that reaches into a keep-out. The fill is written into the DEF
+tool's density fill and the rules in ``flow/fill_rules.json``, then cuts
+every shape that reaches into a keep-out back to its parts outside it. A
+part stays when it is at least the layer's smallest fill shape (1 x 1 um on
+Metal1 to Metal5) and keeps the fill spacing from the other parts, and it
+lies inside the shape that the tool placed, so it keeps that shape's
+spacing to wires and other fill. The fill is written into the DEF
 and GDS with the rest of the layout.
 
 Fill shapes keep 0.42 um from each other on Metal1 to Metal5 (MFil.b, the
@@ -370,27 +374,27 @@ TopMetal1 keeps 3.0 um (TM1Fil.c), and its mesh leaves no room for a
 10 x 5 um shape.
 
 The keep-outs, the notch above all, take about half of the trial fill off
-again. After them the filled layout of release 1.4 holds (``make
-fill-density`` on run 32's layout with the fill, which equals run 37's):
+again. After them the filled layout of release 1.5 holds (``make
+fill-density`` in run 44):
 
 ========== ======= ============== ============== ===================
 Layer      Global  Lowest window  Highest window Bounds
 ========== ======= ============== ============== ===================
-Activ      36.49%  28.72%         41.56%         35-55%, 25-65%
-GatPoly    21.50%  14.43%         25.66%         at least 15%
-Metal1     38.88%  35.85%         44.60%         35-60%, 25-75%
-Metal2     35.04%  26.97%         41.34%         35-60%, 25-75%
-Metal3     35.54%  25.32%         46.85%         35-60%, 25-75%
-Metal4     37.40%  25.54%         48.93%         35-60%, 25-75%
-Metal5     44.34%  37.40%         57.82%         35-60%, 25-75%
-TopMetal1  40.80%  39.42%         43.81%         25-70%
+Activ      36.49%  28.49%         41.72%         35-55%, 25-65%
+GatPoly    21.47%  14.38%         25.75%         at least 15%
+Metal1     39.28%  36.04%         46.24%         35-60%, 25-75%
+Metal2     37.09%  29.58%         45.76%         35-60%, 25-75%
+Metal3     36.39%  25.59%         47.29%         35-60%, 25-75%
+Metal4     39.04%  25.51%         51.45%         35-60%, 25-75%
+Metal5     44.27%  37.15%         58.44%         35-60%, 25-75%
+TopMetal1  40.76%  39.42%         43.50%         25-70%
 TopMetal2  0%      0%             0%             the chip's
 ========== ======= ============== ============== ===================
 
-Metal2 keeps 0.04 points above its bound, about 2,600 um2 of fill, and the
-lowest Metal3 and Metal4 windows keep 0.3 and 0.5 points. ``make
-metal-eco`` measures its own layout with the same check, so a metal-only
-ECO that takes more Metal2 fill off than its wires add fails there. The
+Metal2 keeps 2.1 points above its global bound, and the lowest Metal3 and
+Metal4 windows 0.6 and 0.5 points above 25%. ``make metal-eco`` measures
+its own layout with the same check, so a metal-only ECO that takes more
+fill off than its wires add fails there. The
 windows are clipped to the L. The kit's density rules
 count the notch as empty in each window that crosses it, and so mark
 windows whose density inside the L meets the bound (see Checks).
@@ -472,19 +476,20 @@ and some more minutes of DRC. Measured:
 ============================ ================================================
 Item                         Cost
 ============================ ================================================
-Shapes                       922,156 metal fill shapes (none on TopMetal1),
-                             14,488 Activ squares
-GDS                          221 MB against 161 MB (+37%)
-Fill stage                   6 s for the fill, 50 s for the final stages, about
-                             4 minutes for the base-layer fill
-Density figures              about 5 minutes on 4 threads
+Shapes                       974,967 metal fill shapes (none on TopMetal1),
+                             56,638 of them cut back at keep-outs, and
+                             14,432 Activ squares (run 44)
+GDS                          227 MB against 163 MB (+39%)
+Fill stage                   5 s for the fill, 45 s for the final stages, about
+                             1 minute for the base-layer fill
+Density figures              about 4 minutes on 4 threads
 Sign-off                     DRC 2,845 s against 1,945 s, LVS 2,411 s against
                              1,950 s, routing check 2,354 s against 1,416 s
                              (run 36 against run 32, beside other runs)
-Wire capacitance             +6.58% (1,303.17 to 1,388.93 pF at the typical
-                             corner, run 37), the upper bound with grounded
+Wire capacitance             +7.21% (1,284.92 to 1,377.52 pF at the typical
+                             corner, run 44), the upper bound with grounded
                              fill
-Full-load power              +0.62 mW (+0.94%) from the same extraction
+Full-load power              +0.75 mW (+1.2%) from the same extraction
 ============================ ================================================
 
 Checks

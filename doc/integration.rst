@@ -47,12 +47,12 @@ The port budgets in ``mayenne_crf.sdc`` count from a register inside the
 block, near the mean clock arrival, which a model cannot name. When you time
 a model against those budgets, add that register's clock arrival to each
 input delay and take it from each output delay. Without it the model shows
-input hold violations of up to 2.02 ns that the block does not have. Keep
+input hold violations of up to 1.61 ns that the block does not have. Keep
 your on-chip variation derate on the model's cells too, because its
 clock-to-output arcs carry none. ``make handoff`` compares one input and one
 output of each interface on each model with the flat routed block and
 sign-off's extraction (``model_timing.txt``). Once the arrival below is
-allowed for, the two agree within 31 ps (run 37), and the model is the pessimistic
+allowed for, the two agree within 36 ps (run 44), and the model is the pessimistic
 side on the largest differences (input hold of ``ahb_hsel`` and
 ``hit_valid``):
 
@@ -60,10 +60,10 @@ side on the largest differences (input hold of ``ahb_hsel`` and
 Clock    Corner   Reference register's arrival Run
                   (hold to setup)
 ======== ======== ============================ ========
-``clk``  slow     2.463 to 2.723 ns            run 37
-``clk``  fast     1.064 to 1.176 ns            run 37
-``hclk`` slow     0.384 to 0.424 ns            run 37
-``hclk`` fast     0.176 to 0.195 ns            run 37
+``clk``  slow     2.482 to 2.744 ns            run 44
+``clk``  fast     1.090 to 1.204 ns            run 44
+``hclk`` slow     0.422 to 0.467 ns            run 44
+``hclk`` fast     0.180 to 0.199 ns            run 44
 ======== ======== ============================ ========
 
 Placing the four instances
@@ -111,18 +111,18 @@ over the whole block and land a via stack on each tap.
 =============================== ======================= ====================== ========
 Figure                          Block                   Limit                  Run
 =============================== ======================= ====================== ========
-Full-load power                 66.17 mW                at most 68.15 mW       run 37
-Idle standard-cell power        2.12 mW (3.21%)         at most 15%            run 37
-Partial-load power              25.08 mW (37.90%)       at most 40%            run 37
-With the fill, full load        66.78 mW                at most 68.15 mW       run 37
-With the fill, idle             2.16 mW (3.24%)         at most 15%            run 37
-With the fill, partial load     25.34 mW (37.95%)       at most 40%            run 37
+Full-load power                 64.25 mW                the reference          run 44
+Idle standard-cell power        2.15 mW (3.34%)         at most 15%            run 44
+Partial-load power              25.55 mW (39.76%)       at most 40%            run 44
+With the fill, full load        64.99 mW                the reference          run 44
+With the fill, idle             2.19 mW (3.37%)         at most 15%            run 44
+With the fill, partial load     25.87 mW (39.80%)       at most 40%            run 44
 =============================== ======================= ====================== ========
 
 The rows with the fill add to sign-off's figures the difference that the
 project's own extraction with grounded fill gives (``make fill-timing``).
-At 1.2 V the full-load power of run 37 draws 55.1 mA per rail, 55.7 mA with
-the fill, and 69.6 mA at 1.25 times full load with the fill. Release 1.1
+At 1.2 V the full-load power of run 44 draws 53.5 mA per rail, 54.2 mA with
+the fill, and 67.7 mA at 1.25 times full load with the fill. Release 1.1
 (run 23) drew 92.26 mW.
 
 IR drop budget
@@ -141,10 +141,10 @@ the block does not use of the 2% is left for the chip grid up to each tap:
 =================================== ================ ================ ========
 Figure                              VDD              VSS              Run
 =================================== ================ ================ ========
-Block drop at full load             0.494% (5.9 mV)  0.489% (5.9 mV)  run 37
-Block drop at 1.25 times full load  0.618% (7.4 mV)  0.611% (7.3 mV)  run 37
+Block drop at full load             0.481% (5.8 mV)  0.475% (5.7 mV)  run 44
+Block drop at 1.25 times full load  0.601% (7.2 mV)  0.594% (7.1 mV)  run 44
 Limit at 1.25 times full load       2% (24 mV)       2% (24 mV)
-Left for the chip grid to each tap  1.382% (16.6 mV) 1.389% (16.7 mV) run 37
+Left for the chip grid to each tap  1.399% (16.8 mV) 1.406% (16.9 mV) run 44
 =================================== ================ ================ ========
 
 You check the chip grid with all four instances at 1.25 times full load,
@@ -168,17 +168,17 @@ arrival, that is without the 5% OCV derate:
 Clock    Corner   Mean insertion Range over the    Register skew  Run
                   delay          registers
 ======== ======== ============== ================= ============== ========
-``clk``  slow     2.594 ns       2.485 to 2.802 ns 0.316 ns       run 37
-``clk``  fast     1.127 ns       1.057 to 1.229 ns 0.171 ns       run 37
-``hclk`` slow     0.404 ns       0.396 to 0.410 ns 0.014 ns       run 37
-``hclk`` fast     0.189 ns       0.179 to 0.197 ns 0.019 ns       run 37
+``clk``  slow     2.613 ns       2.493 to 2.950 ns 0.457 ns       run 44
+``clk``  fast     1.144 ns       1.082 to 1.256 ns 0.174 ns       run 44
+``hclk`` slow     0.445 ns       0.441 to 0.448 ns 0.007 ns       run 44
+``hclk`` fast     0.190 ns       0.187 to 0.194 ns 0.008 ns       run 44
 ======== ======== ============== ================= ============== ========
 
-In run 37 ``clk`` reaches 18,796 registers and ``hclk`` 137. The fill adds capacitance to the clock nets, which sign-off's extraction does not see; the clock wires keep 1.0 um from the fill. The BIST
-collars' branch is built by the tree step and lies at 2.519 to 2.729 ns at
+In run 44 ``clk`` reaches 18,874 registers and ``hclk`` 137. The fill adds capacitance to the clock nets, which sign-off's extraction does not see; the clock wires keep 1.0 um from the fill. The BIST
+collars' branch is built by the tree step and lies at 2.493 to 2.815 ns at
 slow, inside the rest of the tree. The latest ``clk`` registers are in the
-queue (2.802 ns). Release 1.1 (run 23) had a mean of 2.553 ns at
-slow, 0.121 ns less, and release 1.0 (run 19) a mean of 2.593 ns and a skew
+queue (2.950 ns). Release 1.1 (run 23) had a mean of 2.553 ns at
+slow, 0.060 ns less, and release 1.0 (run 19) a mean of 2.593 ns and a skew
 of 0.749 ns. The slow
 corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The timing models
 contain these delays in their arcs, so chip-level timing with the models
@@ -334,9 +334,9 @@ both clocks, with both resets held still while shifting.
 ======== =============== ======== ========
 Chains   Flops           Clock    Run
 ======== =============== ======== ========
-0 to 5   2,686 each      ``clk``  run 37
-6        2,680           ``clk``  run 37
-7        137             ``hclk`` run 37
+0 to 5   2,697 each      ``clk``  run 44
+6        2,692           ``clk``  run 44
+7        137             ``hclk`` run 44
 ======== =============== ======== ========
 
 Late fixes in metal
@@ -488,16 +488,16 @@ upper bound:
 =================================== ====================== =====================
 Figure                              Without fill           With the block's fill
 =================================== ====================== =====================
-Wire capacitance, typical corner    1,303.17 pF            1,388.93 pF (+6.58%)
-Long bus, accumulators to queue     490.3 fF               536.0 fF (x 1.093)
-Long bus, feature unit to lanes     419.4 fF               482.8 fF (x 1.151)
-Setup, func and mbist, slow corner  +0.837 ns              +0.799 ns
-Setup, shift, slow corner           +1.923 ns              +1.818 ns
-Hold, every mode, fast corner       +0.041 ns              +0.043 ns
-Full-load power, typical corner     65.83 mW               66.45 mW (+0.62 mW)
+Wire capacitance, typical corner    1,284.92 pF            1,377.52 pF (+7.21%)
+Long bus, accumulators to queue     624.2 fF               667.4 fF (x 1.069)
+Long bus, feature unit to lanes     259.4 fF               298.6 fF (x 1.151)
+Setup, func and mbist, slow corner  +0.866 ns              +0.704 ns
+Setup, shift, slow corner           +2.137 ns              +1.974 ns
+Hold, every mode, fast corner       +0.049 ns              +0.074 ns
+Full-load power, typical corner     63.92 mW               64.66 mW (+0.75 mW)
 =================================== ====================== =====================
 
-These figures are run 37's (``make fill-timing``). The power is that of the project's own
+These figures are run 44's (``make fill-timing``). The power is that of the project's own
 session with the kit's typical SRAM views, so only its difference counts.
 The feature bus gains more than the 10% that the estimate assumed, and the
 timing absorbs it. With the fill in the layout, the chip's polishing no
@@ -508,9 +508,9 @@ figure for dishing and erosion:
 =================================== ======================================== ========
 Check, wire factors on every wire   Slack with the factors (estimate)        Run
 =================================== ======================================== ========
-Setup, every path, slow corner      +0.460 ns (+0.837 ns without)            run 32
-Hold, every path, fast corner       +0.040 ns (+0.041 ns without)            run 32
-Setup, accumulators to queue        +2.218 ns (+2.645 ns without)            run 32
-Setup, feature unit to classifier   +2.130 ns (+2.319 ns without)            run 32
+Setup, every path, slow corner      +0.568 ns (+0.866 ns without)            run 44
+Hold, every path, fast corner       +0.063 ns (+0.049 ns without)            run 44
+Setup, accumulators to queue        +1.243 ns (+1.451 ns without)            run 44
+Setup, feature unit to classifier   +1.791 ns (+1.964 ns without)            run 44
 =================================== ======================================== ========
 

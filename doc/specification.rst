@@ -509,7 +509,7 @@ clears in the cones of the weight macros' inputs. The accumulator, the ROI
 store, the register block's core side, the classifier's weight schedule and
 the drained term changed, and the function stated in the interface
 description did not. The outline stands, because the cell count rose by
-about 1%.
+0.8% (run 44).
 
 Power
 -----

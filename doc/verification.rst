@@ -393,7 +393,7 @@ Weight macro resets             ``make weight-reset-check`` stands in for the
                                 check does not judge: none of the weight
                                 macros' 47 pin registers, or of the 120
                                 registers behind their D pins and clock-gate
-                                enables, has an asynchronous set or clear in
-                                the synthesized or placed netlist (a routed
-                                one is not yet checked)
+                                enables, has an asynchronous set or clear, in
+                                CI on the synthesized netlist and in ``make
+                                signoff`` on the routed one (run 44)
 =============================== ==============================================

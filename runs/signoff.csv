@@ -6,21 +6,21 @@ mayenne_crf,bench_mac_lanes,8
 mayenne_crf,bench_out_of_roi_hits_per_cluster,25
 mayenne_crf,bench_partial_hits,2617
 mayenne_crf,bench_power_from_ns,10083
-mayenne_crf,bench_power_to_ns,192483
+mayenne_crf,bench_power_to_ns,192339
 mayenne_crf,bench_small_cluster_stalls,3721
 mayenne_crf,bench_workload_hits,20743
-mayenne_crf,cell_area_um2,2.1369e+06
+mayenne_crf,cell_area_um2,2.14854e+06
 mayenne_crf,class_lane_cycles,144
 mayenne_crf,core_area_um2,8.6526e+06
 mayenne_crf,die_area_um2,8.77934e+06
-mayenne_crf,excepted_endpoints,10710
+mayenne_crf,excepted_endpoints,10572
 mayenne_crf,exceptions,12
 mayenne_crf,hit_stalls_over_merges,-4
-mayenne_crf,hold_slack_ns,0.040716
+mayenne_crf,hold_slack_ns,0.048995
 mayenne_crf,max_delays_ns,8.51
 mayenne_crf,period_ns,8.51
-mayenne_crf,power_mw,66.1652
-mayenne_crf,setup_slack_ns,0.836724
-mayenne_crf,synth_cells,90824
-mayenne_crf,timed_endpoints,135496
-mayenne_crf,wire_length_um,8.44251e+06
+mayenne_crf,power_mw,64.2463
+mayenne_crf,setup_slack_ns,0.865979
+mayenne_crf,synth_cells,91579
+mayenne_crf,timed_endpoints,135748
+mayenne_crf,wire_length_um,8.43635e+06
