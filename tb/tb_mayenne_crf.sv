@@ -1452,6 +1452,26 @@ module tb_mayenne_crf;
         problem($sformatf("merges: field of %0d-pixel clusters, %0d stalls for %0d merges, %s", size, stalls,
                           merges_total, stall_text()));
     end
+
+    // Close a track while its last pixel still waits in the accumulator's
+    // update FIFO behind the first pixel of a new cluster, whose free read
+    // slot must not take the track's record. The next row touches every
+    // other cluster, so the track closes alone at the row after it. Each
+    // event pushes 33 updates, so over 16 events the last pixel sits in
+    // every entry.
+    for (int shift = 0; shift < 16; shift++) begin
+      frame = new();
+      frame.track(rng, 500, 0, 2);
+      for (int c = 0; c <= 54; c += 2) frame.add(1, c, rng.range(1, 255));
+      for (int c = 1; c <= 53; c += 2) frame.add(2, c, rng.range(1, 255));
+      frame.add(2, 300, rng.range(1, 255));
+      frame.add(3, 0, rng.range(1, 255));
+      frame.add(3, 300, rng.range(1, 255));
+      frame.track(rng, 0, 4, 5);
+      queue_event(frame, rects);
+      wait_drained();
+    end
+    $display("merges: tracks closed behind a deep update FIFO done, %0d events out", trailers);
   endtask
 
   // test: small clusters outside every ROI
