@@ -1472,6 +1472,32 @@ module tb_mayenne_crf;
       wait_drained();
     end
     $display("merges: tracks closed behind a deep update FIFO done, %0d events out", trailers);
+
+    // Hold the output so that closed clusters keep their labels. The single
+    // pixels of rows 0 and 2 that the queue can't take hold theirs, so that
+    // the U shapes take labels from about 380 upwards, and each loser is
+    // read back in the row below after later unions. The two counts in row
+    // 2 shift the U shapes by one label.
+    for (int pad = 0; pad <= 1; pad++) begin
+      frame = new();
+      for (int c = 0; c <= 510; c += 2) frame.add(0, c, rng.range(1, 255));
+      for (int c = 0; c < 2 * (72 + pad); c += 2) frame.add(2, c, rng.range(1, 255));
+      for (int t = 0; t < 170; t++) frame.track(rng, 2 * t, 10, 17);
+      frame.add(16, 1, rng.range(1, 255));
+      for (int c = 2 * 170 + 2; c + 4 <= 511; c += 6) begin
+        frame.u_shape(rng, 10, c, 5, 5);
+        frame.add(16, c, rng.range(1, 255));
+      end
+      tready_rate = 0;
+      queue_event(frame, rects);
+
+      // release the output once every hit is taken
+      while (hit_queue.size() > 0 || hit_valid) @(posedge clk);
+      wait_cycles(20);
+      tready_rate = 100;
+      wait_drained();
+    end
+    $display("merges: unions above 380 labels in use done, %0d events out", trailers);
   endtask
 
   // test: small clusters outside every ROI
