@@ -43,7 +43,10 @@ directed       the design review's cases: row ends under the tail buffer,
 merges         more than 2,000 label merges in one event, then 2,048
                three-pixel clusters and 3,072 five-pixel U shapes of one
                merge each, offered a word in every cycle and held to one
-               stall per merge
+               stall per merge; a track closed while its last pixel waits in
+               the accumulator's update FIFO, in each of its 16 entries; and
+               U-shape losers read back through the link table with about
+               380 labels in use
 small          small clusters outside every ROI, which back-pressure the hit
                link as specified
 core_reset     the core reset alone in mid-traffic, during a waiting access,
@@ -109,18 +112,21 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over the whole RTL and 20 more in the
-control logic, and counts one as caught when a bench run fails or hangs. The
-bench catches 27 of the 30 and 16 of the 20, against bars of 26 and 14. The
-seven survivors below are numbered as in the draws of runs 19 and 23, which
-left the same seven. Run 28, on the RTL of release 1.2, left the same seven
-too, and its draw numbers mutant 24 as 25, since a line was added before
-it. No mutant of run 28's draw survives in the code that release 1.2
-changed. For each one, the table says why no run of the main
-bench can catch it. Mutants 9, 111 and 112 change no output at all, and
-mutant 24 changes only clock edges that no later state depends on. Mutants
-22, 93 and 106 need a faulty memory, which the main bench can't inject,
-because it drives only the ports and runs the kit's fault-free models. The
-fault-injection bench below catches those three.
+control logic, and counts one as caught when a bench run fails or hangs. On
+release 1.5's RTL and bench (run 45) the bench catches 27 of the 30 and 17
+of the 20, against bars of 26 and 14, and the command proves three more of
+the control draw equivalent. The six survivors below are numbered as in
+that draw. The same faults survived on earlier releases under the numbers
+24, 106 and 111 for 25, 107 and 112. For each one, the table says why no
+run of the main bench can catch it. Mutants 9 and 112 change no output at
+all, and mutant 25 changes only clock edges that no later state depends on.
+Mutants 22, 93 and 107 need a faulty memory, which the main bench can't
+inject, because it drives only the ports and runs the kit's fault-free
+models. The fault-injection bench below catches those three. Two mutants
+that survived the first draw on release 1.5's RTL, a label compare of one
+update FIFO entry in the accumulator stuck at 0 and one link-table entry
+written on every merge, are caught by the closed-track and U-shape cases of
+the merges run, each seen to fail on the command's own mutant netlist.
 
 === ===================================================== =====================================================
 #   Mutant                                                Why it survives
@@ -138,7 +144,7 @@ fault-injection bench below catches those three.
                                                           passes. Caught by the fault-injection case
                                                           ``PT0.A.decode.300.45``, which then ends with PT0's
                                                           flag clear.
-24  ``crf_unit_gate``: the BIST gate's enable flop never  In reset the flop follows ``wake``, which is low,
+25  ``crf_unit_gate``: the BIST gate's enable flop never  In reset the flop follows ``wake``, which is low,
     reset                                                 so the BIST controller and collars miss the clock
                                                           edges during the reset and in the first cycle after
                                                           it. Every flop that those edges reach is held in
@@ -147,35 +153,26 @@ fault-injection bench below catches those three.
                                                           memory passes either way. Caught by the
                                                           fault-injection case ``RB0.A.3.0``, which then
                                                           ends with RB0's flag clear.
-106 ``crf_mbist_collar``: WT0 read enable taken on        The collar then reads on WT0's write cycles, where
+107 ``crf_mbist_collar``: WT0 read enable taken on        The collar then reads on WT0's write cycles, where
     writes                                                the model returns the written data, so a stuck
                                                           read bit is still found but no fault in the array
                                                           is. Caught by the fault-injection cases
                                                           ``WT0.A.decode.5.250`` and
                                                           ``WT0.invert.100.101.63``.
-111 ``crf_accum``: the term ``pending_count != 0`` of     The term is redundant, so no output can change.
+112 ``crf_accum``: the term ``pending_count != 0`` of     The term is redundant, so no output can change.
     ``busy`` stuck at 0                                   Updates wait in the FIFO only after the loser read
                                                           of a merge or a pop, so in every such cycle
                                                           ``loser_read_done`` or ``fetch_write`` also holds
-                                                          ``busy`` high. A probe of the RTL found no cycle
-                                                          with the count as the only term in the workload,
-                                                          random, directed and merges runs. The proof from a
-                                                          start of zeros does not finish.
-112 ``crf_mbist``: address bit 1 inverted in RUN          The inverted input is the address held outside
-                                                          RUN, so it acts only on the controller's clock
-                                                          edges in IDLE, LEAVE and DRAIN. Its gated clock
-                                                          reaches it in IDLE exactly twice before a test (the
-                                                          first edge after the reset, and the edge that
-                                                          takes the start), so every test still starts at
-                                                          address 0. On the mutant's netlist, ports A and B
-                                                          of RB0 saw the same 5,120 accesses in the same
-                                                          order as without it.
+                                                          ``busy`` high. A probe of release 1.2's RTL found
+                                                          no cycle with the count as the only term in the
+                                                          workload, random, directed and merges runs, and
+                                                          release 1.5's token register does not change the
+                                                          argument. The proof from a start of zeros does not
+                                                          finish.
 === ===================================================== =====================================================
 
-Mutants 24 and 112 together would start the test at address 2, but the
-command inserts one mutant at a time. The reasons for 9, 24, 111 and 112 come
-from reading the RTL and from the probes named, not from a proof. The cases
-that catch 22, 93 and 106 were run on the command's own mutant netlist, each
+The reasons for 9, 25 and 112 come from reading the RTL and from the
+probes named, not from a proof. The cases that catch 22, 93 and 107 were run on the command's own mutant netlist, each
 with its mutant switched on, and each ended with ``MBIST FAULT FAIL`` and the
 flag of its macro clear. The fault-injection bench does not count in the
 command's figures, because it reaches inside the design.

@@ -1,5 +1,5 @@
-Runs 43 and 44: release 1.5
-===========================
+Runs 43 to 45: release 1.5
+=============================
 
 Release 1.5 mends five faults of release 1.4's RTL that bench cases
 written from the interface description showed (Design review, B-1 to
@@ -119,3 +119,30 @@ the activity of its power runs, each in a session of its own
 (``FILL_ACTIVITY``, ``FILL_TIMING_DIR``). The fill adds 0.747 mW at full
 load, 0.039 mW idle and 0.317 mW at partial load, so the ratios become
 3.37% and 39.80% of the filled full load of 64.99 mW.
+
+Run 45: the bench's last cases on release 1.5
+---------------------------------------------
+
+Run 44's mutant check left two survivors in code that release 1.5
+changed: mutant 1, the label compare of one update FIFO entry stuck at 0,
+and mutant 105, one link-table entry written on every merge. Two cases in
+the merges run now catch them: a track closed while its last pixel waits
+in each of the 16 FIFO entries in turn (the mutant gives count 2 for a
+three-pixel track), and U-shape losers read back through the link table
+with about 380 labels in use (the mutant gives an 18-pixel cluster that the
+model does not have). Each failed on the command's mutant netlist. ``signoff
+run --only lock,design,bench,coverage,mutants,gatesim`` on run 44's layout
+at commit ``af48379``, whose flow inputs equal run 44's, passed all six:
+
+::
+
+  PASS  bench        16 of 16 items passed, 480 s
+  PASS  coverage     3 of 3 items passed, 486 s
+  PASS  gatesim      24 of 24 items passed, 659 s
+  PASS  mutants      2 of 2 items passed, 1282 s
+
+Mutants 27 of 30 and 17 of 20 (three more proved equivalent), with the
+six survivors of release 1.4 under new numbers (9, 22, 25, 93, 107, 112).
+Coverage stays at 99.46% of lines and 98.25% of branches, and the workload
+figures are unchanged. The merges run takes 55,505 cycles, against 44,863
+before.
