@@ -57,12 +57,13 @@ Run  Change                     Stage      WNS      TNS      WHS     Overflow  D
 43   1.4 rebuilt, ECO density   ECO        +0.837   0.0      +0.041  0         0      90,824 / 53.7%
 44   release 1.5 whole run      open       +0.866   0.0      +0.049  0         0      91,579 / 53.9%
 45   bench cases for survivors  bench      \-       \-       \-      \-        \-      91,579 / 53.9%
+46   extra DRC rules, 1.5       drc        n/r      n/r      n/r     n/r       0      91,579 / 53.9%
 ===  =========================  =========  =======  =======  ======  ========  =====  =================
 
-Runs 43 to 45 are in the record of release 1.5: run 43 was judged by the
+Runs 43 to 46 are in the record of release 1.5: run 43 was judged by the
 metal-only ECO's list of checks on its ECO layout, and run 44 ended
 ``SIGNOFF OPEN`` with the density rules open on tool rows alone, and run 45
-judged the bench alone on run 44's layout. Runs 36 to 42 are in the record of the filled block: run 36 was judged by
+judged the bench alone on run 44's layout, and run 46 its extra DRC rules. Runs 36 to 42 are in the record of the filled block: run 36 was judged by
 sign-off's drc, lvs, routing and antenna checks alone, run 37's slack is
 sign-off's without the fill (+0.799 ns and +0.043 ns with it), and run 37
 ended ``SIGNOFF FAIL`` on one planted fault, mended in ``980debb``, with the

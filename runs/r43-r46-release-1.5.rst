@@ -1,4 +1,4 @@
-Runs 43 to 45: release 1.5
+Runs 43 to 46: release 1.5
 =============================
 
 Release 1.5 mends five faults of release 1.4's RTL that bench cases
@@ -146,3 +146,13 @@ six survivors of release 1.4 under new numbers (9, 22, 25, 93, 107, 112).
 Coverage stays at 99.46% of lines and 98.25% of branches, and the workload
 figures are unchanged. The merges run takes 55,505 cycles, against 44,863
 before.
+
+Run 46: extra DRC rules on release 1.5
+--------------------------------------
+
+``make drc-extra`` on run 44's build, at commit ``af48379``: ``PASS  drc``,
+3 of 3 items (the GDS holds every wire and cell of the database, and the
+kit's main and extra rules found no marker), about 74 minutes on the
+filled GDS beside run 45. The target leaves the density rules out, which
+the whole run judged, so sign-off notes that nothing fails under the
+density rows of ``signoff/pending`` in this run; that is expected of it.
