@@ -180,6 +180,18 @@ foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
 }
 set target_arrival [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 }]
 
+# Take the mean clock arrival of those registers too
+# The functional SRAM clock pins count their lead from it, as the port
+# budgets do. The mean below one gate would also count the clock pins of
+# the gates on its tree, which are early, and the SRAMs then came out up
+# to 0.15 ns earlier than their window after routing.
+set total 0.0
+foreach time $times {
+  set total [expr { $total + $time }]
+}
+set clock_register_mean [expr { $total / [llength $times] }]
+puts [format "Mean register arrival of clk: %.3f ns over %d registers" $clock_register_mean [llength $times]]
+
 # Give every register of the branch to the nearest collar
 # A collar's centre is the median of its own registers. The controller's
 # registers, and the few of a collar that stand far from it, then share a
@@ -304,10 +316,22 @@ foreach net_name [lsort -unique [lmap entry $::sram_clock_pins { lindex $entry 2
   set register_mean($net_name) [expr { $total / [llength $sinks] }]
 }
 
+# Count each SRAM's lead from the mean that it is judged against
+# A BIST clock pin keeps the mean of its own branch, which is padded to
+# its target later.
+dict for {key pin_names} $groups {
+  lassign $key inst_name net_name
+  if { [string match *_BIST_CLK [lindex $pin_names 0]] } {
+    dict set lead_reference $key $register_mean($net_name)
+  } else {
+    dict set lead_reference $key $clock_register_mean
+  }
+}
+
 # Hang each SRAM on an early point of its own clock tree
 # A buffer beside the SRAM drives its clock pins. Its input goes to the tree
-# net that clocks the SRAM between 0.3 and 0.6 ns ahead of the mean register
-# arrival below the same gate, trying the nearest nets first. The gate's own
+# net below the same gate that clocks the SRAM between 0.3 and 0.6 ns ahead
+# of its lead reference, trying the nearest nets first. The gate's own
 # output is left alone, because its weak driver would slow every register
 # below it.
 set lead_min 0.3
@@ -334,7 +358,7 @@ dict for {key pin_names} $groups {
     if { $depth == 0 || $inverted || $driver eq "NULL" || [llength [$net getITerms]] > $fanout_limit } {
       continue
     }
-    set lead [expr { $register_mean($net_name) - [clock_arrival $driver] - $buffer_delay }]
+    set lead [expr { [dict get $lead_reference $key] - [clock_arrival $driver] - $buffer_delay }]
     lassign [$driver getAvgXY] found x y
     set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / $micron }]
     # Miss the lead window by 0.1 ns at the cost of 200 um of wire
@@ -358,7 +382,7 @@ dict for {key pin_names} $groups {
     -buffer_name sram_clock -net_name sram_clock]
   set buffer_input [[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A]
 
-  lappend sram_buffers [list $inst $pin_names $net_name $ranked $buffer_input]
+  lappend sram_buffers [list $inst $pin_names $net_name $ranked $buffer_input [dict get $lead_reference $key]]
 }
 
 # Try each buffer input on the first nets of its ranking
@@ -367,7 +391,7 @@ dict for {key pin_names} $groups {
 set lead_middle [expr { ($lead_min + $lead_max) / 2.0 }]
 foreach pass {1 2} {
   foreach entry $sram_buffers {
-    lassign $entry inst pin_names net_name ranked buffer_input
+    lassign $entry inst pin_names net_name ranked buffer_input reference
     set best_net [$buffer_input getNet]
     set best_score 1e30
     foreach choice [lrange $ranked 0 [expr { $tries - 1 }]] {
@@ -379,7 +403,7 @@ foreach pass {1 2} {
       }
       $buffer_input connect $net
       estimate_parasitics -placement
-      set lead [expr { $register_mean($net_name) - [clock_arrival [$inst findITerm [lindex $pin_names 0]]] }]
+      set lead [expr { $reference - [clock_arrival [$inst findITerm [lindex $pin_names 0]]] }]
       set score [expr { abs($lead - $lead_middle) }]
       if { $score < $best_score } {
         set best_net $net
@@ -398,11 +422,11 @@ foreach pass {1 2} {
 # Report how early each SRAM is clocked
 estimate_parasitics -placement
 foreach entry $sram_buffers {
-  lassign $entry inst pin_names net_name
+  lassign $entry inst pin_names net_name ranked buffer_input reference
   foreach pin_name $pin_names {
     set arrival [clock_arrival [$inst findITerm $pin_name]]
-    puts [format "SRAM clock lead: %-45s %-11s %.3f ns ahead of its registers" \
-      [$inst getName] $pin_name [expr { $register_mean($net_name) - $arrival }]]
+    puts [format "SRAM clock lead: %-45s %-11s %.3f ns ahead of the register mean" \
+      [$inst getName] $pin_name [expr { $reference - $arrival }]]
   }
 }
 
@@ -518,6 +542,97 @@ dict for {collar iterms} $collars {
 }
 puts [format "BIST branch: %d cells, gate clock on %s, registers at %.3f ns mean" [llength $::bist_cells] \
   [$best_net getName] [mean_arrival $branch_registers]]
+
+# Hang a late unit gate on an earlier net of the ungated tree
+# In run 44 the queue's registers came 0.16 ns after the mean of all
+# registers, because its word gates lie far from the queue gate, and they
+# set the register skew. A unit gate (u_<unit>_gate) on the ungated tree
+# whose registers come more than 50 ps after that mean moves to the
+# ungated net that brings them nearest it, trying the best-ranked nets
+# first, as the BIST gate does. The gate stays where it is, beside the flop
+# that drives its enable. The smaller gates on the tree are left alone,
+# because the estimate here does not rank them as routing does: in a trial
+# the input buffer's entry gates came out late by this estimate and were
+# not late after routing.
+proc registers_below { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^sg13g2_(buf|inv)_} $master] } {
+      set output [$inst findITerm [expr { [string match *inv* $master] ? "Y" : "X" }]]
+    } elseif { $master eq "sg13g2_slgcp_1" } {
+      set output [$inst findITerm GCLK]
+    } else {
+      if { [[$inst getMaster] getType] ne "BLOCK" } {
+        lappend found $iterm
+      }
+      continue
+    }
+    if { [$output getNet] ne "NULL" } {
+      lappend found {*}[registers_below [$output getNet]]
+    }
+  }
+  return $found
+}
+
+set trunk_nets [lindex [tree_below [[$block findBTerm clk] getNet]] 0]
+set all_registers [registers_below [[$block findBTerm clk] getNet]]
+set register_target [mean_arrival $all_registers]
+puts [format "Late gates: %d registers at %.3f ns mean" [llength $all_registers] $register_target]
+foreach entry $trunk_nets {
+  foreach iterm [[lindex $entry 0] getITerms] {
+    set gate [$iterm getInst]
+    if { [$iterm isOutputSignal] || [[$gate getMaster] getName] ne "sg13g2_slgcp_1" || $gate eq $bist_gate
+         || ![regexp {^u_[a-z]+_gate\.} [$gate getName]] } {
+      continue
+    }
+    set registers [registers_below [[$gate findITerm GCLK] getNet]]
+    if { [llength $registers] == 0 || [llength $registers] * 2 > [llength $all_registers] } {
+      continue
+    }
+    set late [expr { [mean_arrival $registers] - $register_target }]
+    if { $late <= 0.05 } {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set delay [expr { [mean_arrival $registers] - [clock_arrival $clock_pin] }]
+    lassign [$gate getLocation] gate_x gate_y
+    set ranked {}
+    foreach candidate $trunk_nets {
+      lassign $candidate net depth inverted
+      set driver [$net getFirstOutput]
+      if { $depth == 0 || $inverted || $driver eq "NULL" || [llength [$net getITerms]] > $fanout_limit } {
+        continue
+      }
+      set miss [expr { abs([clock_arrival $driver] + $delay - $register_target) }]
+      lassign [$driver getAvgXY] found x y
+      set distance [expr { (abs($x - $gate_x) + abs($y - $gate_y)) / $micron }]
+      lappend ranked [list [expr { $miss * 2000.0 + $distance }] $net]
+    }
+    set first_net [$clock_pin getNet]
+    set best_net $first_net
+    set best_late $late
+    foreach choice [lrange [lsort -real -index 0 $ranked] 0 11] {
+      $clock_pin disconnect
+      $clock_pin connect [lindex $choice 1]
+      estimate_parasitics -placement
+      set miss [expr { [mean_arrival $registers] - $register_target }]
+      if { abs($miss) < abs($best_late) } {
+        set best_net [lindex $choice 1]
+        set best_late $miss
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best_net
+    estimate_parasitics -placement
+    puts [format "Late gate: %s, %d registers %.3f ns after the mean, now %.3f ns on %s (was %s)" \
+      [$gate getName] [llength $registers] $late $best_late [$best_net getName] [$first_net getName]]
+  }
+}
 
 # Report the unit clock gates against the registers they feed
 foreach inst [$block getInsts] {
