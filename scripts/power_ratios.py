@@ -8,6 +8,12 @@ import sys
 IDLE_BUDGET = 0.15
 PARTIAL_BUDGET = 0.40
 
+# Release 1.3's figures bound every later release: full load at most 3%
+# above its 66.17 mW, each ratio at most 0.5 points above its own
+FULL_LIMIT_MW = 68.15
+IDLE_RELEASE = 0.0321 + 0.005
+PARTIAL_RELEASE = 0.3790 + 0.005
+
 
 def figures(path, run):
     try:
@@ -56,6 +62,14 @@ def main():
         verdict = "pass" if ratio <= budget else "FAIL"
         passed = passed and ratio <= budget
         print(f"power ratios: {name:12} {100 * ratio:6.2f}% of full load (at most {100 * budget:g}%) {verdict}")
+
+    # Hold the release to release 1.3's power
+    for name, value, limit, unit in (("full load", full["power_mw"], FULL_LIMIT_MW, "mW"),
+                                     ("idle cells", 100 * idle_ratio, 100 * IDLE_RELEASE, "%"),
+                                     ("partial load", 100 * partial_ratio, 100 * PARTIAL_RELEASE, "%")):
+        verdict = "pass" if round(value, 2) <= round(limit, 2) else "FAIL"
+        passed = passed and verdict == "pass"
+        print(f"power ratios: {name:12} {value:6.2f} {unit} against release 1.3 (at most {limit:.2f} {unit}) {verdict}")
     print(f"power ratios: idle SRAM power {idle['macro_power_mw']:.3f} mW with every macro deselected")
     print("POWER RATIOS PASS" if passed else "POWER RATIOS FAIL")
     return 0 if passed else 1

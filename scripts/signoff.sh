@@ -54,17 +54,19 @@ echo "signoff: judging the layout in $RESULTS"
 
 # Run the sign-off command to its verdict
 # The command exits 0 on OPEN too, with every miss on the pending list. This
-# step passes on PASS, and on OPEN only while every pending row is one where
-# the command cannot serve the block ('tool:'), each of which has a check of
-# the project's own in this script.
+# step passes on PASS, and on OPEN only while every pending row of the
+# command (a key with a colon) is one where it cannot serve the block
+# ('tool:'), each of which has a check of the project's own in this script.
+# Rows of the project's own scripts fail their own steps below.
 whole_run() {
   signoff run "$CONFIG" -D flow="$RESULTS" -j "$JOBS" --out "$OUT/mayenne_crf" $RECORD
   python3 - "$OUT/mayenne_crf/report.json" signoff/pending <<'CHECK'
 import json, sys
 verdict = json.load(open(sys.argv[1]))["verdict"]
 rows = [line.split(None, 1) for line in open(sys.argv[2]) if line.strip() and not line.startswith("#")]
+rows = [row for row in rows if ":" in row[0]]
 others = [row[0] for row in rows if len(row) < 2 or not row[1].startswith("tool:")]
-print(f"signoff: verdict {verdict}, {len(rows)} pending rows, {len(others)} of them not the command's own")
+print(f"signoff: verdict {verdict}, {len(rows)} pending rows of the command, {len(others)} of them not 'tool:' rows")
 sys.exit(not (verdict == "PASS" or (verdict == "OPEN" and not others)))
 CHECK
 }
