@@ -15,7 +15,10 @@ include flow/fill.mk
 include flow/fill_analysis.mk
 
 # The flow names the synthesized netlist by its full path
-$(abspath $(BUILD)/synth/$(TOP).v): $(BUILD)/synth/$(TOP).v
+# The empty recipe makes make read that path's date again after synthesis.
+# Without it the flow kept the netlist of the previous synthesis after an
+# RTL change in a build folder that held one.
+$(abspath $(BUILD)/synth/$(TOP).v): $(BUILD)/synth/$(TOP).v ; @:
 
 .PHONY: all check bench early signoff drc-extra ir-map ci clean
 
