@@ -115,3 +115,26 @@ fill-timing:
 	@python3 $(FLOW_PROJECT)/scripts/fill_report.py timing --sessions $(FILL_TIMING_DIR) --modes $(MODES) \
 	  --nets $(FILL_EXTRACTION_DIR)/net_capacitance.tsv --estimate-cap $(FILL_ESTIMATE_CAP) \
 	  --margin $(FILL_LOSS_MARGIN) --loss-paths $(FILL_DIR)/fill_loss_paths.txt --out $(FILL_DIR)/fill_timing.txt
+
+# Power with the fill on the idle and partial-load runs
+# The two power sessions of fill-timing run again with the activity of
+# each of sign-off's power runs, so that the ratios can be judged with the
+# fill as well.
+FILL_POWER_SESSIONS = func.typ_1p20V_25C.unfilled func.typ_1p20V_25C.filled
+
+.PHONY: fill-power
+fill-power:
+	@grep -qx "FILL EXTRACTION PASS" $(FILL_DIR)/fill_extraction.txt 2>/dev/null \
+	  || { echo "fill-power: no passed extraction in $(FILL_DIR), run make fill-extraction"; \
+	  echo "FILL POWER FAIL"; exit 1; }
+	@for run in idle partial; do \
+	  activity=$(FLOW_PROJECT)/build/signoff/power_$$run/activity/activity.tcl; \
+	  test -s $$activity || { echo "fill-power: $$activity is missing or empty"; echo "FILL POWER FAIL"; exit 1; }; \
+	  rm -rf $(FILL_DIR)/power_$$run; \
+	  echo "fill-power: the $$run run"; \
+	  $(MAKE) --no-print-directory -j $(FILL_JOBS) FILL_TIMING_DIR=$(FILL_DIR)/power_$$run FILL_ACTIVITY=$$activity \
+	    $(foreach session,$(FILL_POWER_SESSIONS),$(FILL_DIR)/power_$$run/$(session).tsv) \
+	    || { echo "FILL POWER FAIL"; exit 1; }; \
+	  rm -f $(FILL_DIR)/power_$$run/estimate.spef; \
+	done
+	@echo "FILL POWER PASS"

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import sys
 
 IDLE_BUDGET = 0.15
@@ -38,11 +39,43 @@ def figures(path, run):
     return values
 
 
+def access_difference(path, run):
+    # Last line of scripts/sram_access_power.py on that run
+    try:
+        lines = open(path).read().strip().splitlines()
+    except OSError as error:
+        sys.exit(f"power ratios: cannot read the {run} SRAM access pricing {path}: {error.strerror}")
+    match = re.search(r"difference ([+-][\d.]+) mW$", lines[-1]) if lines else None
+    if not match:
+        sys.exit(f"power ratios: the {run} SRAM access pricing {path} ends without its difference")
+    return float(match.group(1))
+
+
+def fill_added(folder, run):
+    # Filled minus unfilled power of the project's own extraction, in mW
+    totals = {}
+    for label in ("unfilled", "filled"):
+        path = f"{folder}/func.typ_1p20V_25C.{label}.tsv"
+        try:
+            rows = [line.rstrip("\n").split("\t") for line in open(path)]
+        except OSError as error:
+            sys.exit(f"power ratios: cannot read the {run} fill power session {path}: {error.strerror}")
+        found = [row for row in rows if len(row) == 6 and row[0] == "power" and row[1] == label]
+        if len(found) != 1:
+            sys.exit(f"power ratios: the {run} fill power session {path} holds {len(found)} power rows, not 1")
+        totals[label] = float(found[0][5]) * 1e3
+    return totals["filled"] - totals["unfilled"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("full", help="report.json of the run on the full-rate workload")
     parser.add_argument("idle", help="report.json of the run on the idle workload")
     parser.add_argument("partial", help="report.json of the run on the partial-load workload")
+    parser.add_argument("--sram-access", nargs=3, metavar=("FULL", "IDLE", "PARTIAL"), required=True,
+                        help="output of scripts/sram_access_power.py on each of the three runs")
+    parser.add_argument("--fill", nargs=3, metavar=("FULL", "IDLE", "PARTIAL"), required=True,
+                        help="folders of the fill's power sessions (make fill-timing, make fill-power)")
     arguments = parser.parse_args()
 
     # Read the three power runs
@@ -63,14 +96,49 @@ def main():
         passed = passed and ratio <= budget
         print(f"power ratios: {name:12} {100 * ratio:6.2f}% of full load (at most {100 * budget:g}%) {verdict}")
 
-    # Hold the release to release 1.3's power
-    for name, value, limit, unit in (("full load", full["power_mw"], FULL_LIMIT_MW, "mW"),
-                                     ("idle cells", 100 * idle_ratio, 100 * IDLE_RELEASE, "%"),
-                                     ("partial load", 100 * partial_ratio, 100 * PARTIAL_RELEASE, "%")):
-        verdict = "pass" if round(value, 2) <= round(limit, 2) else "FAIL"
-        passed = passed and verdict == "pass"
-        print(f"power ratios: {name:12} {value:6.2f} {unit} against release 1.3 (at most {limit:.2f} {unit}) {verdict}")
+    # Add the fill's power as the project's own extraction gives it
+    added = [fill_added(folder, run) for folder, run in zip(arguments.fill, ("full load", "idle", "partial load"))]
+    full_filled = full["power_mw"] + added[0]
+    idle_filled = (idle_cells + added[1]) / full_filled
+    partial_filled = (partial["power_mw"] + added[2]) / full_filled
+    print(f"power ratios: with the fill, full load {full_filled:.2f} mW ({added[0]:+.3f}), "
+          f"idle cells {idle_cells + added[1]:.2f} mW ({added[1]:+.3f}), "
+          f"partial load {partial['power_mw'] + added[2]:.2f} mW ({added[2]:+.3f})")
+    for name, ratio, budget in (("idle cells", idle_filled, IDLE_BUDGET), ("partial load", partial_filled, PARTIAL_BUDGET)):
+        verdict = "pass" if ratio <= budget else "FAIL"
+        passed = passed and ratio <= budget
+        print(f"power ratios: {name:12} {100 * ratio:6.2f}% of full load with the fill (at most {100 * budget:g}%) {verdict}")
+
+    # Hold the release to release 1.3's power, without and with the fill
+    for fill, values in (("", (full["power_mw"], idle_ratio, partial_ratio)),
+                         (" with the fill", (full_filled, idle_filled, partial_filled))):
+        for name, value, limit, unit in (("full load", values[0], FULL_LIMIT_MW, "mW"),
+                                         ("idle cells", 100 * values[1], 100 * IDLE_RELEASE, "%"),
+                                         ("partial load", 100 * values[2], 100 * PARTIAL_RELEASE, "%")):
+            verdict = "pass" if round(value, 2) <= round(limit, 2) else "FAIL"
+            passed = passed and verdict == "pass"
+            print(f"power ratios: {name:12} {value:6.2f} {unit}{fill} against release 1.3 "
+                  f"(at most {limit:.2f} {unit}) {verdict}")
     print(f"power ratios: idle SRAM power {idle['macro_power_mw']:.3f} mW with every macro deselected")
+
+    # Price the SRAM accesses with their enables taken together
+    # Sign-off prices each macro clock edge from each enable's duty as if
+    # the enables were independent, which undercounts a port whose MEN and
+    # REN or WEN move together. The budgets must hold with that counted.
+    differences = [access_difference(path, run) for path, run in
+                   zip(arguments.sram_access, ("full load", "idle", "partial load"))]
+    full_joint = full["power_mw"] + differences[0]
+    idle_joint = idle_cells + differences[1]
+    partial_joint = partial["power_mw"] + differences[2]
+    print(f"power ratios: with joint SRAM enables, full load {full_joint:.2f} mW ({differences[0]:+.2f}), "
+          f"idle cells {idle_joint:.2f} mW ({differences[1]:+.2f}), partial load {partial_joint:.2f} mW "
+          f"({differences[2]:+.2f})")
+    for name, ratio, budget in (("idle cells", idle_joint / full_joint, IDLE_BUDGET),
+                                ("partial load", partial_joint / full_joint, PARTIAL_BUDGET)):
+        verdict = "pass" if ratio <= budget else "FAIL"
+        passed = passed and ratio <= budget
+        print(f"power ratios: {name:12} {100 * ratio:6.2f}% of full load with joint SRAM enables "
+              f"(at most {100 * budget:g}%) {verdict}")
     print("POWER RATIOS PASS" if passed else "POWER RATIOS FAIL")
     return 0 if passed else 1
 

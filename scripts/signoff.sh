@@ -88,8 +88,21 @@ power_runs() {
   return $status
 }
 step power_runs power_runs
-step power_ratios python3 scripts/power_ratios.py "$OUT/mayenne_crf/report.json" \
-  "$OUT/power_idle/report.json" "$OUT/power_partial/report.json"
+
+# Price the SRAM accesses of each power run with their enables taken together
+# Sign-off takes each enable's duty as independent of the others, which
+# undercounts a port whose MEN moves with its REN or WEN, so the budgets
+# are judged on both figures.
+sram_access() {
+  local run status=0
+  for run in mayenne_crf power_idle power_partial; do
+    python3 scripts/sram_access_power.py "$OUT/$run/activity/activity.tcl" "$OUT/$run/layout/final.v" \
+      "$OUT"/$run/power/macro*.lib > "$OUT/sram_access_$run.txt" || status=1
+    tail -n 1 "$OUT/sram_access_$run.txt"
+  done
+  return $status
+}
+step sram_access sram_access
 
 # Shift every scan chain of the routed netlist
 step scan_shift make -s scan-shift NETLIST="$RESULTS/6_final.v"
@@ -125,6 +138,15 @@ step clock_skew make -s clock-skew FLOW_RESULTS="$RESULTS"
 # of the filled and the unfilled layout stands in for it.
 step fill_extraction make -s fill-extraction
 step fill_timing make -s fill-timing
+step fill_power make -s fill-power
+
+# Judge the power budgets and release 1.3's bounds, without and with the
+# fill, and with the SRAM accesses priced jointly
+step power_ratios python3 scripts/power_ratios.py "$OUT/mayenne_crf/report.json" \
+  "$OUT/power_idle/report.json" "$OUT/power_partial/report.json" \
+  --sram-access "$OUT/sram_access_mayenne_crf.txt" "$OUT/sram_access_power_idle.txt" \
+  "$OUT/sram_access_power_partial.txt" \
+  --fill build/fill_analysis/timing build/fill_analysis/power_idle build/fill_analysis/power_partial
 
 # Write the hand-off views from the routed design and the extraction
 step handoff make -s handoff FLOW_RESULTS="$RESULTS"
