@@ -214,7 +214,17 @@ module crf_accum
     assign popped[entry] = pop && !bypass && read_pointer == 4'(entry);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clock the marks only on a push or a pop from the FIFO
+  logic filled_clk;
+
+  crf_clock_gate u_filled_gate (
+    .clk(clk),
+    .enable(push || (pop && !bypass)),
+    .test_enable(scan_en),
+    .gated_clk(filled_clk)
+  );
+
+  always_ff @(posedge filled_clk or negedge rst_n) begin
     if (!rst_n) begin
       filled <= '0;
     end else begin
@@ -242,9 +252,25 @@ module crf_accum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       token_valid <= 1'b0;
-      token_own <= '0;
     end else begin
       token_valid <= load || (token_valid && !take);
+    end
+  end
+
+  // clock the token's marks on a load, or on a pop while it has marks
+  logic own_clk;
+
+  crf_clock_gate u_own_gate (
+    .clk(clk),
+    .enable(load || (own_ahead && pop && !bypass)),
+    .test_enable(scan_en),
+    .gated_clk(own_clk)
+  );
+
+  always_ff @(posedge own_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_own <= '0;
+    end else begin
       token_own <= load ? closed_own : token_own & ~popped;
     end
   end
@@ -547,7 +573,6 @@ module crf_accum
       out_read_pointer <= '0;
       out_count <= '0;
       free_valid <= 1'b0;
-      free_label <= '0;
     end else begin
       if (merge_token) begin
         out_write_pointer <= out_write_pointer == 2'(OUT_DEPTH - 1) ? '0 : out_write_pointer + 2'd1;
@@ -557,6 +582,16 @@ module crf_accum
       end
       out_count <= out_count + 2'(merge_token) - 2'(out_take);
       free_valid <= merge_token && !merge_closed.marker;
+    end
+  end
+
+  // The returned label copies the merge stage's token, which changes only
+  // on the merge stage's clock, so it loads on the write register's clock
+  // one edge later.
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_label <= '0;
+    end else begin
       free_label <= merge_closed.label;
     end
   end
