@@ -548,14 +548,6 @@ module crf_labeler
     table_loser <= side_root[0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      history_valid <= '0;
-    end else begin
-      history_valid <= next_valid;
-    end
-  end
-
   // the history moves on a pixel and its labels change on a merge
   logic history_clk;
 
@@ -565,6 +557,14 @@ module crf_labeler
     .test_enable(scan_en),
     .gated_clk(history_clk)
   );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_valid <= '0;
+    end else begin
+      history_valid <= next_valid;
+    end
+  end
 
   always_ff @(posedge history_clk) begin
     history_epoch <= next_epoch;
@@ -715,8 +715,8 @@ module crf_labeler
     released_mask = release_all ? (link_valid | loser_mask) : aged_mask;
   end
 
-  // link valid bits and current-row marks change on a merge, a row change or
-  // an event end
+  // link valid bits, current-row marks and loser counts change on a merge, a
+  // row change or an event end
   logic link_valid_clk;
 
   crf_clock_gate u_link_valid_gate (
@@ -789,7 +789,7 @@ module crf_labeler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge link_valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       link_count <= '0;
     end else if (release_all) begin
@@ -849,15 +849,41 @@ module crf_labeler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_count <= 10'd512;
       prefetch_count <= '0;
     end else begin
-      free_count <= free_count + released_count + 10'(free_valid) - 10'(write_pixel && write_first);
       prefetch_count <= prefetch_count + 2'(refill) - 2'(select_first);
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the count changes on a release, a return or a new label
+  logic count_clk;
+
+  crf_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(row_change || event_end || free_valid || (write_pixel && write_first)),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_count <= 10'd512;
+    end else begin
+      free_count <= free_count + released_count + 10'(free_valid) - 10'(write_pixel && write_first);
+    end
+  end
+
+  // the prefetch loads on a new label or while it is not full
+  logic prefetch_clk;
+
+  crf_clock_gate u_prefetch_gate (
+    .clk(clk),
+    .enable(select_first || prefetch_count != 2'd2),
+    .test_enable(scan_en),
+    .gated_clk(prefetch_clk)
+  );
+
+  always_ff @(posedge prefetch_clk) begin
     if (select_first) begin
       prefetch_label[0] <= (prefetch_count == 2'd2) ? prefetch_label[1] : free_index;
     end else if (prefetch_count == 2'd0) begin
@@ -1003,15 +1029,11 @@ module crf_labeler
     if (!rst_n) begin
       offer_slot <= 1'b0;
       slot_ended <= '0;
-      slot_clusters <= '0;
       closed_valid <= 1'b0;
     end else begin
       if (load_marker) begin
         offer_slot <= !offer_slot;
         slot_ended[offer_slot] <= 1'b0;
-        slot_clusters[offer_slot] <= '0;
-      end else if (load_token && slot_clusters[offer_slot] != '1) begin
-        slot_clusters[offer_slot] <= slot_clusters[offer_slot] + 1'b1;
       end
       if (event_end) begin
         slot_ended[write_word.slot] <= 1'b1;
@@ -1030,6 +1052,21 @@ module crf_labeler
     .test_enable(scan_en),
     .gated_clk(closed_clk)
   );
+
+  // Count the slot's clusters on the token's clock. Every load opens it,
+  // because a root in a slot's map keeps that slot's pending_held set and a
+  // marker waits for slot_ended.
+  always_ff @(posedge closed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_clusters <= '0;
+    end else begin
+      if (load_marker) begin
+        slot_clusters[offer_slot] <= '0;
+      end else if (load_token && slot_clusters[offer_slot] != '1) begin
+        slot_clusters[offer_slot] <= slot_clusters[offer_slot] + 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge closed_clk) begin
     if (load_token || load_marker) begin
