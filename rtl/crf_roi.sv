@@ -154,7 +154,6 @@ module crf_roi
     if (!rst_n) begin
       state <= DISCARD;
       sync_valid <= 1'b0;
-      hit_event <= '0;
     end else begin
       sync_valid <= 1'b0;
       case (state)
@@ -168,7 +167,6 @@ module crf_roi
             state <= SKIP;
           end else if (sync_valid && hits_aligned) begin
             state <= LOAD;
-            hit_event <= head.event_number;
           end else begin
             sync_valid <= head_valid;
           end
@@ -189,16 +187,42 @@ module crf_roi
           end
         end
       endcase
+    end
+  end
+
+  assign sync_event = head.event_number;
+
+  // Clock the store's count, flags and event numbers only while the link
+  // loads, the hits align or a marker waits to release the store. The
+  // marker term leaves out out_ready, so that the enable comes from this
+  // unit's flops and the hit link's hits_aligned alone.
+  logic store_clk;
+
+  crf_clock_gate u_store_gate (
+    .clk(gated_clk),
+    .enable((state == LOAD && take)
+            || (state == ALIGN && sync_valid && hits_aligned)
+            || (entry_valid && state == HOLD && is_marker)),
+    .test_enable(scan_en),
+    .gated_clk(store_clk)
+  );
+
+  // take the hits' event number once aligned, and step it at each release
+  always_ff @(posedge store_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_event <= '0;
+    end else begin
+      if (state == ALIGN && sync_valid && !sync_skip && hits_aligned) begin
+        hit_event <= head.event_number;
+      end
       if (release_store) begin
         hit_event <= hit_event + 1'b1;
       end
     end
   end
 
-  assign sync_event = head.event_number;
-
   // load rectangles, and count those past the store as overflow
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       live <= '0;
       stored <= '0;
@@ -217,7 +241,7 @@ module crf_roi
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge store_clk) begin
     if (state == LOAD && take && head.last) begin
       store_event <= head.event_number;
     end
