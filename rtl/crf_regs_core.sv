@@ -223,8 +223,20 @@ module crf_regs_core
     end
   end
 
+  // Clock the configuration only on an accepted request or in the weight
+  // reset. The enable leaves out req_config, so that no fabric-side flop
+  // reaches the gate.
+  logic config_clk;
+
+  crf_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(accept || !weight_rst_n),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
   // configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_valid <= 1'b0;
       cfg_enable <= 1'b0;
@@ -237,7 +249,7 @@ module crf_regs_core
   end
 
   // the module position selects the weight set that the bias copy reads
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!weight_rst_n) begin
       cfg_module_position <= '0;
     end else if (accept && req_config) begin
