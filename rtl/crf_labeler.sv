@@ -849,27 +849,11 @@ module crf_labeler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      free_count <= 10'd512;
       prefetch_count <= '0;
     end else begin
-      prefetch_count <= prefetch_count + 2'(refill) - 2'(select_first);
-    end
-  end
-
-  // the count changes on a release, a return or a new label
-  logic count_clk;
-
-  crf_clock_gate u_count_gate (
-    .clk(clk),
-    .enable(row_change || event_end || free_valid || (write_pixel && write_first)),
-    .test_enable(scan_en),
-    .gated_clk(count_clk)
-  );
-
-  always_ff @(posedge count_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      free_count <= 10'd512;
-    end else begin
       free_count <= free_count + released_count + 10'(free_valid) - 10'(write_pixel && write_first);
+      prefetch_count <= prefetch_count + 2'(refill) - 2'(select_first);
     end
   end
 
