@@ -141,20 +141,27 @@ cycles has a register-group gate below its unit gate: the labeler's maps,
 link-valid bits, entry-valid bits, pipeline stages and history; the
 accumulator's fetch, select, merge and write stages, its in-flight records
 and read-out buffers; the ROI store; the feature, classifier and queue
-pipelines and held words; the hit link's FIFO; and the counters. Each
-group's enable is its own load condition, formed from flops and event flags,
-never from a wide mask, and a flop behind such a gate loads its input with no
-multiplexer where the enable equals the old load condition. A merge's loser
-read in the accumulator carries no valid flag, so each stage also carries a
-flag that keeps its gate open for that read. The read-data register of every
-SRAM port that reads has a gate of its own, opened in the cycle after a read
-by a flop that holds the port's ``MEN`` and ``REN`` of the cycle before,
-because the macro's output changes on no other edge outside memory BIST,
-and the BIST collars take the output itself. The pin registers of the hit
-and ROI links load only on a transfer, each through its own gate, so that
-neither is clocked while the block idles. Synthesis gives 641 clock gates
-in all. These gates keep the flops that do not change out of the clock power,
-so that power follows the hit rate (see Power).
+pipelines and held words; the hit link's FIFO; and the counters. Smaller
+groups that change in few cycles are gated too: the labeler's label
+prefetch, the accumulator's FIFO and token marks, the ROI store's valid
+bits, count and event numbers, and the configuration registers each have a
+gate of their own. The labeler's cluster counts, loser counts and history
+valid bits and the accumulator's returned label share the gate of a group
+that loads in the same cycles or more (the closed token, the link-valid
+bits, the history and the write stage). Each group's enable is its own load
+condition, or a wider one where that condition has a late term, formed from
+flops and event flags, never from a wide mask, and a flop behind such a gate
+loads its input with no multiplexer where the enable equals the old load
+condition. A merge's loser read in the accumulator carries no valid flag, so
+each stage also carries a flag that keeps its gate open for that read. The
+read-data register of every SRAM port that reads has a gate of its own,
+opened in the cycle after a read by a flop that holds the port's ``MEN`` and
+``REN`` of the cycle before, because the macro's output changes on no other
+edge outside memory BIST, and the BIST collars take the output itself. The
+pin registers of the hit and ROI links load only on a transfer, each through
+its own gate, so that neither is clocked while the block idles. Synthesis
+gives 647 clock gates in all. These gates keep the flops that do not change
+out of the clock power, so that power follows the hit rate (see Power).
 
 Units and pipeline
 ------------------
@@ -178,7 +185,10 @@ Every SRAM, clock gate and synchronizer is instantiated through a wrapper
 (``crf_sram_2p``, ``crf_sram_1p``, ``crf_clock_gate``, ``crf_sync``,
 ``crf_reset_sync``). The SRAM wrappers register the read data in a flop with
 no logic in front of it, so read data is available two edges after the
-request. After global placement the layout flow moves every register on an
+request. The accumulator's, queue's and parent table's ports drive ``REN``
+and ``WEN`` from their ``MEN``, so that an idle port has every enable low,
+because the macro model charges an edge with ``REN`` or ``WEN`` high and
+``MEN`` low. After global placement the layout flow moves every register on an
 SRAM data output, and any buffer before it, to the row beside the output
 pin, because the output settles late in the cycle at the slow corner. Each macro's ``A_DLY`` and ``B_DLY`` pins are tied to 1.
 
