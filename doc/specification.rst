@@ -185,10 +185,7 @@ Every SRAM, clock gate and synchronizer is instantiated through a wrapper
 (``crf_sram_2p``, ``crf_sram_1p``, ``crf_clock_gate``, ``crf_sync``,
 ``crf_reset_sync``). The SRAM wrappers register the read data in a flop with
 no logic in front of it, so read data is available two edges after the
-request. The accumulator's, queue's and parent table's ports drive ``REN``
-and ``WEN`` from their ``MEN``, so that an idle port has every enable low,
-because the macro model charges an edge with ``REN`` or ``WEN`` high and
-``MEN`` low. After global placement the layout flow moves every register on an
+request. After global placement the layout flow moves every register on an
 SRAM data output, and any buffer before it, to the row beside the output
 pin, because the output settles late in the cycle at the slow corner. Each macro's ``A_DLY`` and ``B_DLY`` pins are tied to 1.
 

@@ -12,9 +12,10 @@
 # run 28 was left one track short on Metal3 at the north-east corner of the
 # queue macro CQ1. The same corner was one track short on Metal2, Metal4 or
 # Metal5 in each trial of the SRAM clock hookup that followed release 1.5,
-# with a strap pair on Metal5 across it and the detailed router clean, so
-# Metal2 has 0.30 and the upper layers, used to 28% at most, their full
-# capacity.
+# and by three tracks on Metal3 with the register clock gates of release
+# 1.6, with a strap pair on Metal5 across it and the detailed router clean.
+# Metal2 has 0.30, Metal3 0.10 and the upper layers, used to 28% at most,
+# their full capacity.
 set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal3 0.10
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.0
