@@ -163,6 +163,12 @@ its own gate, so that neither is clocked while the block idles. Synthesis
 gives 647 clock gates in all. These gates keep the flops that do not change
 out of the clock power, so that power follows the hit rate (see Power).
 
+A gated register's reset is asynchronous and needs no clock edge. The
+labeler's free count, which resets to 512, stays on its unit clock all the
+same, because the bench's two-state simulator starts the core reset low and
+so gives it no falling edge at power-on, and the gate of the count stays
+shut through reset (Design review, C-3).
+
 Units and pipeline
 ------------------
 
@@ -517,6 +523,18 @@ store, the register block's core side, the classifier's weight schedule and
 the drained term changed, and the function stated in the interface
 description did not. The outline stands, because the cell count rose by
 0.8% (run 44).
+
+A fifth change, for release 1.6, moves nine register groups that took the
+core clock on every edge behind register-group gates, with their value
+logic unchanged. Release 1.5's partial load stood at 39.76% of full load,
+above release 1.3's 37.90% by more than half a point, and the power
+breakdown of both releases put 1.47 mW of the partial load on 314
+registers clocked on every edge, 32 of them added by the fourth change
+(Design review, C-2). The bench passes on the RTL and on the netlist,
+equivalence of the netlist with the RTL was proven, the mutants leave the
+same survivors, and the branch coverage lost the one branch that the
+loser count's gate makes unreachable. The outline stands, because the
+cell count rose by 0.4%.
 
 Power
 -----
