@@ -357,7 +357,10 @@ handoff:
 	  python3 $(FLOW_PROJECT)/scripts/handoff_reports.py --signoff $(SIGNOFF_RUNS)/mayenne_crf \
 	  --idle $(SIGNOFF_RUNS)/power_idle --partial $(SIGNOFF_RUNS)/power_partial --layout $(FINAL_DEF) \
 	  --config $(FLOW_PROJECT)/signoff/mayenne_crf.toml --corners $(SUMMARY_CORNERS) \
-	  --models $(HANDOFF_DIR)/model_timing.txt --output $(HANDOFF_DIR) --project $(FLOW_PROJECT) || exit 1; \
+	  --models $(HANDOFF_DIR)/model_timing.txt --output $(HANDOFF_DIR) --project $(FLOW_PROJECT) \
+	  --sram-access $(SIGNOFF_RUNS)/sram_access_mayenne_crf.txt $(SIGNOFF_RUNS)/sram_access_power_idle.txt \
+	  $(SIGNOFF_RUNS)/sram_access_power_partial.txt \
+	  --fill $(FILL_DIR)/timing $(FILL_DIR)/power_idle $(FILL_DIR)/power_partial || exit 1; \
 	else echo "handoff: no whole sign-off run named, so no reports and no index"; fi
 
 	@echo "handoff: checksums of the layout"

@@ -179,7 +179,7 @@ def timing(signoff, report, path, modes, corners, output):
     return summary
 
 
-def power(runs, output, project):
+def power(runs, output, project, sram_access, fill):
     """The power check of the three workloads, and their ratios."""
     folder = os.path.join(output, "power")
     os.makedirs(folder, exist_ok=True)
@@ -201,7 +201,8 @@ def power(runs, output, project):
         notes.append(f"{label}: {total}")
         notes += [f"{label}: {note}" for note in section.get("notes", [])]
     ratios = subprocess.run([sys.executable, os.path.join(project, "scripts", "power_ratios.py"),
-                             *(runs[label][1] for label in ("full load", "idle", "partial load"))],
+                             *(runs[label][1] for label in ("full load", "idle", "partial load")),
+                             "--sram-access", *sram_access, "--fill", *fill],
                             capture_output=True, text=True)
     verdict = ratios.stdout.strip().splitlines()[-1] if ratios.stdout.strip() else ""
     if verdict not in ("POWER RATIOS PASS", "POWER RATIOS FAIL"):
@@ -262,6 +263,10 @@ def main():
     parser.add_argument("--models", required=True, help="table of the timing models against flat timing")
     parser.add_argument("--output", required=True, help="hand-off folder")
     parser.add_argument("--project", required=True)
+    parser.add_argument("--sram-access", nargs=3, required=True,
+                        help="the SRAM access pricing of the whole, idle and partial runs")
+    parser.add_argument("--fill", nargs=3, required=True,
+                        help="folders of the fill's power sessions of the whole, idle and partial runs")
     arguments = parser.parse_args()
 
     # Name the runs
@@ -281,7 +286,7 @@ def main():
     for folder in ("timing", "power", "ir"):
         shutil.rmtree(os.path.join(arguments.output, folder), ignore_errors=True)
     timings = timing(arguments.signoff, whole, whole_path, modes, arguments.corners, arguments.output)
-    _, shares, verdict = power(runs, arguments.output, arguments.project)
+    _, shares, verdict = power(runs, arguments.output, arguments.project, arguments.sram_access, arguments.fill)
     drops = drop_maps(arguments.signoff, whole, whole_path, arguments.output, arguments.project)
     try:
         with open(arguments.models) as handle:
