@@ -211,8 +211,11 @@ def power(runs, output, project, sram_access, fill):
     with open(os.path.join(folder, "summary.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     say(f"power of {len(runs)} workloads in {folder}, {verdict}")
-    shares = re.findall(r"^power ratios: (idle cells|partial load)\s+([0-9.]+)% of full load", ratios.stdout, re.M)
-    return values, dict(shares), verdict
+    # Take sign-off's own ratios, the first that the script prints
+    shares = {}
+    for name, share in re.findall(r"^power ratios: (idle cells|partial load)\s+([0-9.]+)% of full load", ratios.stdout, re.M):
+        shares.setdefault(name, share)
+    return values, shares, verdict
 
 
 def drop_maps(signoff, report, path, output, project):
