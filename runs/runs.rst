@@ -58,7 +58,14 @@ Run  Change                     Stage      WNS      TNS      WHS     Overflow  D
 44   release 1.5 whole run      open       +0.866   0.0      +0.049  0         0      91,579 / 53.9%
 45   bench cases for survivors  bench      \-       \-       \-      \-        \-      91,579 / 53.9%
 46   extra DRC rules, 1.5       drc        n/r      n/r      n/r     n/r       0      91,579 / 53.9%
+47   1.4 power, breakdown       power      \-       \-       \-      \-        \-      90,824 / 53.7%
+48   release 1.6 whole run      open       +0.917   0.0      +0.041  0         0      91,729 / 53.7%
 ===  =========================  =========  =======  =======  ======  ========  =====  =================
+
+Runs 47 and 48 are in the record of release 1.6: run 47 was judged by
+sign-off's power check alone (``--only power``) on release 1.4's rebuilt
+layout, and run 48 ended ``SIGNOFF OPEN`` with the density rules open on
+tool rows alone and the project's partial-load bound missed.
 
 Runs 43 to 46 are in the record of release 1.5: run 43 was judged by the
 metal-only ECO's list of checks on its ECO layout, and run 44 ended
