@@ -47,12 +47,12 @@ The port budgets in ``mayenne_crf.sdc`` count from a register inside the
 block, near the mean clock arrival, which a model cannot name. When you time
 a model against those budgets, add that register's clock arrival to each
 input delay and take it from each output delay. Without it the model shows
-input hold violations of up to 1.61 ns that the block does not have. Keep
+input hold violations of up to 2.07 ns that the block does not have. Keep
 your on-chip variation derate on the model's cells too, because its
 clock-to-output arcs carry none. ``make handoff`` compares one input and one
 output of each interface on each model with the flat routed block and
 sign-off's extraction (``model_timing.txt``). Once the arrival below is
-allowed for, the two agree within 36 ps (run 44), and the model is the pessimistic
+allowed for, the two agree within 43 ps (run 48), and the model is the pessimistic
 side on the largest differences (input hold of ``ahb_hsel`` and
 ``hit_valid``):
 
@@ -60,10 +60,10 @@ side on the largest differences (input hold of ``ahb_hsel`` and
 Clock    Corner   Reference register's arrival Run
                   (hold to setup)
 ======== ======== ============================ ========
-``clk``  slow     2.482 to 2.744 ns            run 44
-``clk``  fast     1.090 to 1.204 ns            run 44
-``hclk`` slow     0.422 to 0.467 ns            run 44
-``hclk`` fast     0.180 to 0.199 ns            run 44
+``clk``  slow     2.545 to 2.813 ns            run 48
+``clk``  fast     1.115 to 1.233 ns            run 48
+``hclk`` slow     0.387 to 0.428 ns            run 48
+``hclk`` fast     0.166 to 0.184 ns            run 48
 ======== ======== ============================ ========
 
 Placing the four instances
@@ -111,19 +111,27 @@ over the whole block and land a via stack on each tap.
 =============================== ======================= ====================== ========
 Figure                          Block                   Limit                  Run
 =============================== ======================= ====================== ========
-Full-load power                 64.25 mW                the reference          run 44
-Idle standard-cell power        2.15 mW (3.34%)         at most 15%            run 44
-Partial-load power              25.55 mW (39.76%)       at most 40%            run 44
-With the fill, full load        64.99 mW                the reference          run 44
-With the fill, idle             2.19 mW (3.37%)         at most 15%            run 44
-With the fill, partial load     25.87 mW (39.80%)       at most 40%            run 44
+Full-load power                 63.43 mW                the reference          run 48
+Idle standard-cell power        2.10 mW (3.32%)         at most 15%            run 48
+Partial-load power              24.65 mW (38.86%)       at most 40%            run 48
+With the fill, full load        64.13 mW                the reference          run 48
+With the fill, idle             2.14 mW (3.34%)         at most 15%            run 48
+With the fill, partial load     24.95 mW (38.91%)       at most 40%            run 48
+Joint SRAM pricing, full load   69.68 mW                the reference          run 48
+Joint SRAM pricing, idle        2.10 mW (3.02%)         at most 15%            run 48
+Joint SRAM pricing, partial     27.35 mW (39.25%)       at most 40%            run 48
 =============================== ======================= ====================== ========
 
 The rows with the fill add to sign-off's figures the difference that the
-project's own extraction with grounded fill gives (``make fill-timing``).
-At 1.2 V the full-load power of run 44 draws 53.5 mA per rail, 54.2 mA with
-the fill, and 67.7 mA at 1.25 times full load with the fill. Release 1.1
-(run 23) drew 92.26 mW.
+project's own extraction with grounded fill gives (``make fill-timing``,
+``make fill-power``). Sign-off prices each SRAM clock edge as if the
+macro's ``MEN``, ``WEN`` and ``REN`` were independent, which undercounts a
+port whose enables move together. The joint rows price every access as a
+read or write behind ``MEN`` (``scripts/sram_access_power.py``), and you
+should budget the chip's supply with them. At 1.2 V the joint full load of
+run 48 draws 58.1 mA per rail, 58.7 mA with the fill, and 73.3 mA at 1.25
+times full load with the fill. Release 1.1 (run 23) drew 92.26 mW by
+sign-off's pricing.
 
 IR drop budget
 ~~~~~~~~~~~~~~
@@ -141,10 +149,10 @@ the block does not use of the 2% is left for the chip grid up to each tap:
 =================================== ================ ================ ========
 Figure                              VDD              VSS              Run
 =================================== ================ ================ ========
-Block drop at full load             0.481% (5.8 mV)  0.475% (5.7 mV)  run 44
-Block drop at 1.25 times full load  0.601% (7.2 mV)  0.594% (7.1 mV)  run 44
+Block drop at full load             0.469% (5.6 mV)  0.467% (5.6 mV)  run 48
+Block drop at 1.25 times full load  0.586% (7.0 mV)  0.584% (7.0 mV)  run 48
 Limit at 1.25 times full load       2% (24 mV)       2% (24 mV)
-Left for the chip grid to each tap  1.399% (16.8 mV) 1.406% (16.9 mV) run 44
+Left for the chip grid to each tap  1.414% (17.0 mV) 1.416% (17.0 mV) run 48
 =================================== ================ ================ ========
 
 You check the chip grid with all four instances at 1.25 times full load,
@@ -168,17 +176,16 @@ arrival, that is without the 5% OCV derate:
 Clock    Corner   Mean insertion Range over the    Register skew  Run
                   delay          registers
 ======== ======== ============== ================= ============== ========
-``clk``  slow     2.613 ns       2.493 to 2.950 ns 0.457 ns       run 44
-``clk``  fast     1.144 ns       1.082 to 1.256 ns 0.174 ns       run 44
-``hclk`` slow     0.445 ns       0.441 to 0.448 ns 0.007 ns       run 44
-``hclk`` fast     0.190 ns       0.187 to 0.194 ns 0.008 ns       run 44
+``clk``  slow     2.679 ns       2.546 to 2.944 ns 0.399 ns       run 48
+``clk``  fast     1.189 ns       1.118 to 1.319 ns 0.201 ns       run 48
+``hclk`` slow     0.408 ns       0.397 to 0.412 ns 0.015 ns       run 48
+``hclk`` fast     0.178 ns       0.173 to 0.182 ns 0.008 ns       run 48
 ======== ======== ============== ================= ============== ========
 
-In run 44 ``clk`` reaches 18,874 registers and ``hclk`` 137. The fill adds capacitance to the clock nets, which sign-off's extraction does not see; the clock wires keep 1.0 um from the fill. The BIST
-collars' branch is built by the tree step and lies at 2.493 to 2.815 ns at
-slow, inside the rest of the tree. The latest ``clk`` registers are in the
-queue (2.950 ns). Release 1.1 (run 23) had a mean of 2.553 ns at
-slow, 0.060 ns less, and release 1.0 (run 19) a mean of 2.593 ns and a skew
+In run 48 ``clk`` reaches 18,874 registers and ``hclk`` 137. The fill adds capacitance to the clock nets, which sign-off's extraction does not see; the clock wires keep 1.0 um from the fill. The BIST
+collars' branch is built by the tree step and lies at 2.575 to 2.944 ns at
+slow, and holds the latest ``clk`` registers. Release 1.1 (run 23) had a
+mean of 2.553 ns at slow, 0.126 ns less, and release 1.0 (run 19) a mean of 2.593 ns and a skew
 of 0.749 ns. The slow
 corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. The timing models
 contain these delays in their arcs, so chip-level timing with the models
@@ -334,9 +341,9 @@ both clocks, with both resets held still while shifting.
 ======== =============== ======== ========
 Chains   Flops           Clock    Run
 ======== =============== ======== ========
-0 to 5   2,697 each      ``clk``  run 44
-6        2,692           ``clk``  run 44
-7        137             ``hclk`` run 44
+0 to 5   2,697 each      ``clk``  run 48
+6        2,692           ``clk``  run 48
+7        137             ``hclk`` run 48
 ======== =============== ======== ========
 
 Late fixes in metal
@@ -488,16 +495,16 @@ upper bound:
 =================================== ====================== =====================
 Figure                              Without fill           With the block's fill
 =================================== ====================== =====================
-Wire capacitance, typical corner    1,284.92 pF            1,377.52 pF (+7.21%)
-Long bus, accumulators to queue     624.2 fF               667.4 fF (x 1.069)
-Long bus, feature unit to lanes     259.4 fF               298.6 fF (x 1.151)
-Setup, func and mbist, slow corner  +0.866 ns              +0.704 ns
-Setup, shift, slow corner           +2.137 ns              +1.974 ns
-Hold, every mode, fast corner       +0.049 ns              +0.074 ns
-Full-load power, typical corner     63.92 mW               64.66 mW (+0.75 mW)
+Wire capacitance, typical corner    1,323.51 pF            1,418.35 pF (+7.17%)
+Long bus, accumulators to queue     713.7 fF               781.0 fF (x 1.094)
+Long bus, feature unit to lanes     232.8 fF               267.2 fF (x 1.148)
+Setup, func and mbist, slow corner  +0.917 ns              +0.799 ns
+Setup, shift, slow corner           +2.827 ns              +2.663 ns
+Hold, every mode, fast corner       +0.041 ns              +0.060 ns
+Full-load power, typical corner     63.10 mW               63.80 mW (+0.70 mW)
 =================================== ====================== =====================
 
-These figures are run 44's (``make fill-timing``). The power is that of the project's own
+These figures are run 48's (``make fill-timing``). The power is that of the project's own
 session with the kit's typical SRAM views, so only its difference counts.
 The feature bus gains more than the 10% that the estimate assumed, and the
 timing absorbs it. With the fill in the layout, the chip's polishing no
@@ -508,9 +515,9 @@ figure for dishing and erosion:
 =================================== ======================================== ========
 Check, wire factors on every wire   Slack with the factors (estimate)        Run
 =================================== ======================================== ========
-Setup, every path, slow corner      +0.568 ns (+0.866 ns without)            run 44
-Hold, every path, fast corner       +0.063 ns (+0.049 ns without)            run 44
-Setup, accumulators to queue        +1.243 ns (+1.451 ns without)            run 44
-Setup, feature unit to classifier   +1.791 ns (+1.964 ns without)            run 44
+Setup, every path, slow corner      +0.499 ns (+0.917 ns without)            run 48
+Hold, every path, fast corner       +0.045 ns (+0.041 ns without)            run 48
+Setup, accumulators to queue        +1.652 ns (+1.970 ns without)            run 48
+Setup, feature unit to classifier   +1.996 ns (+2.244 ns without)            run 48
 =================================== ======================================== ========
 

@@ -84,8 +84,9 @@ four states on the routed netlist in every ``make signoff``.
 Coverage
 --------
 
-All runs together cover 99.2% of the RTL's lines (1,432 of 1,443) and 98.1%
-of its branches (655 of 668), against a bar of 90% for each. In run 28, on
+All runs together cover 99.5% of the RTL's lines (1,490 of 1,498) and 98.1%
+of its branches (684 of 697) on release 1.6's RTL (run 48), against a bar
+of 90% for each. In run 28, on
 the RTL of release 1.2, they cover 1,445 of 1,456 lines and 659 of 672
 branches, and the places not reached are the same as below, none of them
 in the code that release 1.2 changed. Nothing is
@@ -106,6 +107,10 @@ seen                             has been dropped.
 Labeler, ROI store and feature   The idle arm of a stage whose valid bit is
 divider else arms                never low in the cycle that the branch
                                  tests.
+``crf_labeler`` loser count,     The count's gate opens only on a merge, a row
+else of ``last_merge``           change or an event end, so the arm that
+                                 keeps the count is reached in no clocked
+                                 cycle (release 1.6).
 ================================ =============================================
 
 Mutants
@@ -113,12 +118,14 @@ Mutants
 
 The sign-off command draws 30 mutants over the whole RTL and 20 more in the
 control logic, and counts one as caught when a bench run fails or hangs. On
-release 1.5's RTL and bench (run 45) the bench catches 27 of the 30 and 17
-of the 20, against bars of 26 and 14, and the command proves three more of
-the control draw equivalent. The six survivors below are numbered as in
-that draw. The same faults survived on earlier releases under the numbers
-24, 106 and 111 for 25, 107 and 112. For each one, the table says why no
-run of the main bench can catch it. Mutants 9 and 112 change no output at
+release 1.6's RTL and bench (run 48) the bench catches 27 of the 30 and 17
+of the 20, against bars of 26 and 14. The command proves one more of the
+whole draw and two of the control draw equivalent, and sets one of the
+control draw aside (103, the pending map's term in ``pending_held`` stuck
+at 1). The six survivors below are numbered as in that draw. The same
+faults survived on release 1.5 with the first numbered 9, and on earlier
+releases under the numbers 24, 106 and 111 for 25, 107 and 112. For each
+one, the table says why no run of the main bench can catch it. Mutants 10 and 112 change no output at
 all, and mutant 25 changes only clock edges that no later state depends on.
 Mutants 22, 93 and 107 need a faulty memory, which the main bench can't
 inject, because it drives only the ports and runs the kit's fault-free
@@ -131,7 +138,7 @@ the merges run, each seen to fail on the command's own mutant netlist.
 === ===================================================== =====================================================
 #   Mutant                                                Why it survives
 === ===================================================== =====================================================
-9   ``crf_out``: ``!is_marker`` stuck at 1 in ``forward`` No output can change. The ROI store clears
+10  ``crf_out``: ``!is_marker`` stuck at 1 in ``forward`` No output can change. The ROI store clears
                                                           ``in_roi`` for every marker, and a marker enters the
                                                           classifier's order buffer with its low-momentum bit
                                                           clear. Only a returning score sets that bit, and
@@ -392,5 +399,5 @@ Weight macro resets             ``make weight-reset-check`` stands in for the
                                 registers behind their D pins and clock-gate
                                 enables, has an asynchronous set or clear, in
                                 CI on the synthesized netlist and in ``make
-                                signoff`` on the routed one (run 44)
+                                signoff`` on the routed one (run 48)
 =============================== ==============================================
