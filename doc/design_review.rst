@@ -602,3 +602,59 @@ carries every change.
      - See F-23: the stage runs the fill's density check on its own layout and the kit's density rules in its sign-off.
      - F-23's runs
      - fixed
+
+Review of release 1.5's power and clock tree
+--------------------------------------------
+
+Release 1.5 met the statement of work's power budgets by sign-off's
+figures, but its partial load stood 1.36 points above release 1.3's ratio,
+and ten of its SRAM clock pins were more than 0.6 ns early against the mean
+register arrival. The power breakdown of both releases (the record of runs
+47 and 48 in ``runs/``) found the cause, and release 1.6 changes the clock
+of 13 register groups and the tree step. The register change was reviewed
+for functional hazards by a reviewer who did not write it: every enable
+was checked against every cycle in which its registers can change, the
+resets, the scan enable and the enable timing were checked, and the
+twelve bench runs were repeated with monitors that compared each gated
+group with an ungated copy, with no mismatch. The rows below give what was
+found and what covers each part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C-1
+     - high
+     - Sign-off prices an SRAM clock edge from each enable's duty as if ``MEN``, ``WEN`` and ``REN`` were independent. A port whose ``MEN`` moves with its ``REN`` or ``WEN`` (the parent tables, the row buffers, the weight macros) is undercounted: release 1.5 drew 70.50 mW at full load and 28.25 mW at partial load with its accesses priced jointly, 40.07%, over the 40% budget, where sign-off gave 64.25 and 25.55 mW.
+     - ``scripts/sram_access_power.py`` prices each port again with its reads and writes as exclusive events behind ``MEN``, and ``make signoff`` judges the budgets with it as well. No pin is tied or moved to suit the pricing: driving the accumulator's ``REN`` from ``MEN`` would have shown 5 mW less than the macros draw.
+     - ``power_ratios`` and ``sram_access`` in ``make signoff``: 69.68 mW and 39.25% in run 48; the power check itself passes, so no pending row stands for it
+   * - C-2
+     - high
+     - 314 registers took the core clock on every edge, 1.47 mW at partial load and the same at full load, and the mend of B-2 added 32 of them with the front gate's branch grown by 18 buffers. At 25% occupancy the partial load was 39.76% of full load.
+     - Nine groups (the accumulator's FIFO and token marks and returned label, the labeler's cluster counts, loser counts, label prefetch and history valid bits, the ROI store's count, flags and event numbers, and the configuration) load on a gate opened by their own load condition or a wider one. Five gates are new, four groups share an existing gate.
+     - run 48: 38.86% by sign-off's pricing, still over release 1.3's 37.90% plus 0.5 points (open, in ``signoff/pending``); the twelve bench runs on the RTL and on the routed netlist
+   * - C-3
+     - low
+     - The bench's simulator starts every variable at 0, so the core reset has no falling edge at power-on, and a register behind a gate that stays shut through reset never takes its reset value. With the labeler's free count (reset value 512) gated, nine of twelve runs stalled with no label room. The silicon and the four-state simulator reset such a register asynchronously, and a group whose reset value is 0 starts right in the bench.
+     - The free count stays on its unit clock. Every group gated in release 1.6 resets to 0, or takes a gate opened by the weight reset (the configuration), and the free map, which resets to all ones, has its gate open in reset.
+     - the twelve bench runs; the four-state run of the routed netlist in ``make signoff``
+   * - C-4
+     - medium
+     - The tree step counted each SRAM's lead from the mean arrival of every sink below the SRAM's gate, which includes the gates' own clock pins, about 0.5 ns ahead of the registers. Routed, ten functional SRAM pins came 0.607 to 0.637 ns ahead of the mean register arrival (run 44).
+     - The lead counts from the mean arrival of every ``clk`` register, as the port budgets and the clock measurement take it.
+     - ``make clock-skew`` in ``make signoff``: none of the 22 pins more than 0.6 ns early in run 48
+   * - C-5
+     - medium
+     - The queue's registers came 0.16 ns after the mean register arrival, up to 2.950 ns, because its word gates lie far from the queue gate, and set the register skew at 0.457 ns (run 44).
+     - A unit gate whose registers the placement estimate puts more than 50 ps after the mean moves to the ungated net that brings them nearest it.
+     - ``make clock-skew`` in ``make signoff``: the queue's registers at 2.633 to 2.862 ns in run 48, the skew 0.399 ns with the BIST collars latest (open, over the 0.35 ns aim)
+   * - C-6
+     - low
+     - After an RTL change in a build folder that held a layout, ``make final`` synthesized again and laid out the previous netlist, because make did not read the date of the netlist's full-path name again.
+     - The full-path rule has an empty recipe.
+     - a four-line Makefile that showed the stale copy and the fix; not in CI

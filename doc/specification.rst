@@ -105,21 +105,29 @@ to every insertion delay and to no skew.
 
 The SRAM clock pins are taken off the tree before it is built and hung
 afterwards on an earlier point of their own gate's branch, each through a
-buffer beside the macro. The tree step places each pin 0.3 to 0.6 ns ahead
-of the registers below the same gate, as the wires are estimated from the
-placement, and sets a buffer that legalization took more than 100 um from
-its pins back beside them. On the routed and extracted design the register branches come out
-slower than that estimate. In run 28 (``make clock-skew`` on the routed
-design), 17 of the 22 functional clock pins are more than 0.6 ns early at
-the slow corner against each port's own launch and capture registers, as
-in run 23 of release 1.1. Against the mean register arrival the 22 pins are
-0.341 to 0.634 ns early at the slow corner, 8 of them by more than 0.6 ns
-(16 in run 23), and 0.111 to 0.272 ns early at the fast corner. The extra
-lead is kept, because hold into the macro inputs at the fast corner binds,
-while the lead adds setup slack to every SRAM read. Every register on an
-SRAM data output stands beside the output pin (see Units and pipeline), so
-the reads no longer set the worst setup path, which is +0.761 ns at the
-slow corner in run 28.
+buffer beside the macro. The tree step places each functional pin 0.3 to
+0.6 ns ahead of the mean clock arrival of all ``clk`` registers, as the
+wires are estimated from the placement, because the port budgets and the
+clock measurement count from that mean. The mean of the sinks below the
+pin's own gate would count the clock pins of the gates on that branch too,
+which lie about 0.5 ns ahead of the registers (Design review, C-4). A BIST
+clock pin counts from its own branch. The step sets a buffer that
+legalization took more than 100 um from its pins back beside them. In run
+48 (``make clock-skew`` on the routed design) the 22 functional pins are
+0.353 to 0.551 ns early at the slow corner against the mean register
+arrival, and 2 of them are more than 0.6 ns early against their own
+launch and capture registers. Hold into the macro inputs at the fast
+corner binds, while the lead adds setup slack to every SRAM read. Every
+register on an SRAM data output stands beside the output pin (see Units
+and pipeline), so the reads do not set the worst setup path, which is
++0.917 ns at the slow corner in run 48.
+
+A unit gate whose registers the placement estimate puts more than 50 ps
+after the mean register arrival is hung on the ungated net that brings them
+nearest the mean, trying the nets that rank best by arrival and distance.
+The gate stays beside the flop that drives its enable. In run 44 the
+queue's registers came 0.16 ns after the mean, because its word gates lie
+far from the queue gate (Design review, C-5).
 
 Each of the 512 link-table entries has a gate of its own
 (``u_labeler.g_link[*].u_gate``). An entry's gate opens only in a cycle that
@@ -562,6 +570,16 @@ hits at its rate (or idles): from the figure ``power_from_ns`` to
 ``power_to_ns`` that the run prints. Configuration, weight loading and the
 checks that follow stay out of the window. The full load is the workload
 run, the partial load the partial run and the idle figure the idle run.
+
+Sign-off prices each SRAM clock edge by the state of the macro's ``MEN``,
+``WEN`` and ``REN``, each weighted by its own duty cycle as if the three
+were independent. A port whose ``MEN`` moves with its ``REN`` or ``WEN``
+(the parent tables, the row buffers and the weight macros) is then priced
+below what it draws. ``scripts/sram_access_power.py`` prices every port
+with its reads and writes as exclusive events behind ``MEN``, from the same
+activity and libraries, and both budgets must hold with that pricing too
+(Design review, C-1). The accumulator's and queue's ports tie ``REN`` or
+``WEN`` high, which sign-off prices exactly.
 
 Fill
 ----
